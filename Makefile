@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/orcas_epc.toml
 
-.PHONY: help cases check-cases model-test lint ci ci-model ci-function ci-flow early signoff
+.PHONY: help cases check-cases model-test lint ci ci-model ci-function ci-place ci-flow early signoff
 
 help:
 	@echo "make ci          continuous-integration checks (README)"
@@ -45,14 +45,18 @@ ci-function:
 early:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci-flow:
+ci-place:
 	$(MAKE) place FLOW_THREADS=$(CI_FLOW_THREADS)
+
+ci-flow: ci-place
 	$(MAKE) check-placed
 	$(MAKE) early
 	$(MAKE) xcheck
 
-ci: ci-model
-	$(MAKE) -j2 ci-function ci-flow
+# scripts/ci.sh runs the steps above, counts them and ends on the line
+# "ci: N passed, N failed".
+ci:
+	bash scripts/ci.sh
 
 # SIGN-OFF
 # The whole flow to GDS, then every check of the sign-off in both modes, then

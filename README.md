@@ -98,7 +98,10 @@ committed ones, lints the RTL, and then side by side runs
 and the flow through placement (`make place`), the placed-design check
 (`make check-placed`: unconstrained endpoints, unmatched constraints, macro
 legality and placement rules, supply connections, utilization, pin sides,
-routing layers) and `signoff run --early` on the placed database.
+routing layers), `signoff run --early` on the placed database and the
+four-state check (`make xcheck`). scripts/ci.sh runs these steps, prints
+`ci step NAME: passed` or `FAILED` for each, ends on the line
+`ci: N passed, N failed`, and exits non-zero if any step failed.
 
 Other targets: `make cases` regenerates tests/cases, `make lint`, `make synth`,
 `make floorplan`, `make place`. `build/` is a link to a folder under
