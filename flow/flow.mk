@@ -13,6 +13,8 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/orcas_epc/base
 # line: the platform's own, and DFFHQx4, which has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# flow/stamp.sh removes a stage's results, and those after it, when the
+# content of its inputs has changed, since ORFS compares dates alone.
 ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
@@ -22,21 +24,27 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 .PHONY: synth floorplan place cts route finish check-placed power-sources flow-record
 
 synth:
+	bash flow/stamp.sh synth $(FLOW_RESULTS)
 	$(ORFS) synth
 
 floorplan:
+	bash flow/stamp.sh floorplan $(FLOW_RESULTS)
 	$(ORFS) floorplan
 
 place:
+	bash flow/stamp.sh place $(FLOW_RESULTS)
 	$(ORFS) place
 
 cts:
+	bash flow/stamp.sh cts $(FLOW_RESULTS)
 	$(ORFS) cts
 
 route:
+	bash flow/stamp.sh route $(FLOW_RESULTS)
 	$(ORFS) route
 
 finish:
+	bash flow/stamp.sh finish $(FLOW_RESULTS)
 	$(ORFS) finish
 
 check-placed:

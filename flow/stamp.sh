@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Removes the flow's results from STAGE on when the content of that stage's
+# inputs has changed since they were made. With STAMP_RECORD_ONLY=1 it only
+# writes the stamps of results that are known to be current.
+#
+# ORFS judges its stages by file dates alone, so an edited hook script would
+# leave a stale database in place. Each stage's stamp is the hash of its own
+# inputs and of the stamp before it. Usage: flow/stamp.sh STAGE RESULTS_DIR
+set -euo pipefail
+shopt -s nullglob
+cd "$(dirname "$0")/.."
+
+stage=$1
+results=$2
+stamps=$results/stamps
+mkdir -p "$stamps"
+
+# STAGE INPUTS
+inputs_synth="flow/config.mk $(ls rtl/*.sv) constraints/func.sdc"
+inputs_floorplan="flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl"
+inputs_place="flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl"
+inputs_cts="flow/scripts/clock_trunk.tcl flow/scripts/clock_repair.tcl constraints/shift.sdc"
+inputs_route="flow/scripts/clock_routing.tcl"
+inputs_finish="flow/scripts/layer_rc.tcl"
+
+order="synth floorplan place cts route finish"
+case " $order " in
+  *" $stage "*) ;;
+  *) echo "stamp.sh: unknown stage $stage" >&2; exit 2 ;;
+esac
+
+previous=""
+number=1
+for name in $order; do
+  files_var=inputs_$name
+  hash=$( { echo "$previous"; sha1sum ${!files_var}; } | sha1sum | cut -d' ' -f1)
+  stamp=$stamps/$name.sha1
+  if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
+    stale=()
+    for later in $(seq $number 6); do
+      stale+=("$results"/${later}_*)
+    done
+    if [ $number -le 3 ]; then
+      stale+=("$results"/scan_chains.tsv)
+    fi
+    if [ ${#stale[@]} -gt 0 ] && [ "${STAMP_RECORD_ONLY:-0}" != 1 ]; then
+      echo "stamp.sh: inputs of $name changed, removing ${stale[*]}"
+      rm -rf "${stale[@]}"
+    fi
+    echo "$hash" > "$stamp"
+    # Later stamps are now meaningless.
+    for later_name in $(echo "$order" | tr ' ' '\n' | sed -n "$((number + 1)),\$p"); do
+      rm -f "$stamps/$later_name.sha1"
+    done
+  fi
+  [ "$name" = "$stage" ] && break
+  previous=$hash
+  number=$((number + 1))
+done
