@@ -360,7 +360,8 @@ synchronously, because ASAP7 scan flops have no asynchronous reset. The stream
 ready outputs are gated with the synchronized reset, so they fall as soon as
 the reset asserts.
 
-Clock gates (ICGx1_ASAP7_75t_L behind ``epc_clock_gate``, test enable from
+Clock gates (ICGx1_ASAP7_75t_L behind ``epc_clock_gate``, split and resized in
+the layout, test enable from
 ``scan_en``) sit on every register group with a natural enable: pipeline
 stages, configuration banks, edge-file entries, the feature table and the FIFO
 staging.
@@ -446,13 +447,27 @@ same way, and runs/ records the figures of each run.
 Clock tree
 ----------
 
-The clock enters at the southeast corner. A trunk on upper layers takes it to a
-single root buffer near the core centre, and the stock builder balances
-everything below it, with clock wire estimated on M5. The SRAM clock pins hang
-on the register tree. The targets are 350 ps of insertion delay and 80 ps of
-skew at the slow corner. The trunk from the corner takes about 50 ps of the
-insertion budget, and a 52,000-cell LVT tree on this kit measured about 300 ps.
-SLVT clock buffers, if used to cut insertion, count toward the 25% SLVT share.
+The clock enters at the southeast corner. One SLVT BUFx12 at the pin drives
+the trunk to the stock builder's root buffer near the core centre, and the
+builder's tree of SLVT BUFx12 reaches the clock gates and the ungated
+registers, with clock wire estimated on M5. The targets are 350 ps of
+insertion delay and 80 ps of skew at the slow corner.
+
+About 93% of the registers sit behind 388 clock gates, most with 16 registers
+or fewer and the largest with 237. The builder would hang a tree of two or
+three levels below every gate and then delay the ungated registers by up to
+six buffers to match, which gave 499 ps of insertion. Instead, the flow splits
+each gate by location into copies of at most 16 registers, each with the
+gate's own enable and test enable, and builds no tree below any gate. An SLVT
+ICGx4 then drives its group directly in about 40 ps. The builder balances the
+ungated registers against the gates' clock pins, so they arrive about one gate
+delay early. Buffers in front of the root of their tree close that gap. The
+SRAM clock pins hang beside the nearest leaf of that tree, each on a buffer of
+its own.
+
+The tree and trunk route on M4 to M7, the trunk and the tree's inner nets with
+double width and spacing. runs/04_clock_tree_structure.rst has the trials
+behind this structure.
 
 Power
 -----

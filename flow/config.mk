@@ -69,11 +69,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # CLOCK TREE
-# A trunk from the clk pin to one root buffer near the core centre, and the
-# stock builder below it. Timing is repaired after the SDC is read again on
-# the built tree, so that port budgets count from the mean clock arrival.
+# A trunk buffer at the clk pin, the stock builder's root near the core
+# centre and its tree of SLVT buffers down to the clock gates and the
+# ungated registers. Gates are split so that each drives at most 16
+# registers with no tree below it. Timing is repaired after the SDC is read
+# again on the built tree, so that port budgets count from the mean clock
+# arrival.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
 export FLOW_SDC_FILE := $(PROJECT_DIR)/constraints/func.sdc

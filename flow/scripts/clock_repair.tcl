@@ -70,6 +70,50 @@ dict for {macro pins} $macro_pins {
   puts [format "%s clocked by %s, beside %s" [$macro getName] $name [$nearest getName]]
 }
 
+# UNGATED REGISTERS
+# The builder balances the ungated registers against the clock pins of the
+# gates, so they arrive about one gate delay ahead of the gated registers,
+# and that gap is most of the skew. Buffers in front of the root of their
+# tree (the builder's net clk_root_out_regs) close it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set gated_sum 0.0
+set gated_count 0
+set ungated_sum 0.0
+set ungated_count 0
+foreach pin [all_registers -clock_pins] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set gated_sum [expr {$gated_sum + $arrival}]
+    incr gated_count
+  } else {
+    set ungated_sum [expr {$ungated_sum + $arrival}]
+    incr ungated_count
+  }
+}
+set regs_root [[[$block findNet clk_root_out_regs] getFirstOutput] getInst]
+set root_input [$regs_root findITerm A]
+set stage_delay [expr {[get_property [get_pins [$regs_root getName]/Y] arrival_max_rise] - [get_property [get_pins [$regs_root getName]/A] arrival_max_rise]}]
+set gap [expr {$gated_sum / $gated_count - $ungated_sum / $ungated_count}]
+set delay_stages [expr {max(0, int(round($gap / $stage_delay)))}]
+puts [format "Ungated registers %d, %.1f ps ahead of %d gated ones; %d buffers of %.1f ps in front of %s" $ungated_count $gap $gated_count $delay_stages $stage_delay [$regs_root getName]]
+set input_net [$root_input getNet]
+$root_input disconnect
+lassign [$regs_root getLocation] root_x root_y
+for {set stage 0} {$stage < $delay_stages} {incr stage} {
+  set buffer [odb::dbInst_create $block [$regs_root getMaster] clk_regs_delay_$stage]
+  $buffer setLocation $root_x $root_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  set input_net [odb::dbNet_create $block clk_regs_delay_${stage}_out]
+  $input_net setSigType CLOCK
+  [$buffer findITerm Y] connect $input_net
+}
+$root_input connect $input_net
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

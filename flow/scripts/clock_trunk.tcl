@@ -24,25 +24,98 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES
-# The builder hangs a tree of at least two levels below every gate, and an
-# ICGx1 drives its root with over 100 ps of slew. ICGx4 halves the delay
-# of the gate and of the buffer after it.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-set gates 0
+# The builder hangs a tree of two or three levels below every gate, about
+# 60 ps on each gated register. Instead, a gate with more than gate_sinks
+# registers is split by location into copies with the same inputs, each
+# driving one group from its centre, and every gated net is left to the gate
+# alone. SLVT ICGx4 drives 16 registers with about 40 ps of delay.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+set gate_sinks 16
+
+proc split_by_location {pins count} {
+  if {$count <= 1} {
+    return [list $pins]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$x_span >= $y_span ? $x : $y}] $pin]
+  }
+  set keyed [lsort -real -index 0 $keyed]
+  set lower_count [expr {$count / 2}]
+  set cut [expr {round([llength $pins] * double($lower_count) / $count)}]
+  set lower [lmap entry [lrange $keyed 0 [expr {$cut - 1}]] {lindex $entry 1}]
+  set upper [lmap entry [lrange $keyed $cut end] {lindex $entry 1}]
+  return [concat [split_by_location $lower $lower_count] [split_by_location $upper [expr {$count - $lower_count}]]]
+}
+
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
     $inst swapMaster $gate_master
-    incr gates
+    lappend gates $inst
   }
 }
-puts "$gates clock gates to ICGx4"
+set copies 0
+set gated_nets {}
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks [lsearch -all -inline -not [$net getITerms] [$gate findITerm GCLK]]
+  set groups [split_by_location $sinks [expr {int(ceil([llength $sinks] / double($gate_sinks)))}]]
+  set index 0
+  foreach group $groups {
+    set copy $gate
+    set group_net $net
+    if {$index > 0} {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split_$index"]
+      foreach pin [$gate getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {$pin_name ne "GCLK" && [$pin getNet] ne "NULL"} {
+          [$copy findITerm $pin_name] connect [$pin getNet]
+        }
+      }
+      set group_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      $group_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $group_net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $group_net
+      }
+      incr copies
+    }
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $group])}]
+      set y [expr {$y + $pin_y / double([llength $group])}]
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    lappend gated_nets [$group_net getName]
+    incr index
+  }
+}
+puts "[llength $gates] clock gates on ICGx4 SLVT, $copies copies added, [llength $gated_nets] gated nets of at most $gate_sinks registers"
 
-# ROOT AND TRUNK
-# The clock enters at the southeast corner. A chain of buffers carries it to
-# one root buffer near the core centre, and the builder balances the whole
-# tree below that root. Buffers stand at most trunk_step apart, each clear
-# of every macro and its halo. One stage spans this core, since every
-# further buffer adds about 30 ps at the slow corner.
+# The builder takes the list as one string of exact names.
+set_cts_config -skip_nets [join $gated_nets " "]
+
+# TRUNK
+# The clock enters at the southeast corner. One buffer at the pin drives the
+# trunk, and the builder's own root buffer near the core centre heads the
+# tree; its wire repair adds a buffer halfway. A root buffer of our own at
+# the centre would put a second stage in series there, about 30 ps.
+# Further buffers stand at most trunk_step apart, each clear of every macro
+# and its halo.
 proc clear_of_macros {x y} {
   set block [ord::get_db_block]
   set margin [expr {3 * [$block getDbUnitsPerMicron]}]
@@ -78,31 +151,31 @@ proc clear_of_macros {x y} {
 }
 
 set core [$block getCoreArea]
-lassign [clear_of_macros [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] root_x root_y
+lassign [clear_of_macros [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]] centre_x centre_y
 set clock_port [$block findBTerm clk]
 set pin_box [$clock_port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {max([$pin_box yMax], [$core yMin])}]
 
 set trunk_step 200
-set length [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($dbu)}]
+set length [expr {(abs($centre_x - $pin_x) + abs($centre_y - $pin_y)) / double($dbu)}]
 set stages [expr {int(ceil($length / $trunk_step))}]
-set buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx12_ASAP7_75t_SL]
 set port_net [$clock_port getNet]
 set loads [$port_net getITerms]
 
 set input_net $port_net
-for {set stage 0} {$stage <= $stages} {incr stage} {
-  set name [expr {$stage < $stages ? "clk_trunk_$stage" : "clk_root"}]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set name clk_trunk_$stage
   set fraction [expr {double($stage) / $stages}]
-  set x [expr {round($pin_x + $fraction * ($root_x - $pin_x))}]
-  set y [expr {round($pin_y + $fraction * ($root_y - $pin_y))}]
+  set x [expr {round($pin_x + $fraction * ($centre_x - $pin_x))}]
+  set y [expr {round($pin_y + $fraction * ($centre_y - $pin_y))}]
   lassign [clear_of_macros $x $y] x y
   set buffer [odb::dbInst_create $block $buffer_master $name]
   $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input_net
-  set input_net [odb::dbNet_create $block ${name}_out]
+  set input_net [odb::dbNet_create $block [expr {$stage == $stages - 1 ? "clk_root_out" : "${name}_out"}]]
   $input_net setSigType CLOCK
   [$buffer findITerm Y] connect $input_net
   puts [format "%-12s at %7.2f %7.2f um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
