@@ -422,6 +422,29 @@ core is::
 The flow derives the outline again from the synthesized netlist's area in the
 same way, and runs/ records the figures of each run.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 227063d. From here on an RTL change needs a
+reason from a report, a review or a failing test. The frozen netlist (flow
+synthesis of that RTL) gives the outline. Each DFFHQN flop is counted at the
+area of the SDFH flop that replaces it::
+
+    standard cells                9,344.0 um2
+    scan swap of 10,832 flops       789.7 um2
+    macros                        4,353.9 um2
+    total                        14,487.6 um2
+
+    core at 52% and 3:2         204.4 x 136.3 um
+    height on the 2.16 um grid  136.08 um (63 steps)
+    width = 1.5 x height        204.12 um
+    core area                   204.12 x 136.08 = 27,777 um2 (52.2%)
+    die, 2.16 um each side      208.44 x 140.40 = 29,265 um2
+
+The die outline is therefore 29,265 um2 (die_area_um2) and the core 27,777
+um2. The 2.16 um step holds whole rows (0.27 um) and whole M4 tracks
+(0.048 um), so a macro flush with the north edge has its pins on track.
+
 * Data flows west to east along the middle of the block. The dose macros
   stand flush with the west edge near mid-height, mirrored so that their pins
   face east toward the vertical blur. The gray and background input registers

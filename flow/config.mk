@@ -88,8 +88,9 @@ export FLOW_SDC_FILE := $(PROJECT_DIR)/constraints/func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# The hook sets the clock layers and the clock nets' rule.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/clock_routing.tcl
+# The hook sets the layers' capacity, the clock layers and the clock nets'
+# rule.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/routing.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl

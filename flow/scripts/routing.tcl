@@ -1,5 +1,16 @@
 set block [ord::get_db_block]
 
+# LAYER CAPACITY
+# With the platform's flat 0.25, global routing loaded M2 to 44% and M3 to
+# 37% while M5 to M7 stayed nearly empty, and detailed routing spent its
+# time on M2 and M3 (eolKeepOut, shorts and rechecks there were 80% of the
+# first pass's 50,763 violations). Less capacity on M2 and M3 moves about a
+# fifth of their wire to M4 and above, with no overflow.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
 # CLOCK LAYERS
 # The tree routes on M4 to M7. With M5 to M7 alone, M6 was its only
 # horizontal layer, and the 64 gated nets of the tracer's feature table,
