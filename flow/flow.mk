@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route finish check-placed power-sources flow-record
+.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record
 
 synth:
 	bash flow/stamp.sh synth $(FLOW_RESULTS)
@@ -38,6 +38,10 @@ place:
 cts:
 	bash flow/stamp.sh cts $(FLOW_RESULTS)
 	$(ORFS) cts
+
+grt:
+	bash flow/stamp.sh route $(FLOW_RESULTS)
+	$(ORFS) grt
 
 route:
 	bash flow/stamp.sh route $(FLOW_RESULTS)

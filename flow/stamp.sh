@@ -16,7 +16,27 @@ stamps=$results/stamps
 mkdir -p "$stamps"
 
 # STAGE INPUTS
-inputs_synth="flow/config.mk $(ls rtl/*.sv) constraints/func.sdc"
+# flow/config.mk is read by sections, each headed by a comment in capitals,
+# so that a routing setting does not redo synthesis.
+config_sections() {
+  awk -v wanted="$1" '
+    /^# [A-Z][A-Z ]*$/ { section = substr($0, 3) }
+    index("," wanted ",", "," section ",") { print }
+  ' flow/config.mk
+}
+mkdir -p "$stamps/config"
+config_sections "DESIGN,SYNTHESIS,MACROS,CORNERS" > "$stamps/config/synth.mk"
+config_sections "FLOORPLAN" > "$stamps/config/floorplan.mk"
+config_sections "PLACEMENT" > "$stamps/config/place.mk"
+config_sections "CLOCK TREE" > "$stamps/config/cts.mk"
+config_sections "ROUTING" > "$stamps/config/route.mk"
+config_sections "FINAL REPORT" > "$stamps/config/finish.mk"
+if [ "$(cat "$stamps"/config/*.mk | wc -l)" -ne "$(wc -l < flow/config.mk)" ]; then
+  echo "stamp.sh: flow/config.mk has lines outside the known sections" >&2
+  exit 2
+fi
+
+inputs_synth="$(ls rtl/*.sv) constraints/func.sdc"
 inputs_floorplan="flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl"
 inputs_place="flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl"
 inputs_cts="flow/scripts/clock_trunk.tcl flow/scripts/clock_repair.tcl constraints/shift.sdc"
@@ -33,7 +53,7 @@ previous=""
 number=1
 for name in $order; do
   files_var=inputs_$name
-  hash=$( { echo "$previous"; sha1sum ${!files_var}; } | sha1sum | cut -d' ' -f1)
+  hash=$( { echo "$previous"; sed 's/[[:space:]]*$//' "$stamps/config/$name.mk"; sha1sum ${!files_var}; } | sha1sum | cut -d' ' -f1)
   stamp=$stamps/$name.sha1
   if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
     stale=()
