@@ -65,6 +65,8 @@ ci:
 SIGNOFF_FLOW_THREADS ?= 8
 
 signoff:
+	$(MAKE) grt FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
+	$(MAKE) route
 	$(MAKE) finish FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_FLOW_THREADS) || status=1; \

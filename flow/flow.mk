@@ -43,9 +43,13 @@ grt:
 	bash flow/stamp.sh route $(FLOW_RESULTS)
 	$(ORFS) grt
 
+# Detailed routing is most of the flow's time, so it takes 14 threads when it
+# runs alone.
+ROUTE_THREADS ?= 14
+
 route:
 	bash flow/stamp.sh route $(FLOW_RESULTS)
-	$(ORFS) route
+	$(ORFS) route NUM_CORES=$(ROUTE_THREADS)
 
 finish:
 	bash flow/stamp.sh finish $(FLOW_RESULTS)
