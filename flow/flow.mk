@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record
+.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record views
 
 synth:
 	bash flow/stamp.sh synth $(FLOW_RESULTS)
@@ -77,3 +77,18 @@ flow-record:
 	openroad -gui -no_splash -exit $(CURDIR)/flow/scripts/picture.tcl
 	grep -h -A3 "report_tns\|report_wns\|report_design_area" $(FLOW_REPORTS)/3_detailed_place.rpt > runs/$(FLOW_RUN).txt
 	grep -h "Design area" $(FLOW_LOGS)/3_5_place_dp.log >> runs/$(FLOW_RUN).txt
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF, SDC and the abstract LEF of the final block, with one
+# Liberty timing model for each corner, each written in a session of its own
+# so that the fast model carries no slow-corner delay.
+VIEWS = $(CURDIR)/build/views
+
+views:
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(FLOW_RESULTS)/orcas_epc.lef $(FLOW_RESULTS)/orcas_epc_slow.lib $(FLOW_RESULTS)/orcas_epc_fast.lib $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)

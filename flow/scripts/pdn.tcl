@@ -28,7 +28,13 @@ add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitc
 add_pdn_ring -grid core -layers {M8 M9} -widths {0.5 0.5} -spacings {0.5 0.5} -core_offsets {0.6 0.6}
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# The default stack from a rail to M9 is as wide as the strap, so every
+# rail under a strap gets a 1.6 um bar on each layer from M3 to M8. On M3,
+# which runs vertical, those bars closed every track under the straps, and
+# the router left about 1,000 shorts to VDD and VSS there. Two columns of
+# cuts keep the stacks within a few tracks, and with a stack on every rail
+# under every strap they still carry the current.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
 # The default via arrays between M8 and M9 break the deck's cut spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
