@@ -63,3 +63,36 @@ cells without taps.
      - 79,725
      - 56.3% of the core
      - 03_tree_and_global_route_ad74dc4.rst
+   * - clock tree trials
+     - ad74dc4
+     - clock tree only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 04_clock_tree_structure.rst
+   * - route_906753e (stopped)
+     - 227063d (freeze), flow of 906753e
+     - detailed route, stopped at iteration 28
+     - -13.9 at global route
+     - -105 at global route
+     - +9.4 after the tree
+     - 0
+     - 467 router markers
+     - 75,223
+     - 55% of the core
+     - 05_route_wide_stacks.rst
+   * - route_4308ea7
+     - 227063d (freeze), flow of 4308ea7
+     - detailed route
+     - -0.44 at global route
+     - -0.79 at global route
+     - +9.8 after the tree
+     - 0
+     - 101 router markers at iteration 19
+     - 74,788
+     - 55% of the core
+     - 06_route_narrow_stacks.rst
