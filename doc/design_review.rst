@@ -6,8 +6,9 @@ it, working concrete cases through it. Each row gives the failing case, its
 severity, the fix that the plan took, and the test or run that covers it. Rows
 R1 to R17 come from the first review, rows S1 to S6 from a second reading of
 the plan. All bench runs named here pass, and runs/ holds the flow runs. The
-sign-off ir check (R8) and the insertion and skew script (R17) have not run
-yet, since the design is not yet routed.
+insertion and skew script (R17) passes after the clock tree of runs/06 but
+has not run on a routed design, and the sign-off ir check (R8) has not run
+yet, since no routed design has landed.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,8 @@ yet, since the design is not yet routed.
    * - R17
      - The clock from the corner had little insertion margin.
      - minor
-     - One root near the centre, stock builder below, clock wire estimated on M5, SLVT clock buffers counted in the share.
-     - own insertion and skew script after the clock tree
+     - The builder's root near the centre fed by one trunk buffer, SLVT tree buffers counted in the share, clock gates split to 16 registers with no tree below them, ungated registers delayed to match.
+     - scripts/clock_report.tcl after the tree and on the routed database (runs/04, runs/05)
    * - S1
      - A long horizontal edge is left behind by a pointer that walks by first column, so a staircase of line ends loses EPEs.
      - serious

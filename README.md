@@ -12,44 +12,55 @@ SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed orcas_epc, commit ad74dc4](runs/place_ad74dc4.png)
 
-The block is **not signed off**. It is placed at full size with its scan
-chains stitched, and its clock tree and global route (no overflow) meet setup
-and hold at both corners on placement parasitics. Detailed routing, GDS, the
-clock insertion and skew targets and the whole sign-off run are still open (see
-Status).
+The block is **not signed off**. The RTL is frozen at commit 227063d (see
+RTL freeze). The frozen RTL is placed at full size with its scan chains
+stitched. Its clock tree meets the insertion and skew targets, and global
+route has no overflow. Setup is 0.44 ps short at global route, on estimated
+parasitics. Detailed routing, GDS and the whole sign-off run in both modes are
+still open (see Status).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | at global route with the built tree: setup +13.2 ps, hold +7.2 ps (fast corner +4.9 ps), shift mode met; placement parasitics, not extracted | tree_grt_ad74dc4 (RTL of ad74dc4, flow of be6280f) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | at global route with the built tree: setup -0.44 ps (TNS -0.79 ps), hold +10.0 ps; estimated parasitics, not extracted | route_4308ea7 (runs/06) |
 | ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | constrained in constraints/func.sdc and constraints/shift.sdc; early sign-off passes sdc, constrained and exceptions in both modes | early run on place_ad74dc4 |
 | port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival | early run on place_ad74dc4 |
-| insertion delay, skew | 350 ps, 80 ps | 520 ps (SRAMs) and 499 ps (registers), skew 84.1 ps: both missed, estimates at global route without extraction; listed in signoff/pending | tree_grt_ad74dc4 |
-| SLVT share | at most 25% of cells | 5.5% | place_ad74dc4 |
-| scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, the ring flops behind one lockup latch, traced by make check-placed; 325 clock gates | CI dry run of commit be6280f's flow (placement) |
-| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, 52.1% at floorplan, 51.8% placed | place_ad74dc4 |
-| layers | signals M1 to M7, power M8 and M9 | MIN/MAX_ROUTING_LAYER M2/M7; rails M1/M2, M9 straps at 20 um, M8/M9 core ring | flow/config.mk |
+| insertion delay, skew | 350 ps, 80 ps | 343.7 ps at the registers, 331.5 ps at the SRAMs, skew 74.3 ps: met after the tree, clock wire estimated on M5, not extracted | route_4308ea7 (runs/06), scripts/clock_report.tcl |
+| SLVT share | at most 25% of cells | 6.5% | route_4308ea7, after the tree |
+| scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, the ring flops behind one lockup latch; 388 clock gates in the RTL, split into 773 in the layout | route_4308ea7 |
+| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, 52.2% at floorplan; die 29,265 um2 | RTL freeze (doc/plan.rst) |
+| layers | signals M1 to M7, power M8 and M9 | MIN/MAX_ROUTING_LAYER M2/M7; rails M1/M2, M9 straps at 20 um, M8/M9 core ring | flow/config.mk, flow/scripts/pdn.tcl |
 | static IR drop | 3% per rail with 2 mW per SRAM | not measured yet | |
-| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | sign-off function run, commit 25b3f48 |
-| bit-exact records | against the reference model | all 12 bench runs pass (23 s of simulation) | sign-off function run, commit 25b3f48 |
-| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | sign-off function run, commit 25b3f48 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off function run, commit 25b3f48 |
-| size | about 51,000 placed cells | 68,791 standard cells at placement (70,328 synthesized), 79,725 after the tree and hold repair, `EDGE_ENTRIES` = 16 | place_ad74dc4, tree_grt_ad74dc4 |
+| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | sign-off function run, commit 56866ae |
+| bit-exact records | against the reference model | all 12 bench runs pass (17.5 s of simulation); the synthesized netlist passes all 12 from three random starts and from all ones | sign-off function run, commit 56866ae; gatesim of the synthesized netlist, commit 4308ea7 |
+| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | sign-off function run, commit 56866ae |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off function run, commit 56866ae |
+| size | about 51,000 placed cells | 74,788 standard cells after the tree and hold repair, `EDGE_ENTRIES` = 16 | route_4308ea7 |
 
-The cell count is 35% above the plan's figure. The plan's unit estimates were
-low (runs/01_trial_placements.rst gives the breakdown); `EDGE_ENTRIES` sits at
-the low end of its accepted range, and the design is neither cut nor padded.
+The cell count is about 45% above the plan's figure. The plan's unit
+estimates were low (runs/01_trial_placements.rst gives the breakdown);
+`EDGE_ENTRIES` sits at the low end of its accepted range, and the design is
+neither cut nor padded. The sign-off function run (lock, design, bench,
+coverage, mutants) is the one that CI repeats on every landing.
+
+## RTL freeze
+
+The RTL is frozen at commit 227063d. From here on an RTL change needs a reason
+from a report, a review or a failing test. doc/plan.rst (Floorplan, RTL
+freeze) derives the outline at 52% utilization from the frozen netlist: core
+204.12 x 136.08 um (27,777 um2), die 208.44 x 140.40 um, **die_area_um2 =
+29,265**.
 
 ## Status
 
-No whole sign-off run has been made yet. signoff/pending lists the misses of
-the project's own clock report. These have not been run yet: detailed routing,
-GDS, the full sign-off in both modes (timing with extracted parasitics, power,
-IR drop, DRC, LVS, equivalence, gate-level simulation), and the project's own
-scan shift, insertion and skew scripts on a routed design. The four-state
-check runs in CI on the synthesized netlist and passes. RTL freeze is not
-declared.
+The whole sign-off run in both modes has not been made yet. Detailed routing
+of route_4308ea7 had 101 router markers left at its 19th iteration when this
+was written; runs/06 has its progress. The routed database, GDS, timing with
+extracted parasitics, power, IR drop, DRC, LVS, equivalence and gate-level
+simulation of the final netlist, and the project's own scan shift, insertion
+and skew scripts on the routed design are therefore still open. The four-state
+check runs in CI on the synthesized netlist and passes.
 
 ## Known weaknesses
 
@@ -65,7 +76,13 @@ declared.
   a cycle and is near-equivalent.
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
-- The cell count is 35% above the plan (see Targets).
+- The clock insertion delay meets its target by 6.3 ps on estimated clock
+  wire; extraction of the routed tree has not been run.
+- The locked limits give `cells = 102000`, twice the requirement's 51,000
+  placed cells, and no port budgets for the ready outputs, result_tready, the
+  shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
+  tightening only.
+- The cell count is about 45% above the plan (see Targets).
 
 ## Layout of the repository
 
@@ -104,5 +121,10 @@ four-state check (`make xcheck`). scripts/ci.sh runs these steps, prints
 `ci: N passed, N failed`, and exits non-zero if any step failed.
 
 Other targets: `make cases` regenerates tests/cases, `make lint`, `make synth`,
-`make floorplan`, `make place`. `build/` is a link to a folder under
+`make floorplan`, `make place`, `make cts`, `make grt`, `make route` (14
+threads), `make finish`, `make views` (GDS, netlist, SPEF, SDC, abstract LEF
+and a Liberty model for each corner in build/views) and `make signoff` (the
+flow to GDS, the whole sign-off and the project's own checks: four-state
+simulation, clock report and scan shift on the final design). Each flow stage
+is redone when the content of its inputs changes (flow/stamp.sh). `build/` is a link to a folder under
 /var/cache made by hand; a clean checkout builds into an ordinary folder.
