@@ -88,11 +88,11 @@ cells without taps.
    * - route_4308ea7
      - 227063d (freeze), flow of 4308ea7
      - detailed route
-     - -0.44 at global route
-     - -0.79 at global route
-     - +9.8 after the tree
+     - +2.3 signed off (-0.44 at global route)
      - 0
-     - 101 router markers at iteration 19
-     - 74,788
-     - 55% of the core
-     - 06_route_narrow_stacks.rst
+     - -10.6 (fast corner, signed off)
+     - 0
+     - 39 router markers after 64 iterations (42 in sign-off)
+     - 75,166
+     - 54.5% of the core
+     - 06_route_narrow_stacks.rst, 07_signoff_route_4308ea7.rst
