@@ -6,9 +6,9 @@ it, working concrete cases through it. Each row gives the failing case, its
 severity, the fix that the plan took, and the test or run that covers it. Rows
 R1 to R17 come from the first review, rows S1 to S6 from a second reading of
 the plan. All bench runs named here pass, and runs/ holds the flow runs. The
-insertion and skew script (R17) passes after the clock tree of runs/06 but
-has not run on a routed design, and the sign-off ir check (R8) has not run
-yet, since no routed design has landed.
+insertion and skew script (R17) ran on the routed design of runs/07, where
+insertion passes and skew misses by 0.9 ps, and the sign-off ir check (R8)
+ran there too and fails at 45.6%; both are in signoff/pending.
 
 .. list-table::
    :header-rows: 1

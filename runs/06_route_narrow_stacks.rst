@@ -85,8 +85,14 @@ Detailed route
      - 101
      - 687
      - 3.8
+   * - 63 (last)
+     - 39
+     - stopped at 28 with 467
+     - 4.1
 
 The markers left after ten iterations were minimum-area ("Rect Only")
 markers on M4 (78) and M5 (57), with six spacing markers and three rechecks,
 and no short. From iteration 16 on the router widened its search, and each
-iteration took longer while the count fell by a few markers.
+iteration took longer while the count fell by a few markers. The route took
+1 hour 55 minutes and ended with 39 minimum-area markers on M5; runs/07 has
+the sign-off of this design.

@@ -88,9 +88,9 @@ cells without taps.
    * - route_4308ea7
      - 227063d (freeze), flow of 4308ea7
      - detailed route
-     - +2.3 signed off (-0.44 at global route)
+     - +2.3 at sign-off (-0.44 at global route)
      - 0
-     - -10.6 (fast corner, signed off)
+     - -10.6 (fast corner, at sign-off)
      - 0
      - 39 router markers after 64 iterations (42 in sign-off)
      - 75,166

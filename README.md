@@ -10,33 +10,32 @@ every target edge, the features that printed wrongly (open, extra, missing) and
 any overrun. The block is `orcas_epc`, one flat ASAP7 block at 1.0 GHz with six
 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed orcas_epc, commit ad74dc4](runs/place_ad74dc4.png)
+![Routed orcas_epc, route_4308ea7](runs/route_4308ea7.png)
 
-The block is **not signed off**. The RTL is frozen at commit 227063d (see
-RTL freeze). The frozen RTL is placed at full size with its scan chains
-stitched. Its clock tree meets the insertion and skew targets, and global
-route has no overflow. Setup is 0.44 ps short at global route, on estimated
-parasitics. Detailed routing, GDS and the whole sign-off run in both modes are
-still open (see Status).
+The block is **not signed off**. The RTL is frozen at commit 227063d. The
+frozen RTL is routed to GDS (route_4308ea7), and the whole sign-off in both
+modes ran on it: 21 checks pass, and IR drop, DRC, routing, hold at the fast
+corner, clock slew, enable slew and two structure items fail (runs/07,
+signoff/pending). Setup is met at every corner.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | at global route with the built tree: setup -0.44 ps (TNS -0.79 ps), hold +10.0 ps; estimated parasitics, not extracted | route_4308ea7 (runs/06) |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +2.3 ps (SS), hold -10.6 ps at FF on 17 fakeram address inputs and -0.6 ps at one scan input: hold missed, in signoff/pending | sign-off run on route_4308ea7 (runs/07) |
 | ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | constrained in constraints/func.sdc and constraints/shift.sdc; early sign-off passes sdc, constrained and exceptions in both modes | early run on place_ad74dc4 |
 | port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival | early run on place_ad74dc4 |
-| insertion delay, skew | 350 ps, 80 ps | 343.7 ps at the registers, 331.5 ps at the SRAMs, skew 74.3 ps: met after the tree, clock wire estimated on M5, not extracted | route_4308ea7 (runs/06), scripts/clock_report.tcl |
-| SLVT share | at most 25% of cells | 6.5% | route_4308ea7, after the tree |
+| insertion delay, skew | 350 ps, 80 ps | routed and extracted: 317.0 ps at the registers, 295.2 ps at the SRAMs; skew 80.9 ps, missed by 0.9 ps (signoff/pending). Clock slew at the registers 81.8 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_4308ea7 (runs/07) |
+| SLVT share | at most 25% of cells | 6.6% | route_4308ea7, final database |
 | scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, the ring flops behind one lockup latch; 388 clock gates in the RTL, split into 773 in the layout | route_4308ea7 |
 | floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, 52.2% at floorplan; die 29,265 um2 | RTL freeze (doc/plan.rst) |
 | layers | signals M1 to M7, power M8 and M9 | MIN/MAX_ROUTING_LAYER M2/M7; rails M1/M2, M9 straps at 20 um, M8/M9 core ring | flow/config.mk, flow/scripts/pdn.tcl |
-| static IR drop | 3% per rail with 2 mW per SRAM | not measured yet | |
+| static IR drop | 3% per rail with 2 mW per SRAM | 45.6% on VDD, 34.6% on VSS, worst at the macros: missed (signoff/pending) | sign-off run on route_4308ea7 (runs/07) |
 | throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | sign-off function run, commit 56866ae |
-| bit-exact records | against the reference model | all 12 bench runs pass (17.5 s of simulation); the synthesized netlist passes all 12 from three random starts and from all ones | sign-off function run, commit 56866ae; gatesim of the synthesized netlist, commit 4308ea7 |
+| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist from three random starts and from all ones; the final netlist is proved equal to the synthesized one and matches the RTL | sign-off run on route_4308ea7 (runs/07) |
 | coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | sign-off function run, commit 56866ae |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off function run, commit 56866ae |
-| size | about 51,000 placed cells | 74,788 standard cells after the tree and hold repair, `EDGE_ENTRIES` = 16 | route_4308ea7 |
+| size | about 51,000 placed cells | 75,166 placed cells (70,554 synthesized), `EDGE_ENTRIES` = 16 | sign-off run on route_4308ea7 |
 
 The cell count is about 45% above the plan's figure. The plan's unit
 estimates were low (runs/01_trial_placements.rst gives the breakdown);
@@ -54,13 +53,19 @@ freeze) derives the outline at 52% utilization from the frozen netlist: core
 
 ## Status
 
-The whole sign-off run in both modes has not been made yet. Detailed routing
-of route_4308ea7 had 101 router markers left at its 19th iteration when this
-was written; runs/06 has its progress. The routed database, GDS, timing with
-extracted parasitics, power, IR drop, DRC, LVS, equivalence and gate-level
-simulation of the final netlist, and the project's own scan shift, insertion
-and skew scripts on the routed design are therefore still open. The four-state
-check runs in CI on the synthesized netlist and passes.
+The whole sign-off (`signoff run signoff/orcas_epc.toml`) ran in both modes
+on route_4308ea7 and ended SIGNOFF FAIL. Passed: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros,
+grid, power (50.0 mW), lvs, corners, parasitics, sdc, constrained,
+exceptions and goals. Failed, each in signoff/pending with its figure and in
+runs/07 with its diagnosis and planned fix: ir (45.6%), drc (W.3 markers from
+the clock's double-width rule, V6 spacing in the power stacks), routing (42
+minimum-area markers on the clk net at its pin), slack (hold at the fast
+corner), clocks (slew at the registers), electrical (enable slew of the split
+clock gates) and structure (interface bits that are constant or unread by
+definition, not yet listed under [[allow]]). The project's own checks on the
+final design: scan shift and the four-state run pass; the clock report
+misses skew by 0.9 ps. `make views` has not been run.
 
 ## Known weaknesses
 
@@ -76,8 +81,6 @@ check runs in CI on the synthesized netlist and passes.
   a cycle and is near-equivalent.
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
-- The clock insertion delay meets its target by 6.3 ps on estimated clock
-  wire; extraction of the routed tree has not been run.
 - The locked limits give `cells = 102000`, twice the requirement's 51,000
   placed cells, and no port budgets for the ready outputs, result_tready, the
   shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
