@@ -162,6 +162,13 @@ first beat carries another band number is read and dropped to its
 grid has not arrived by its first blurred row uses a zero background and gives
 one NO_BACKGROUND record.
 
+The block may hold ``background_tready`` low before the first beat of a grid.
+Once it has taken that beat, it takes every later beat of the grid in the cycle
+that it is offered. ``background_tready`` stays high from the cycle after the
+first beat's transfer until the transfer of the grid's ``background_tlast``,
+whether the grid is kept or dropped and whatever the result stream does. A core
+reset ends the grid, and while ``rst_n`` is low the reset rule below applies.
+
 Target-edge stream
 ------------------
 

@@ -37,9 +37,11 @@ starts with a kind nibble.
      - 68 bits
      - 67:64 kind, 63:0 record
 
-Kinds: 0 an item, 1 a core reset mark, 2 the end of the file, 4 (expected.hex
-only) the records of this segment are not compared, 5 (expected.hex only) the
-records of the band in bits 7:0 of this segment are not compared.
+Kinds: 0 an item, 1 a core reset mark, 2 the end of the file, 3 (background.hex
+only) the stream waits until the gray stream of its segment has sent the number
+of beats in bits 19:0, 4 (expected.hex only) the records of this segment are
+not compared, 5 (expected.hex only) the records of the band in bits 7:0 of this
+segment are not compared.
 
 The reset marks split every stream into segments. The bench plays segment k of
 all streams, and when the gray stream reaches its reset mark it pulses
@@ -56,6 +58,11 @@ apart unless the case tests the spacing.
 The bench compares each segment's records with the model's as a multiset, and
 checks that every BAND_END comes after all EDGE, MISSING, EXTRA, OPEN and
 TABLE_FULL records of its band.
+
+In every run a monitor holds ``background_tready`` to the interface's rule for
+the beats of a grid that has started (Background stream). It follows the
+transfers on the port, forgets the grid at a core reset, and fails the run with
+the cycle and the band number of the grid's first beat.
 
 The model reads only whole grids of eight beats. Where a case sends a grid that
 ends early, the generator gives the model a whole grid of the same band in its
@@ -97,8 +104,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - 128 features on one row (table full), combs that merge labels every eight rows, eight rows of 20 dots that each close at one row end; ``result_tready`` high one cycle in sixteen at random
      - every record; the records of each row of dots back up into the tracer, and each must leave exactly once
    * - ``+test=overrun``
-     - ``result_tready`` low for 3,000 cycles, then a clean band
-     - OVERRUN in the stalled band, the next band exact
+     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full
+     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND)
    * - ``+test=one_band``
      - one band, then flush rows; features that cross the band border
      - every record leaves, including BAND_END
@@ -112,9 +119,9 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off's draw survive every run. Two of them cannot
-change any port, and the third changes only the timing of
-``background_tready``, which the interface leaves free. The README lists them.
+Two mutants of the sign-off's draw survive every run, and neither can change
+any port. The README lists them. A third, in the background input, survived
+until the bench checked ``background_tready`` inside a grid, and is now caught.
 
 Band-edge masking in the dose line buffer. For each beat the line buffer
 forms the nine vertical taps of one output row and sets to zero every tap that
@@ -161,13 +168,32 @@ Both flags are cleared together when BAND_END is taken. A monitor in the
 tracer during all twelve runs saw both set in the same cycle in every band.
 
 Dropped grid in the background input. A grid whose first beat carries another
-band number is dropped to its ``background_tlast``. The mutant pauses the drop
-after the first beat until the BAND_MISMATCH record has been taken, which is
-at least one cycle and lasts as long as the result stream is stalled. A
-dropped grid needs no buffer, and its record is written at the first beat in
-both designs, so the same grids are taken with the same records. Only the
-next grid can arrive later by the length of the pause. The interface gives no
-rule for ``background_tready`` outside reset, and does not fix to the cycle
-when a band's first blurred row needs its grid, so no check written from it
-can tell the two apart. The mutant would fall to a check of such a rule, for
-example that the rest of a dropped grid is read at one beat a cycle.
+band number is dropped to its ``background_tlast``. The mutant holds
+``dropping_next`` at 0 in ``ready_next``, so the drop pauses after the first
+beat until the BAND_MISMATCH record has been taken. The pause is at least one
+cycle and lasts as long as the result stream is stalled. It survived while the
+interface gave no rule for ``background_tready`` once a grid had started. The
+front end must not wait on the back end, so the interface now requires the rest
+of a started grid to be taken as it is offered (Background stream), and the
+grid monitor of the bench checks this in every run.
+
+The overrun case drops the grid of band 7 about 1,000 cycles into its result
+stall. In a scratch copy of the bench that printed the record handshake, the
+grid's eight beats were taken in cycles 3,124 to 3,131, while its record waited
+behind the full output FIFO until cycle 5,148, after the stall had ended. Band
+1's grid followed in the next cycle, and band 1 gives no NO_BACKGROUND.
+
+We checked that the monitor fails a design with this fault, both with
+``dropping_next`` replaced by ``(dropping_next & record_free)`` in a scratch
+copy of rtl/epc_background_input.sv and with the sign-off's own mutant switched
+on in its mutation bench. In both, core_reset fails at the first stale grid
+after its reset and overrun at the grid of band 7. The other ten runs pass with
+the scratch copy.
+
+.. code-block:: text
+
+   BENCH FAIL background_tready low in cycle 25610 before beat 1 of the grid of band 2, whose beat 0 was taken in cycle 25609
+   BENCH FAIL background_tready low in cycle 3125 before beat 1 of the grid of band 7, whose beat 0 was taken in cycle 3124
+
+The mutation run stops at the first failing run and counts the mutant as caught
+by core_reset. Every run passes on the design as it is.

@@ -690,7 +690,7 @@ def case_streams(folder):
     segments = []
     for k in range(len(gray)):
         gray_beats = [((w >> 9) & 3, (w >> 8) & 1, w & 0xFF) for w in gray[k]]
-        background_beats = [((w >> 32) & 1, w & 0xFFFFFFFF) for w in background[k]]
+        background_beats = [((w >> 32) & 1, w & 0xFFFFFFFF) for w in background[k] if w >> 36 != 3]
         edge_words = [w & ((1 << 64) - 1) for w in edges[k]]
         ring_frames = [((w >> 24) & 0xFFFFF, (w >> 22) & 3, (w >> 16) & 0x3F, (w >> 8) & 0xFF, w & 0xFF)
                        for w in ring[k]]

@@ -14,6 +14,7 @@ CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 KIND_RESET = 1
 KIND_END = 2
+KIND_HOLD = 3
 KIND_SEGMENT_SKIPPED = 4
 KIND_BAND_SKIPPED = 5
 
@@ -240,6 +241,7 @@ class Segment:
     def __init__(self):
         self.gray = []
         self.background = []
+        self.background_holds = {}      # gray beat that a background beat waits for, by index
         self.edges = []
         self.ring = []
         self.model_background = None
@@ -337,11 +339,20 @@ def write_hex(path, width, segments, notes=()):
     path.write_text("\n".join(lines) + "\n")
 
 
+def background_words(segment):
+    words = []
+    for index, (last, data) in enumerate(segment.background):
+        if index in segment.background_holds:
+            words.append((KIND_HOLD << 36) | segment.background_holds[index])
+        words.append((last << 32) | data)
+    return words
+
+
 def write_case(case, results, directory, edge_entries):
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
     gray = [[(user << 9) | (last << 8) | data for user, last, data in s.gray] for s in case.segments]
-    background = [[(last << 32) | data for last, data in s.background] for s in case.segments]
+    background = [background_words(s) for s in case.segments]
     edges = [list(s.edges) for s in case.segments]
     ring = [[(beat << 24) | (operation << 22) | (hop << 16) | (address << 8) | data
              for beat, operation, hop, address, data in sorted(s.ring, key=lambda frame: frame[0])]
@@ -827,6 +838,12 @@ def case_overrun():
     segment.add_band(dots_band())
     segment.background += grid_beats(0, smooth_grid(60, 90))
     segment.skipped_bands.add(0)
+
+    # The bench stalls the result stream for 3,000 cycles from the first record after gray
+    # beat 2,048. A grid of a wrong band offered at beat 3,072 is dropped while its record
+    # waits behind a full output FIFO, and band 1's grid must still follow in time.
+    segment.background_holds[len(segment.background)] = 3072
+    segment.background += grid_beats(7, smooth_grid(90, 140))
     # Eight more flush rows give the back end time to catch up before the
     # clean band, because a stall of 3,000 cycles exceeds the FIFO's 2,304.
     segment.add_flush(3 * model.FLUSH_ROWS)

@@ -19,6 +19,7 @@ module orcas_epc_tb;
   localparam logic [3:0] KIND_ITEM = 4'd0;
   localparam logic [3:0] KIND_RESET = 4'd1;
   localparam logic [3:0] KIND_END = 4'd2;
+  localparam logic [3:0] KIND_HOLD = 4'd3;
   localparam logic [3:0] KIND_SKIP_SEGMENT = 4'd4;
   localparam logic [3:0] KIND_SKIP_BAND = 4'd5;
 
@@ -158,6 +159,10 @@ module orcas_epc_tb;
   int band_first_beat [256];                // gray beat at which each band of the segment began
   int core_cycle = 0;
   int last_progress = 0;
+  bit grid_open = 1'b0;                     // first beat of a grid taken, background_tlast not yet
+  logic [7:0] grid_band = '0;               // band number on that first beat
+  int grid_beats = 0;
+  int grid_start_cycle = 0;
 
   // RESET STATE
   int core_high_edges = 0;                  // posedges with rst_n high, up to 2
@@ -318,7 +323,8 @@ module orcas_epc_tb;
         ended = (kind == KIND_END);
       end else if (kind == 4'hF) begin
         fail($sformatf("%s ends at word %0d without an end mark", file_name(file), index));
-      end else if (kind != KIND_ITEM && !(file == EXPECTED_FILE && (kind == KIND_SKIP_SEGMENT || kind == KIND_SKIP_BAND))) begin
+      end else if (kind != KIND_ITEM && !(file == BACKGROUND_FILE && kind == KIND_HOLD)
+                   && !(file == EXPECTED_FILE && (kind == KIND_SKIP_SEGMENT || kind == KIND_SKIP_BAND))) begin
         fail($sformatf("%s word %0d has kind %0d", file_name(file), index, kind));
       end
     end
@@ -481,6 +487,10 @@ module orcas_epc_tb;
         if (!gray_tready) begin
           fail($sformatf("gray_tready low out of reset in cycle %0d", core_cycle));
         end
+        if (grid_open && !background_tready) begin
+          fail($sformatf("background_tready low in cycle %0d before beat %0d of the grid of band %0d, whose beat 0 was taken in cycle %0d",
+                         core_cycle, grid_beats, grid_band, grid_start_cycle));
+        end
         // The streams offer a beat from the first cycle after reset. Only gray_tready
         // must take it at once, the others get a few cycles.
         if (first_cycle_check) begin
@@ -491,6 +501,27 @@ module orcas_epc_tb;
                            READY_LIMIT, background_tready, edge_tready));
           end
         end
+      end
+    end
+  end
+
+  // BACKGROUND GRID MONITOR
+  // Transfers are seen at the rising edge, where background_tready still holds the value
+  // judged at the falling edge before it. The first transfer after a reset or after a
+  // background_tlast starts a grid.
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (!rst_n) begin
+        grid_open = 1'b0;
+      end else if (background_tvalid && background_tready) begin
+        if (!grid_open) begin
+          grid_band = background_tdata[31:24];
+          grid_start_cycle = core_cycle;
+          grid_beats = 0;
+        end
+        grid_beats++;
+        grid_open = !background_tlast;
       end
     end
   end
@@ -681,11 +712,17 @@ module orcas_epc_tb;
       @(negedge clk);
       if (index >= stop || !rst_n || (stop_streams && !presented)) break;
       if (!presented) begin
+        // hold words wait for the gray stream
+        word = background_words[index];
+        if (word[39:36] == KIND_HOLD) begin
+          background_tvalid = 1'b0;
+          if (gray_beats >= int'(word[19:0]) || gray_done) index++;
+          continue;
+        end
         if (gaps != 0 && $urandom_range(0, 3) == 0) begin
           background_tvalid = 1'b0;
           continue;
         end
-        word = background_words[index];
         background_tdata = word[31:0];
         background_tlast = word[32];
         background_tvalid = 1'b1;

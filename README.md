@@ -81,12 +81,9 @@ no release is declared yet.
 
 ## Known weaknesses
 
-- One mutant survives the bench, and two more are shown equivalent in
-  doc/verification.rst (Surviving mutants): the band-edge masking of the dose
-  line buffer and the tracer's band-end condition. The survivor pauses a
-  dropped background grid until its BAND_MISMATCH record has left. It changes
-  only the timing of `background_tready`, for which the interface gives no
-  rule outside reset.
+- Two mutants survive the bench, and doc/verification.rst (Surviving
+  mutants) shows both equivalent: the band-edge masking of the dose line
+  buffer and the tracer's band-end condition.
 - The IR figure assumes 20 um bump pads on the two 50 um arrays
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
