@@ -4,11 +4,12 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/orcas_epc.toml
 
-.PHONY: help cases check-cases model-test lint ci ci-model ci-function ci-place ci-flow early signoff
+.PHONY: help cases check-cases model-test lint ci ci-model ci-function ci-place ci-flow early signoff release
 
 help:
 	@echo "make ci          continuous-integration checks (README)"
 	@echo "make signoff     the flow to GDS, the whole sign-off and the own checks"
+	@echo "make release     make signoff under the release bars, then make views"
 	@echo "make cases       regenerate tests/cases from the reference model"
 
 # TEST CASES
@@ -63,12 +64,21 @@ ci:
 # the project's own checks on the final netlist and database.
 
 SIGNOFF_FLOW_THREADS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) grt FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
 	$(MAKE) route
 	$(MAKE) finish FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_FLOW_THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_FLOW_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
+
+# RELEASE
+# The same run with the release bars, under which an open item fails, and
+# then the hand-off views of its database.
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) views

@@ -452,6 +452,26 @@ def port_timing(pins, port, load):
     return worst
 
 
+def print_pins(lef, reference):
+    print("views_check: pins by group, um along the edge, die coordinates")
+    groups = {}
+    for name, pin in lef["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        port = BIT.match(name).group(1) if BIT.match(name) else name
+        if port not in reference:
+            continue
+        edge = reference[port]["edge"]
+        group = groups.setdefault((port.split("_")[0], edge), {"layers": set(), "along": []})
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            group["layers"].add(layer)
+            group["along"] += [y1, y2] if edge in ("west", "east") else [x1, x2]
+    for (prefix, edge), group in sorted(groups.items(), key=lambda item: (item[0][1], min(item[1]["along"]))):
+        axis = "y" if edge in ("west", "east") else "x"
+        print(f"  {prefix + '*':13} {edge:6} {','.join(sorted(group['layers'])):6} "
+              f"{axis} = {min(group['along']):.2f} to {max(group['along']):.2f}")
+
+
 def print_summary(libraries, reference, loads):
     print("views_check: worst over the bits, ps; outputs at the SDC load, max of rise and fall")
     print(f"  {'port':18} {'clock':13}" + "".join(f"{corner + ' ' + key:>12}" for corner in CORNERS
@@ -548,6 +568,7 @@ def main():
     print(f"views_check: {len(reference)} ports agree in the LEF, both Liberty models, the netlist and both SPEF; "
           f"{patterns} port patterns of the SDCs match; outline {width:g} x {height:g} um equals the die; "
           f"pins on their planned edges; VDD and VSS on M8 and M9")
+    print_pins(lef, reference)
     print_summary(libraries, reference, output_loads(os.path.join(views, f"{DESIGN}_func.sdc")))
     return 0
 

@@ -148,7 +148,8 @@ of doc/interface.rst), `make power-sources` (the feed points of the
 run records, after a sign-off run), `make floorplan-picture` and
 `make signoff` (the flow to GDS, the whole sign-off and the project's own
 checks: four-state simulation, clock report and scan shift on the final
-design). flow/scripts/hold_classes.tcl counts hold buffers by path class
+design) and `make release` (`make signoff` with the release bars of the
+sign-off, under which any open item fails, then `make views`). flow/scripts/hold_classes.tcl counts hold buffers by path class
 (`HOLD_DB=... openroad -exit flow/scripts/hold_classes.tcl`). Each flow stage
 is redone when the content of its inputs changes (flow/stamp.sh). `build/` is a link to a folder under
 /var/cache made by hand; a clean checkout builds into an ordinary folder.
