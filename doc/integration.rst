@@ -7,19 +7,18 @@ it needs to place, connect, time and feed the block. The ports and their
 behaviour are specified in doc/interface.rst, and the clocking and floorplan
 are derived in doc/plan.rst.
 
-Each figure names the run that made it. The pins, clock, power and Liberty
-figures come from route_de831db. The later runs changed the power grid, the
-scan order and the clock gate copies, so those figures are due to be renewed
-from the final run. The supply figures come from route_20f3902, the run of
-the grid on M8 and M9 alone.
+Each figure names the run that made it. Unless a figure says otherwise it
+comes from the release database of route_20f3902 (runs/14): the views that
+``make views`` wrote from it, and the sign-off run with the release bars on
+it.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into build/views and then runs
-scripts/views_check.py, which fails unless the LEF, both Liberty models, the
-netlist, both SPEF files and the SDCs carry the same ports as the port table
-of doc/interface.rst, the LEF outline equals the die of the final DEF, every
+scripts/views_check.py (``make release`` runs both after the sign-off). The
+check fails unless the LEF, both Liberty models, the netlist, both SPEF files
+and the SDCs carry the same ports as the port table of doc/interface.rst, the LEF outline equals the die of the final DEF, every
 pin lies on its planned edge and the supply pins lie on M8 and M9.
 
 .. list-table::
@@ -56,7 +55,7 @@ The die is 208.44 x 140.40 um (29,265 um2) with its origin at the lower left
 corner. The core is inset by 2.16 um on every side. The LEF ``SIZE`` equals the
 die.
 
-.. list-table:: Pins by edge, route_de831db
+.. list-table:: Pins by edge, route_20f3902
    :header-rows: 1
 
    * - ports
@@ -66,23 +65,23 @@ die.
    * - ``gray_*``
      - west
      - M4
-     - y = 104.94 to 106.09
+     - y = 104.93 to 106.10
    * - ``background_*``
      - west
      - M4
-     - y = 32.17 to 35.44
+     - y = 32.16 to 35.45
    * - ``edge_*``
      - north
      - M5
-     - x = 151.60 to 168.20
+     - x = 151.58 to 168.22
    * - ``result_*``
      - east
      - M4
-     - y = 2.12 to 118.76
+     - y = 2.11 to 118.78
    * - ``ring_*``, ``rst_n``, ``scan_*``
      - south
      - M5
-     - x = 3.76 to 87.47
+     - x = 3.74 to 87.48
    * - ``clk``
      - south
      - M5
@@ -108,31 +107,33 @@ spine ends. One SLVT BUFx12 at the pin drives the trunk to the tree's root near
 the core centre. The chip must deliver ``clk`` to that pin, and the latency of
 its own spine adds to the figures below.
 
-.. list-table:: Insertion delay of clk from the clk pin, route_de831db
+.. list-table:: Insertion delay of clk from the clk pin, route_20f3902
    :header-rows: 1
 
    * - corner
      - mean arrival at the registers (sign-off)
      - range in the Liberty model
    * - SS
-     - 246.6 ps
-     - 215.3 to 292.5 ps
+     - 260.4 ps
+     - 236.3 to 320.9 ps
    * - TT
-     - 195.4 ps
+     - 205.9 ps
      -
    * - FF
-     - 168.0 ps
-     - 145.4 to 199.8 ps
+     - 176.4 ps
+     - 160.6 to 215.5 ps
 
-At SS the latest register sees the clock 296.3 ps after the pin and the SRAMs
-284.7 ps, with 53.2 ps of skew, against the targets of 350 ps and 80 ps. The
-port registers lie within 17.4 ps of the mean arrival.
+At SS the latest register sees the clock 298.3 ps after the pin and the
+latest SRAM 320.4 ps, with 30.8 ps of skew over the registers, against the
+targets of 350 ps and 80 ps (scripts/clock_report.tcl). The port registers lie
+within 16.5 ps of the mean arrival (sign-off's port skew).
 
 The configuration ring clock ``ring_clk`` (8.000 ns, asynchronous to ``clk``)
 enters on the south edge at x = 63.47 um and reaches the ring node's flops,
 its reset synchronizer and the scan lockup latch through a small tree of its
-own. Its mean arrival is 75.4 ps at SS, 57.4 ps at TT and 47.2 ps at FF
-(route_de831db). The chip distributes ``ring_clk`` to all eight blocks.
+own. Its mean arrival is 91.0 ps at SS, 68.2 ps at TT and 55.7 ps at FF
+(route_20f3902). The chip distributes
+``ring_clk`` to all eight blocks.
 
 Both clocks were closed with 30 ps of setup and 8 ps of hold uncertainty and
 5% OCV.
@@ -149,7 +150,7 @@ whose clock arrives nearest the mean as its reference pin
 
 * An input with a budget B must be settled at the pin no later than B after
   the clock edge reaches the block's registers on average. At SS in
-  route_de831db that is B + 246.6 ps after the edge at the ``clk`` pin.
+  route_20f3902 that is B + 260.4 ps after the edge at the ``clk`` pin.
 * An output with a budget B is valid at the pin T - B after that mean arrival,
   where T is the period, and the remaining B belongs to the chip.
 
@@ -194,7 +195,7 @@ clock-to-output figures per port are below, the worst over each port's bits,
 with outputs at the loads above. A negative setup means that the data may
 arrive after the clock edge at the clock pin.
 
-.. list-table:: Liberty models of route_de831db (ps)
+.. list-table:: Liberty models of route_20f3902 (ps)
    :header-rows: 1
 
    * - port
@@ -207,183 +208,183 @@ arrive after the clock edge at the clock pin.
      - FF clock to output
    * - ``gray_tdata``
      - clk
-     - -113.0
-     - 178.1
+     - -104.4
+     - 157.2
      -
-     - -90.7
-     - 127.5
+     - -94.0
+     - 125.8
      -
    * - ``gray_tvalid``
      - clk
-     - -35.5
-     - 162.6
+     - -83.2
+     - 184.8
      -
-     - -49.3
-     - 122.0
+     - -82.5
+     - 135.5
      -
    * - ``gray_tlast``, ``gray_tuser``
      - clk
-     - -78.2
-     - 126.6
+     - -101.6
+     - 150.9
      -
-     - -77.5
-     - 107.2
+     - -93.5
+     - 121.7
      -
    * - ``gray_tready``
      - clk
      -
      -
-     - 529.8
+     - 537.4
      -
      -
-     - 337.7
+     - 341.8
    * - ``background_tdata``
      - clk
-     - 212.5
-     - 179.7
+     - 250.7
+     - 169.9
      -
-     - 84.8
-     - 132.8
+     - 86.4
+     - 130.7
      -
    * - ``background_tvalid``
      - clk
-     - 221.9
-     - 124.7
+     - 192.8
+     - 154.3
      -
-     - 81.7
-     - 113.0
+     - 53.4
+     - 126.0
      -
    * - ``background_tlast``
      - clk
-     - 62.7
-     - 108.5
+     - 28.4
+     - 143.4
      -
-     - -0.2
-     - 113.3
+     - -30.0
+     - 121.3
      -
    * - ``background_tready``
      - clk
      -
      -
-     - 542.4
+     - 500.8
      -
      -
-     - 345.7
+     - 320.6
    * - ``edge_tdata``
      - clk
-     - -88.0
-     - 151.0
+     - -92.2
+     - 157.5
      -
-     - -86.8
-     - 126.0
+     - -89.0
+     - 127.8
      -
    * - ``edge_tvalid``
      - clk
-     - 79.0
-     - 129.4
+     - 96.8
+     - 164.2
      -
-     - 8.4
-     - 106.7
+     - 11.9
+     - 129.5
      -
    * - ``edge_tready``
      - clk
      -
      -
-     - 543.4
+     - 548.8
      -
      -
-     - 338.7
+     - 351.1
    * - ``result_tdata``
      - clk
      -
      -
-     - 495.5
+     - 526.5
      -
      -
-     - 299.6
+     - 326.5
    * - ``result_tvalid``
      - clk
      -
      -
-     - 581.3
+     - 541.1
      -
      -
-     - 360.3
+     - 345.6
    * - ``result_tlast``
      - clk
      -
      -
-     - 446.5
+     - 386.0
      -
      -
-     - 280.7
+     - 238.3
    * - ``result_tready``
      - clk
-     - 25.7
-     - 168.3
+     - 34.0
+     - 179.7
      -
-     - -8.0
-     - 118.8
+     - 18.0
+     - 116.9
      -
    * - ``ring_in_data``
      - ring_clk
-     - 258.4
-     - 1.0
+     - 258.9
+     - 17.8
      -
-     - 131.2
-     - 10.8
+     - 129.5
+     - 21.3
      -
    * - ``ring_in_frame``
      - ring_clk
-     - 245.5
-     - -11.9
+     - 238.2
+     - 4.1
      -
-     - 127.3
-     - 5.4
+     - 121.1
+     - 15.2
      -
    * - ``ring_out_data``
      - ring_clk
      -
      -
-     - 260.1
+     - 337.4
      -
      -
-     - 145.6
+     - 176.7
    * - ``ring_out_frame``
      - ring_clk
      -
      -
-     - 256.8
+     - 336.3
      -
      -
-     - 141.0
+     - 172.5
    * - ``scan_en``
      - clk
-     - 1,058.9
-     - 168.1
+     - 868.4
+     - 161.5
      -
-     - 662.9
-     - 122.3
+     - 561.6
+     - 119.3
      -
    * - ``scan_in``
      - clk, ring_clk
-     - -17.2
-     - 198.1
+     - 0.6
+     - 204.6
      -
-     - -15.7
-     - 135.6
+     - -7.5
+     - 140.5
      -
    * - ``scan_out``
      - clk
      -
      -
-     - 523.1
+     - 506.1
      -
      -
-     - 339.4
+     - 335.5
 
-``rst_n`` and ``ring_rst_n`` appear in the models with recovery arcs only
-(-243.7 ps and -60.8 ps at SS). ``edge_tlast`` has no arc, since the block
+``rst_n`` and ``ring_rst_n`` appear in the models with one setup arc each,
+on the rising edge that releases the reset (-233.8 ps and -71.2 ps at SS). ``edge_tlast`` has no arc, since the block
 does not read it.
 
 Supplies
@@ -443,14 +444,14 @@ block's, so the chip's own share is its total budget less the block's.
 Power
 -----
 
-The block draws 52.4 mW in the workload run (sustained dense bands at 1 GHz,
+The block draws 54.4 mW in the workload run (sustained dense bands at 1 GHz,
 functional mode, TT corner, extracted parasitics), of which 37.0 mW is in the
-SRAM macros, 9.4 mW in the clock network and 1.0 mW is leakage
-(route_de831db). Sign-off adds 2 mW for each macro to the power that the
+SRAM macros, 11.3 mW in the clock network and 1.0 mW is leakage
+(route_20f3902). Sign-off adds 2 mW for each macro to the power that the
 macro's own Liberty model gives for the run's activity, as the specification
 requires.
 
-.. list-table:: SRAM macro power in the workload run, route_de831db (mW)
+.. list-table:: SRAM macro power in the workload run, route_20f3902 (mW)
    :header-rows: 1
 
    * - instance
@@ -459,8 +460,8 @@ requires.
      - with 2 mW added
    * - ``u_dose_line_buffer.u_dose_a.u_macro``
      - fakeregfile_128x64
-     - 5.52
-     - 7.52
+     - 5.51
+     - 7.51
    * - ``u_dose_line_buffer.u_dose_b.u_macro``
      - fakeregfile_128x64
      - 5.51
@@ -517,16 +518,16 @@ hold miss.
 In shift mode ``scan_en`` is 1, every clock gate is open, and the tester pulses
 both ``clk`` and ``ring_clk`` at 5.000 ns (200 MHz). The scan ports have 40% of
 that period outside the block. A scan shift simulation through all 16 chains
-passes on the final netlist of route_de831db.
+passes on the final netlist of route_20f3902.
 
 Sign-off holds ``scan_en`` at a constant in each mode (0 in func, 1 in shift),
 so it does not time the switch between shift and capture. The flow bounds the
 paths from ``scan_en`` to 5 ns, and the Liberty models give its setup and hold
-at ``clk`` (1,058.9 ps and 168.1 ps at SS, 662.9 ps and 122.3 ps at FF) and its
-setup at ``ring_clk`` (688.3 ps at SS). The chip's test controller must
-therefore change ``scan_en`` at least 1.06 ns before the next rising edge of
-``clk`` at the block's pin (0.69 ns for ``ring_clk``), and no sooner than
-0.17 ns after the previous one. It must hold ``scan_en`` at 0 in functional
+at ``clk`` (868.4 ps and 161.5 ps at SS, 561.6 ps and 119.3 ps at FF) and its
+setup at ``ring_clk`` (500.2 ps at SS). The chip's test controller must
+therefore change ``scan_en`` at least 0.87 ns before the next rising edge of
+``clk`` at the block's pin (0.50 ns for ``ring_clk``), and no sooner than
+0.16 ns after the previous one. It must hold ``scan_en`` at 0 in functional
 operation.
 
 Resets
@@ -588,7 +589,7 @@ handshake, with an access in the first cycle after each reset. It requires
 ``edge_tready`` within 8 cycles, and a frame taken in the first ring cycle
 after release. These tests (core_reset, ring_reset and both_resets) pass on the
 RTL and, from three random starts and from all ones, on the synthesized and the
-final netlists of route_de831db. The exact first cycles of
+final netlists of route_20f3902 (release sign-off). The exact first cycles of
 ``background_tready`` and ``edge_tready`` come from the RTL and from a short
 zero-delay simulation of the final netlist of route_de831db, in which
 ``rst_n`` rose between two edges and the two ready outputs were first sampled
@@ -643,19 +644,18 @@ passes it on with the operation set to none. The ring master must:
 The ring ports were closed to 40% of the ring period outside the block on
 each side. The path from one block's ``ring_out_*`` to the next block's
 ``ring_in_*`` is the chip's. At SS the models give ``ring_out_*`` valid
-260.1 ps after the ``ring_clk`` edge at the pin and a setup of 258.4 ps at
+337.4 ps after the ``ring_clk`` edge at the pin and a setup of 258.9 ps at
 ``ring_in_*``, so the wire has most of the 8 ns period, less the chip's
-``ring_clk`` skew between the two blocks. Hold at ``ring_in_*`` is 10.8 ps at
+``ring_clk`` skew between the two blocks. Hold at ``ring_in_*`` is 21.3 ps at
 FF, and that skew counts against it as well.
 
 Not signed off or estimated
 ---------------------------
 
-* route_20f3902 is signed off (SIGNOFF PASS after a run with ``--record``),
-  but the views of this note have not yet been rebuilt from it.
-* The views (LEF, Liberty, SPEF) and the pin, clock and Liberty figures
-  above are those of route_de831db. ``make views`` has not yet run on the
-  database of route_20f3902.
+* The first cycles of ``background_tready`` and ``edge_tready`` after a core
+  reset were read from a zero-delay simulation of the netlist of
+  route_de831db, which was not repeated on route_20f3902. The reset tests of
+  the testbench pass on the final netlist of route_20f3902.
 * Every timing figure through an SRAM macro and every macro power rests on the
   kit's typical-only macro models and is an estimate.
 * The power figures are at TT with the workload's activity. The Liberty

@@ -162,3 +162,14 @@ cells without taps.
      - 75,752
      - 56.4% of the core
      - 13_route_20f3902.rst
+   * - route_20f3902, rebuilt
+     - 227063d (freeze), flow of 20f3902, clean checkout of 518b456
+     - make signoff to GDS; sign-off with the release bars and make views at aebcc16
+     - +6.0 at sign-off (-18.2 before the ECO)
+     - 0
+     - +5.2 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 75,752
+     - 56.4% of the core
+     - 14_release_1_0.rst

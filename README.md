@@ -12,22 +12,22 @@ SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Floorplan of orcas_epc, route_20f3902: the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_20f3902_floorplan.png)
 
-The block is **signed off** at its targets. `make signoff` from a clean
-checkout of commit 20f3902, with an empty build/, built it to GDS in 114
-minutes, and its sign-off passed every check but `record`, which found the
-power 4% above the figure that runs/signoff.csv held from the run before
-(route_0fade39). The sign-off was repeated on the same database with
-`--record` and ends in **SIGNOFF PASS orcas_epc** (28 passed, runs/13), and
-runs/signoff.csv now holds its figures. The project's own checks (clock
-report, scan shift on every chain, four-state run) pass. The pending list is
-empty.
+The block is **signed off** at its targets and **released as 1.0** at
+commit aebcc16 (Release below). Its database is route_20f3902, which
+`make signoff` built to GDS from a clean checkout with an empty build/, and
+which a second clean build on another machine reproduced in every figure that
+we compared. The
+sign-off with the release bars ends in **SIGNOFF PASS orcas_epc** (29
+passed, runs/14), the project's own checks (clock report, scan shift on every
+chain, four-state run) pass, the hand-off views agree, and the pending list
+is empty.
 
 ## Targets and results
 
-Figures are from the sign-off run on route_20f3902 (RTL 227063d, flow of commit
-20f3902, runs/13) unless the row says otherwise. Figures on paths
-through the SRAM macros rest on abstracts with a typical-only Liberty and are
-estimates.
+Figures are from the release sign-off of route_20f3902 (RTL 227063d, flow of
+commit 20f3902, runs/13 and runs/14) unless the row says otherwise. Figures
+on paths through the SRAM macros rest on abstracts with a typical-only
+Liberty and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ estimates.
 | throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_20f3902 sign-off (bench) |
 | bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_20f3902 sign-off (bench, gatesim, equiv) |
 | coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | route_20f3902 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 90% of control | route_20f3902 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 95% of control; the two survivors are shown equivalent | route_20f3902 release sign-off |
 | power | (reported) | 54.4 mW in the workload run, 37.0 mW of it in the macros | route_20f3902 sign-off |
 | size | about 51,000 placed cells | 75,752 placed cells (70,554 synthesized, 4,636 hold buffers), `EDGE_ENTRIES` = 16 | route_20f3902 sign-off |
 
@@ -63,21 +63,39 @@ freeze) derives the outline at 52% utilization from the frozen netlist: core
 
 ## Status
 
-Signed off on route_20f3902 (runs/13): setup, hold, clocks, IR drop, DRC,
-LVS, equivalence, gate-level simulation, power and the function checks in
-both modes. Power stands on M8 and M9 alone (runs/11); `make check-placed`
-fails on a supply strap on M3 to M7, and failed so on the M7 grid of
-route_de831db. The V1.S.2 marker of route_de831db is gone.
+Signed off on route_20f3902 (runs/13, runs/14): setup, hold, clocks, IR
+drop, DRC, LVS, equivalence, gate-level simulation, power and the function
+checks in both modes. Power stands on M8 and M9 alone (runs/11); `make
+check-placed` fails on a supply strap on M3 to M7, and failed so on the M7
+grid of route_de831db. The V1.S.2 marker of route_de831db is gone.
 
 The way there: route_0fade39, the first clean-checkout run with the new grid,
 failed on one hold endpoint, clock slew at one gate and five DRC rules of the
 new grid (runs/12); each was fixed in the script of the step that made it,
 and route_20f3902 is the clean-checkout run with those fixes.
 
-Open, and not part of this sign-off: `make views` has not run on the
-database of route_20f3902, so the hand-off views and the pin, clock, power
-and Liberty figures of doc/integration.rst are still those of route_de831db;
-no release is declared yet.
+Nothing is open in the sign-off. What sign-off does not cover, or covers only
+as an estimate, is listed at the end of doc/integration.rst and under Known
+weaknesses below.
+
+## Release
+
+Release 1.0 is commit aebcc16. It rests on these runs (runs/14):
+
+- the database of route_20f3902, rebuilt by `make signoff` from a clean
+  checkout of 518b456 with an empty build/ (the same flow inputs as 20f3902),
+  figure for figure equal to the first build;
+- `signoff run signoff/orcas_epc.toml --release` on that database at
+  aebcc16, which ends in `SIGNOFF PASS orcas_epc: 29 passed` with every
+  release bar applied and an empty pending list;
+- the project's own checks in the same `make signoff`, and `make views`, whose
+  check holds the views to each other and to the interface.
+
+The hand-off to chip integration is build/views from `make views`, with
+doc/integration.rst and doc/interface.rst. `make release` chains the same
+steps in one command from a clean checkout; for 1.0 its two steps ran side by
+side on the rebuilt build folder, and it has not yet run as one command from
+an empty build/. The commits after aebcc16 change only records and documents.
 
 ## Known weaknesses
 
@@ -88,8 +106,8 @@ no release is declared yet.
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (993 in route_0fade39): the tree stage splits a gate by location after the
-  chains are stitched.
+  (1,214 of 4,636 in route_20f3902, runs/13): the tree stage splits a gate by
+  location after the chains are stitched.
 - `model/epc_model.py tests/cases/commit` stops on the short background grid
   of that case; the case generator gives the model a whole stand-in grid, and
   nothing in make or CI runs the model on the case files directly.
