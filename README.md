@@ -102,6 +102,9 @@ an empty build/. The commits after aebcc16 change only records and documents.
 - Two mutants survive the bench, and doc/verification.rst (Surviving
   mutants) shows both equivalent: the band-edge masking of the dose line
   buffer and the tracer's band-end condition.
+- Sign-off's DRC reads 63 of the die's 315 windows. With three more draws
+  on the release database (runs/14) about 168 windows have been read, all
+  without a judged marker; the rest of the die has not.
 - The IR figure assumes 20 um bump pads on the two 50 um arrays
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
