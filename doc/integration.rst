@@ -590,11 +590,14 @@ handshake, with an access in the first cycle after each reset. It requires
 after release. These tests (core_reset, ring_reset and both_resets) pass on the
 RTL and, from three random starts and from all ones, on the synthesized and the
 final netlists of route_20f3902 (release sign-off). The exact first cycles of
-``background_tready`` and ``edge_tready`` come from the RTL and from a short
-zero-delay simulation of the final netlist of route_de831db, in which
-``rst_n`` rose between two edges and the two ready outputs were first sampled
-high at the fourth edge after it, one edge after ``gray_tready``. The ring's
-first frame was not simulated beyond the testbench.
+the ready outputs are held by the four-state check (``make xcheck``,
+scripts/xcheck), a zero-delay simulation in which ``rst_n`` rises between two
+edges. It fails unless ``gray_tready`` is first sampled high at the third edge
+after the release and ``background_tready`` and ``edge_tready`` at the fourth.
+It passes on the synthesized and the final netlist of route_20f3902, and it
+failed on a copy of the final netlist whose ``gray_tready`` buffer was fed
+from the background ready flop (first edges 4, 4 and 4). The ring's first
+frame was not simulated beyond the testbench.
 
 Configuration ring
 ------------------
@@ -652,10 +655,6 @@ FF, and that skew counts against it as well.
 Not signed off or estimated
 ---------------------------
 
-* The first cycles of ``background_tready`` and ``edge_tready`` after a core
-  reset were read from a zero-delay simulation of the netlist of
-  route_de831db, which was not repeated on route_20f3902. The reset tests of
-  the testbench pass on the final netlist of route_20f3902.
 * Every timing figure through an SRAM macro and every macro power rests on the
   kit's typical-only macro models and is an estimate.
 * The power figures are at TT with the workload's activity. The Liberty

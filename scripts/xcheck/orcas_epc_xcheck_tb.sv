@@ -106,6 +106,33 @@ module orcas_epc_xcheck_tb;
     end
   endtask
 
+  // FIRST READY CYCLES
+  // Edges are counted from the release of rst_n, which falls between two
+  // edges, and each ready is sampled at the edge itself. Gray levels are
+  // taken from the third edge on, grids and target edges from the fourth.
+  localparam int GRAY_FIRST_EDGE = 3;
+  localparam int STREAM_FIRST_EDGE = 4;
+  localparam int FIRST_EDGE_LIMIT = 12;
+
+  int gray_first_edge = 0;
+  int background_first_edge = 0;
+  int edge_first_edge = 0;
+
+  initial begin
+    @(posedge rst_n);
+    for (int edge_count = 1; edge_count <= FIRST_EDGE_LIMIT; edge_count++) begin
+      @(posedge clk);
+      if (gray_first_edge == 0 && gray_tready === 1'b1) gray_first_edge = edge_count;
+      if (background_first_edge == 0 && background_tready === 1'b1) background_first_edge = edge_count;
+      if (edge_first_edge == 0 && edge_tready === 1'b1) edge_first_edge = edge_count;
+    end
+  end
+
+  function automatic bit first_edges_match();
+    return gray_first_edge == GRAY_FIRST_EDGE && background_first_edge == STREAM_FIRST_EDGE
+           && edge_first_edge == STREAM_FIRST_EDGE;
+  endfunction
+
   // RING FRAME
   // One read of SCALE with hop 0, sent in the ring domain.
   task automatic send_ring_read();
@@ -186,10 +213,18 @@ module orcas_epc_xcheck_tb;
       edge_ready_seen = edge_tready;
     end
 
-    if (unknown_count == 0) begin
-      $display("PASS xcheck: no unknown control output in %0d cycles after reset", CHECK_CYCLES);
-    end else begin
+    // 0 means never high within the first FIRST_EDGE_LIMIT edges
+    $display("xcheck: first edge with ready high after rst_n rose: gray_tready %0d, background_tready %0d, edge_tready %0d",
+             gray_first_edge, background_first_edge, edge_first_edge);
+    if (unknown_count != 0) begin
       $display("FAIL xcheck: %0d unknown control output samples in %0d cycles after reset", unknown_count, CHECK_CYCLES);
+    end else if (!first_edges_match()) begin
+      $display("FAIL xcheck: first ready edges %0d, %0d, %0d after reset, expected %0d, %0d, %0d",
+               gray_first_edge, background_first_edge, edge_first_edge,
+               GRAY_FIRST_EDGE, STREAM_FIRST_EDGE, STREAM_FIRST_EDGE);
+    end else begin
+      $display("PASS xcheck: no unknown control output in %0d cycles after reset; ready first at edges %0d, %0d and %0d",
+               CHECK_CYCLES, GRAY_FIRST_EDGE, STREAM_FIRST_EDGE, STREAM_FIRST_EDGE);
     end
     $finish;
   end
