@@ -146,6 +146,21 @@ windows, a little over half the die.
    seed 3: PASS  drc  3 of 3 items passed; 34236 markers lie in 22 rules that stock blocks break too, and are not judged
    seed 4: PASS  drc  3 of 3 items passed; 39415 markers lie in 22 rules that stock blocks break too, and are not judged
 
+First ready edges after reset
+-----------------------------
+
+After the release run, ``make xcheck`` gained a check of the first edge at
+which each ready output is sampled high after ``rst_n`` rises (9c5d4d9). Run
+on the release database's netlists:
+
+.. code-block:: text
+
+   final netlist:       xcheck: first edge with ready high after rst_n rose: gray_tready 3, background_tready 4, edge_tready 4
+                        PASS xcheck: no unknown control output in 600 cycles after reset; ready first at edges 3, 4 and 4
+   synthesized netlist: PASS (the same edges)
+   final netlist with the gray_tready output buffer fed from the background ready flop:
+                        FAIL xcheck: first ready edges 4, 4, 4 after reset, expected 3, 4, 4
+
 What the release did not settle
 -------------------------------
 

@@ -95,7 +95,9 @@ The hand-off to chip integration is build/views from `make views`, with
 doc/integration.rst and doc/interface.rst. `make release` chains the same
 steps in one command from a clean checkout; for 1.0 its two steps ran side by
 side on the rebuilt build folder, and it has not yet run as one command from
-an empty build/. The commits after aebcc16 change only records and documents.
+an empty build/. The commits after aebcc16 change records and documents, and
+add the first-ready-edge check to `make xcheck`, which passes on the release
+database's netlists (runs/14).
 
 ## Known weaknesses
 
