@@ -16,11 +16,10 @@ The block is **signed off** at its targets and **released as 1.0** at
 commit aebcc16 (Release below). Its database is route_20f3902, which
 `make signoff` built to GDS from a clean checkout with an empty build/, and
 which a second clean build on another machine reproduced in every figure that
-we compared. The
-sign-off with the release bars ends in **SIGNOFF PASS orcas_epc** (29
-passed, runs/14), the project's own checks (clock report, scan shift on every
-chain, four-state run) pass, the hand-off views agree, and the pending list
-is empty.
+we compared. The sign-off with the release bars ends in **SIGNOFF PASS
+orcas_epc** (29 passed, runs/14). The project's own checks (clock report,
+scan shift on every chain, four-state run) pass, the hand-off views agree,
+and the pending list is empty.
 
 ## Targets and results
 
@@ -84,7 +83,7 @@ Release 1.0 is commit aebcc16. It rests on these runs (runs/14):
 
 - the database of route_20f3902, rebuilt by `make signoff` from a clean
   checkout of 518b456 with an empty build/ (the same flow inputs as 20f3902),
-  figure for figure equal to the first build;
+  equal to the first build in every figure compared;
 - `signoff run signoff/orcas_epc.toml --release` on that database at
   aebcc16, which ends in `SIGNOFF PASS orcas_epc: 29 passed` with every
   release bar applied and an empty pending list;
