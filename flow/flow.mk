@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views
+.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views check-handoff-lint
 
 synth:
 	bash flow/stamp.sh synth $(FLOW_RESULTS)
@@ -100,24 +100,65 @@ floorplan-picture:
 # holds the views to each other, to the die of the final DEF and to the port
 # table of doc/interface.rst.
 VIEWS = $(CURDIR)/build/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_DB_LABEL = $(patsubst $(CURDIR)/%,%,$(FLOW_RESULTS))/6_final.odb
+SIGNOFF_TIMING ?= $(CURDIR)/build/signoff/orcas_epc/timing
 
+# The mode constraints of the hand-off are written by
+# flow/scripts/handoff_sdc.tcl, one mode and corner a session (four side by
+# side, two threads each): constraints/<mode>.sdc read on the final database,
+# resolved by the timer, with every budget's reference register written out.
+# The Liberty models are written from the func ones without their
+# set_driving_cell lines, since write_timing_model would count the clock
+# port's driving cell into every arc; the top gives its own drivers.
+# scripts/handoff_check.py then reads each of them in a fresh sta session with
+# the view netlist, the view SPEF and the kit's Liberty alone, and holds the
+# worst slack of each port group and of the register paths to the sign-off's
+# (SIGNOFF_TIMING, the same database). The release 1.0 copies of the mode
+# constraints must fail its text check.
+#
 # The platform's extraction rules hold one process corner, so each corner's
 # SPEF is the one extraction of the final database (sign-off's SS and FF
 # parasitics are the same extraction).
 views:
 	mkdir -p $(VIEWS)
-	rm -f $(VIEWS)/orcas_epc*
+	rm -f $(VIEWS)/orcas_epc* $(VIEWS)/model*.sdc $(VIEWS)/handoff*
 	$(ORFS) --no-print-directory -s print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(VIEWS)/settings.txt
-	sed '/^set_driving_cell/d' $(FLOW_RESULTS)/6_final.sdc > $(VIEWS)/model.sdc
-	for corner in slow fast; do \
+	status=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SETTINGS=$(VIEWS)/settings.txt \
+	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  HANDOFF_SOURCE=constraints/$$mode.sdc HANDOFF_OUT=$(VIEWS)/orcas_epc_$${mode}_$$corner.sdc \
+	  HANDOFF_LABEL=$(VIEW_DB_LABEL) \
+	  openroad -no_init -no_splash -exit -threads 2 $(CURDIR)/flow/scripts/handoff_sdc.tcl \
+	    > $(VIEWS)/handoff_$${mode}_$$corner.log 2>&1 & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "^handoff_sdc:" $(VIEWS)/handoff_*.log; exit $$status
+	for corner in $(VIEW_CORNERS); do \
+	  sed '/^set_driving_cell/d' $(VIEWS)/orcas_epc_func_$$corner.sdc > $(VIEWS)/model_$$corner.sdc; \
 	  VIEW_CORNER=$$corner VIEW_SETTINGS=$(VIEWS)/settings.txt VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(VIEWS)/model.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_OUT=$(VIEWS) \
+	  VIEW_SDC=$(VIEWS)/model_$$corner.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_OUT=$(VIEWS) \
 	  openroad -no_init -no_splash -exit -threads 2 $(CURDIR)/flow/scripts/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
 	  || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
 	  cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/orcas_epc_$$corner.spef; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/orcas_epc.gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/orcas_epc.v
-	cp constraints/func.sdc $(VIEWS)/orcas_epc_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/orcas_epc_shift.sdc
+	python3 scripts/handoff_check.py --views $(VIEWS) --signoff $(SIGNOFF_TIMING) --report $(VIEWS)/handoff_check.txt
+	$(MAKE) --no-print-directory check-handoff-lint
 	python3 scripts/views_check.py --views $(VIEWS) --def $(FLOW_RESULTS)/6_final.def --interface doc/interface.rst
+
+# The text check of scripts/handoff_check.py must fail on the mode
+# constraints as release 1.0 handed them off (plain copies of
+# constraints/*.sdc), on the lines that tie them to the build machine.
+check-handoff-lint:
+	@out=$$(python3 scripts/handoff_check.py --lint constraints/func.sdc constraints/shift.sdc); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL check-handoff-lint: the copies of release 1.0 pass the text check"; exit 1; fi; \
+	for expected in "func.sdc:24: if is not an SDC command" "func.sdc:39: source is not an SDC command" \
+	                "func.sdc:40: nested command at_mean_arrival is not an object query" \
+	                "shift.sdc:33: source is not an SDC command"; do \
+	  echo "$$out" | grep -qF "$$expected" || { echo "FAIL check-handoff-lint: no \"$$expected\""; exit 1; }; \
+	done; \
+	echo "check-handoff-lint: the release 1.0 copies fail the text check ($$(echo "$$out" | tail -1 | sed 's/^handoff_check: //'))"

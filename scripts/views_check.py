@@ -422,7 +422,7 @@ def output_loads(path):
     loads = []
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set_load\s+([\d.]+)\s+\[(all_outputs|get_ports\s+([^\]]+))\]", line)
+            match = re.match(r"\s*set_load\s+(?:-pin_load\s+)?([\d.]+)\s+\[(all_outputs|get_ports\s+(\{[^}]*\}|[^\s\]]+))\]", line)
             if match:
                 loads.append((match.group(3).strip("{} ") if match.group(3) else "*", float(match.group(1))))
     return loads
@@ -479,7 +479,9 @@ def print_summary(libraries, reference, loads):
     for port in sorted(reference):
         load = 0.0
         for pattern, value in loads:
-            if glob_pattern(pattern).match(port) or pattern == "*" and reference[port]["direction"] == "output":
+            bit = BIT.match(pattern)
+            if glob_pattern(pattern).match(port) or (bit and bit.group(1) == port) or \
+                    pattern == "*" and reference[port]["direction"] == "output":
                 load = value
         cells = []
         clocks = set()
@@ -554,7 +556,8 @@ def main():
         if port["width"] > 1:
             names.update(f"{name}[{bit}]" for bit in range(port["width"]))
     patterns = 0
-    for sdc in [f"{DESIGN}_{mode}.sdc" for mode in MODES] + ["model.sdc"]:
+    for sdc in [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + \
+            [f"model_{corner}.sdc" for corner in CORNERS]:
         patterns += check_sdc(os.path.join(views, sdc), names, failures)
 
     gds_has_top(os.path.join(views, f"{DESIGN}.gds"), failures)
@@ -569,7 +572,7 @@ def main():
           f"{patterns} port patterns of the SDCs match; outline {width:g} x {height:g} um equals the die; "
           f"pins on their planned edges; VDD and VSS on M8 and M9")
     print_pins(lef, reference)
-    print_summary(libraries, reference, output_loads(os.path.join(views, f"{DESIGN}_func.sdc")))
+    print_summary(libraries, reference, output_loads(os.path.join(views, f"{DESIGN}_func_slow.sdc")))
     return 0
 
 

@@ -1,0 +1,49 @@
+# One hand-off SDC in a fresh OpenSTA session (sta), with the view netlist,
+# the view SPEF and the kit's Liberty alone; scripts/handoff_check.py starts
+# it and reads what it prints.
+#
+# Environment: CHECK_SETTINGS and CHECK_CORNER (the Liberty list), CHECK_NETLIST,
+# CHECK_SPEF, CHECK_SDC and CHECK_OUT, where each endpoint's worst setup and
+# hold path goes as "slack SIDE SLACK_NS ENDPOINT STARTPOINT", the same
+# enumeration as the sign-off's timing facts.
+
+if {[catch {
+  set key "[string toupper $::env(CHECK_CORNER)]_LIB_FILES"
+  set libs {}
+  set settings [open $::env(CHECK_SETTINGS)]
+  foreach line [split [read $settings] "\n"] { regexp "^${key}: (.*)\$" $line -> libs }
+  close $settings
+  if {![llength $libs]} { error "no $key in $::env(CHECK_SETTINGS)" }
+  foreach lib $libs { read_liberty $lib }
+  read_verilog $::env(CHECK_NETLIST)
+  link_design orcas_epc
+  read_spef $::env(CHECK_SPEF)
+
+  puts "handoff_sta: reading $::env(CHECK_SDC)"
+  read_sdc $::env(CHECK_SDC)
+  puts "handoff_sta: SDC read"
+
+  puts "handoff_sta: check_setup"
+  # Every check: ports without a delay, unconstrained endpoints, unclocked
+  # registers, several clocks on a register, loops, generated clocks.
+  check_setup -verbose
+  puts "handoff_sta: check_setup done"
+  puts "handoff_sta: analysis [sta::operating_condition_analysis_type], recovery and removal $::sta_recovery_removal_checks_enabled, gated clock checks $::sta_gated_clock_checks_enabled"
+
+  set out [open $::env(CHECK_OUT) w]
+  foreach side {max min} {
+    set count 0
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+      set start [get_full_name [get_property $end startpoint]]
+      puts $out [join [list slack $side [format %.6f [expr {[$end slack] * 1e9}]] [get_full_name [$end pin]] $start] \t]
+      incr count
+    }
+    puts "handoff_sta: $count $side paths"
+  }
+  close $out
+} message]} {
+  puts "handoff_sta: ERROR $message"
+  exit 1
+}
+puts "handoff_sta: done"
+exit 0
