@@ -125,19 +125,19 @@ views:
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/orcas_epc* $(VIEWS)/model*.sdc $(VIEWS)/handoff*
 	$(ORFS) --no-print-directory -s print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(VIEWS)/settings.txt
-	status=0; \
+	status=0; pids=""; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SETTINGS=$(VIEWS)/settings.txt \
 	  HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  HANDOFF_SOURCE=constraints/$$mode.sdc HANDOFF_OUT=$(VIEWS)/orcas_epc_$${mode}_$$corner.sdc \
 	  HANDOFF_LABEL=$(VIEW_DB_LABEL) \
 	  openroad -no_init -no_splash -exit -threads 2 $(CURDIR)/flow/scripts/handoff_sdc.tcl \
-	    > $(VIEWS)/handoff_$${mode}_$$corner.log 2>&1 & \
+	    > $(VIEWS)/handoff_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; done; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^handoff_sdc:" $(VIEWS)/handoff_*.log; exit $$status
 	for corner in $(VIEW_CORNERS); do \
-	  sed '/^set_driving_cell/d' $(VIEWS)/orcas_epc_func_$$corner.sdc > $(VIEWS)/model_$$corner.sdc; \
+	  sed '/^set_driving_cell/d' $(VIEWS)/orcas_epc_func_$$corner.sdc > $(VIEWS)/model_$$corner.sdc || exit 1; \
 	  VIEW_CORNER=$$corner VIEW_SETTINGS=$(VIEWS)/settings.txt VIEW_DB=$(FLOW_RESULTS)/6_final.odb \
 	  VIEW_SDC=$(VIEWS)/model_$$corner.sdc VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_OUT=$(VIEWS) \
 	  openroad -no_init -no_splash -exit -threads 2 $(CURDIR)/flow/scripts/views.tcl > $(VIEWS)/$$corner.log 2>&1 \
