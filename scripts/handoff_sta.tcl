@@ -1,12 +1,3 @@
-# One hand-off SDC in a fresh OpenSTA session (sta), with the view netlist,
-# the view SPEF and the kit's Liberty alone; scripts/handoff_check.py starts
-# it and reads what it prints.
-#
-# Environment: CHECK_SETTINGS and CHECK_CORNER (the Liberty list), CHECK_NETLIST,
-# CHECK_SPEF, CHECK_SDC and CHECK_OUT, where each endpoint's worst setup and
-# hold path goes as "slack SIDE SLACK_NS ENDPOINT STARTPOINT", the same
-# enumeration as the sign-off's timing facts.
-
 if {[catch {
   set key "[string toupper $::env(CHECK_CORNER)]_LIB_FILES"
   set libs {}

@@ -1,23 +1,3 @@
-# HAND-OFF MODE CONSTRAINTS
-# Writes one stand-alone SDC for one mode at one corner (a session each, in
-# openroad): constraints/<mode>.sdc is sourced on the final database as the
-# sign-off reads it, and the timer's resolved constraints are written out by
-# write_sdc, so that each port budget names the register clock pin that
-# at_mean_arrival chose at this corner (-reference_pin). The file then needs
-# no procedure, no environment variable and no path of the build machine.
-#
-# Inputs (environment): HANDOFF_MODE (func, shift), HANDOFF_CORNER (slow,
-# fast), HANDOFF_SETTINGS (the flow's SLOW_LIB_FILES and FAST_LIB_FILES),
-# HANDOFF_DB, HANDOFF_SPEF, HANDOFF_SOURCE (the mode's SDC), HANDOFF_OUT, and
-# HANDOFF_LABEL, the database as the header names it.
-#
-# The shift mode holds scan_en at 1. OpenSTA, with the kit's clock-gate model,
-# takes an ICG whose SE is held at 1 as passing no rising clock edge, and
-# leaves every register behind a gate unclocked. So the written shift file
-# holds the scan flops' SE pins at 1 instead of the port, leaves the gates'
-# SE pins free (the gates pass the clock in both states of the enable), and
-# disables the gates' CLK-to-SE checks, which the constant disabled before.
-
 proc handoff_wrap {text width} {
   set lines {}
   set line ""
@@ -75,6 +55,12 @@ rename ::set_case_analysis {}
 rename ::handoff_real_case_analysis ::set_case_analysis
 set_propagated_clock [all_clocks]
 
+# SHIFT ENABLE
+# OpenSTA, with the kit's clock-gate model, takes an ICG whose SE pin is held
+# at 1 as passing no rising clock edge, and would leave every gated register
+# of the shift mode unclocked. The shift file therefore holds the scan flops'
+# SE pins at 1 instead of the port and disables the gates' CLK-to-SE checks,
+# which the constant disabled before; the gates pass their clock either way.
 set shift_rewritten 0
 foreach case $::handoff_cases {
   lassign $case value objects
