@@ -8,17 +8,19 @@ behaviour are specified in doc/interface.rst, and the clocking and floorplan
 are derived in doc/plan.rst.
 
 Each figure names the run that made it. Unless a figure says otherwise it
-comes from the release database of route_20f3902 (runs/14): the views that
-``make views`` wrote from it, and the sign-off run with the release bars on
-it.
+comes from the release database of route_20f3902: the sign-off run with the
+release bars on it (runs/14) and the views that ``make views`` wrote from it
+for release 1.0.1 (runs/15).
 
 Hand-off views
 --------------
 
-``make views`` writes the views into build/views and then runs
-scripts/views_check.py (``make release`` runs both after the sign-off). The
-check fails unless the LEF, both Liberty models, the netlist, both SPEF files
-and the SDCs carry the same ports as the port table of doc/interface.rst, the LEF outline equals the die of the final DEF, every
+``make views`` writes the views into build/views and checks them
+(``make release`` runs it after the sign-off). scripts/handoff_check.py reads
+the mode constraints on their own (Mode constraints below), and
+scripts/views_check.py fails unless the LEF, both Liberty models, the
+netlist, both SPEF files and the SDCs carry the same ports as the port table
+of doc/interface.rst, the LEF outline equals the die of the final DEF, every
 pin lies on its planned edge and the supply pins lie on M8 and M9.
 
 .. list-table::
@@ -36,17 +38,21 @@ pin lies on its planned edge and the supply pins lie on M8 and M9.
      - final netlist, scan chains stitched
    * - ``orcas_epc_slow.spef``, ``orcas_epc_fast.spef``
      - parasitics of the final layout, one for each corner
-   * - ``orcas_epc_func.sdc``, ``orcas_epc_shift.sdc``
-     - block constraints of the functional and scan-shift modes
-   * - ``model.sdc``
-     - the final functional SDC without its driving cells, from which the
-       Liberty models were written
+   * - ``orcas_epc_func_slow.sdc``, ``orcas_epc_func_fast.sdc``
+     - constraints of the functional mode at SS and at FF
+   * - ``orcas_epc_shift_slow.sdc``, ``orcas_epc_shift_fast.sdc``
+     - constraints of the scan-shift mode at SS and at FF
+   * - ``model_slow.sdc``, ``model_fast.sdc``
+     - the functional constraints of each corner without their driving cells,
+       from which the Liberty models were written
+   * - ``handoff_check.txt``
+     - the slack table of the constraints check
 
 The kit's extraction rules describe one process corner, so the two SPEF files
 hold the same extraction. Each Liberty model was written in a session that
-loaded only its own corner, with the clock propagated through the block's tree
-and a source latency of zero, so its arcs count from the clock edge at the
-block's clock port.
+loaded only its own corner, from the functional constraints of that corner,
+with the clock propagated through the block's tree and a source latency of
+zero, so its arcs count from the clock edge at the block's clock port.
 
 Outline and pins
 ----------------
@@ -144,9 +150,9 @@ Port budgets
 The block was closed to the budgets below in both modes, at SS with OCV and
 with hold also at FF. Every budget is the delay allowed outside the
 block. It is counted from the mean arrival of the port's clock at the block's
-own registers, not from the clock pin, because the SDC takes the register
-whose clock arrives nearest the mean as its reference pin
-(``at_mean_arrival`` of the sign-off's sdc.tcl).
+own registers, not from the clock pin, because the constraints take the
+register whose clock arrives nearest the mean as the reference pin of every
+port delay.
 
 * An input with a budget B must be settled at the pin no later than B after
   the clock edge reaches the block's registers on average. At SS in
@@ -188,12 +194,11 @@ loaded with 4 fF, and the ``result_t*`` outputs with 10 fF, because the result
 stream runs to the far host interface. A heavier load or a weaker driver
 needs the chip's own timing with the Liberty models.
 
-The mode SDCs source the sign-off's sdc.tcl and measure the mean arrival on
-the routed block, so they are read on the block's own database and netlist. At
-the top, the Liberty models stand for them. Their setup, hold and
-clock-to-output figures per port are below, the worst over each port's bits,
-with outputs at the loads above. A negative setup means that the data may
-arrive after the clock edge at the clock pin.
+At the top, the Liberty models stand for the constraints. Their setup, hold
+and clock-to-output figures per port are below, the worst over each port's
+bits, with outputs at the loads above. A negative setup means that the data
+may arrive after the clock edge at the clock pin. ``scan_en`` has no arc in
+the models, since the functional mode holds it at 0 (Scan below).
 
 .. list-table:: Liberty models of route_20f3902 (ps)
    :header-rows: 1
@@ -358,14 +363,6 @@ arrive after the clock edge at the clock pin.
      -
      -
      - 172.5
-   * - ``scan_en``
-     - clk
-     - 868.4
-     - 161.5
-     -
-     - 561.6
-     - 119.3
-     -
    * - ``scan_in``
      - clk, ring_clk
      - 0.6
@@ -384,8 +381,144 @@ arrive after the clock edge at the clock pin.
      - 335.5
 
 ``rst_n`` and ``ring_rst_n`` appear in the models with one setup arc each,
-on the rising edge that releases the reset (-233.8 ps and -71.2 ps at SS). ``edge_tlast`` has no arc, since the block
-does not read it.
+on the rising edge that releases the reset (-233.8 ps and -71.2 ps at SS).
+``edge_tlast`` has no arc, since the block does not read it.
+
+Mode constraints
+----------------
+
+To time the block flat, with its netlist and parasitics, the chip team reads
+one constraints file for each mode and corner. ``make views`` writes them with
+flow/scripts/handoff_sdc.tcl, which reads constraints/func.sdc or
+constraints/shift.sdc on the final database at one corner and writes out what
+the timer holds. Each file says in its header that it is generated, by which
+script and from which database. It needs only the view netlist, the view SPEF
+of its corner and the kit's Liberty and SRAM models of that corner:
+
+.. code-block:: tcl
+
+   read_liberty ...                ;# the kit's SS lists and the three SRAM models
+   read_verilog orcas_epc.v
+   link_design orcas_epc
+   read_spef orcas_epc_slow.spef
+   read_sdc orcas_epc_func_slow.sdc
+
+The files are in the kit's units (ps, fF). They source nothing and use no
+variable, procedure or path of the build machine. Every timing exception has
+its reason in a comment above it, and the clocks are propagated with
+on-chip-variation analysis.
+
+We kept the budgets as reference-pin delays rather than numbers. Each port
+delay names the register clock pin whose clock arrival lies nearest the
+domain's mean at that corner, so a timer counts the budget from the same
+arrival that the block was closed to, in its own delay calculation. The pin
+differs between the corners, so there is a file for each corner.
+
+.. list-table:: Reference pins of route_20f3902 (both modes)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - reference register clock pin
+     - its arrival
+     - mean over the domain
+   * - clk
+     - SS
+     - ``u_row_fifo.record_row[2]$_DFF_P_/CLK``
+     - 260.4 ps
+     - 260.4 ps
+   * - clk
+     - FF
+     - ``u_background_input.g_buffer[1].g_group[6].cells[17]$_DFF_P_/CLK``
+     - 176.4 ps
+     - 176.4 ps
+   * - ring_clk
+     - SS
+     - ``u_ring_node.request_address[4]$_DFF_P_/CLK``
+     - 89.1 ps
+     - 91.0 ps
+   * - ring_clk
+     - FF
+     - ``u_ring_node.request_address[4]$_DFF_P_/CLK``
+     - 54.3 ps
+     - 55.7 ps
+
+The shift files hold the 10,832 scan flops' SE pins at 1 instead of the
+``scan_en`` port, and disable the CLK-to-SE checks of the 1,022 clock gates.
+With the kit's clock-gate model, OpenSTA takes a gate whose SE pin is held at
+1 as passing no rising clock edge, so a case analysis on the port leaves every
+gated register unclocked (15,500 unconstrained endpoints at SS). The gates
+pass their clock whatever SE is, and with the port held high their enable
+checks had nothing to check, so the timing is that of the shift mode.
+
+``make views`` then reads each of the four files in a fresh OpenSTA session
+(``sta``) with the view netlist, the view SPEF and the kit's Liberty alone,
+without the sign-off installation on the path. The check fails on any
+warning while the file is read (an unknown command or an unmatched object) and
+on any finding of ``check_setup`` (a port without a delay, an unconstrained
+endpoint, an unclocked register, a loop). It then compares the worst setup
+slack at SS and the worst hold slack at FF of each port group and of the
+register paths with the sign-off's figures for the same database. On
+route_20f3902 every group agreed exactly, with the same endpoint counts, in
+both modes (runs/15):
+
+.. list-table:: Worst slack of the stand-alone constraints, route_20f3902 (ps)
+   :header-rows: 1
+
+   * - group
+     - func setup SS
+     - func hold FF
+     - shift setup SS
+     - shift hold FF
+   * - gray
+     - 400.9
+     - 9.8
+     - 4400.9
+     - 9.8
+   * - background
+     - 37.0
+     - 13.8
+     - 4037.0
+     - 13.8
+   * - edge
+     - 114.0
+     - 13.0
+     - 4114.0
+     - 13.0
+   * - result
+     - 173.2
+     - 50.1
+     - 4173.2
+     - 50.1
+   * - handshakes
+     - 38.7
+     - 68.8
+     - 4038.7
+     - 68.8
+   * - ring
+     - 4406.9
+     - 9.8
+     - 2606.9
+     - 9.8
+   * - scan
+     - 251.5
+     - 5.2
+     - 2651.5
+     - 5.2
+   * - resets
+     - 697.3
+     - (no hold check)
+     - 4697.3
+     - (no hold check)
+   * - registers
+     - 6.0
+     - 9.1
+     - 2383.9
+     - 9.1
+
+A port group takes every path that starts or ends at one of its ports;
+handshakes are the four ``*_tready`` ports. No TT file is written, since the
+views hold SS and FF alone. Other timers than OpenSTA have not read the files.
 
 Supplies
 --------
@@ -522,13 +655,15 @@ passes on the final netlist of route_20f3902.
 
 Sign-off holds ``scan_en`` at a constant in each mode (0 in func, 1 in shift),
 so it does not time the switch between shift and capture. The flow bounds the
-paths from ``scan_en`` to 5 ns, and the Liberty models give its setup and hold
-at ``clk`` (868.4 ps and 161.5 ps at SS, 561.6 ps and 119.3 ps at FF) and its
-setup at ``ring_clk`` (500.2 ps at SS). The chip's test controller must
-therefore change ``scan_en`` at least 0.87 ns before the next rising edge of
-``clk`` at the block's pin (0.50 ns for ``ring_clk``), and no sooner than
-0.16 ns after the previous one. It must hold ``scan_en`` at 0 in functional
-operation.
+paths from ``scan_en`` to 5 ns. The Liberty models of release 1.0, which were
+written from that flow variant, gave its setup and hold at ``clk`` (868.4 ps
+and 161.5 ps at SS, 561.6 ps and 119.3 ps at FF) and its setup at ``ring_clk``
+(500.2 ps at SS, runs/14). The chip's test controller must therefore change
+``scan_en`` at least 0.87 ns before the next rising edge of ``clk`` at the
+block's pin (0.50 ns for ``ring_clk``), and no sooner than 0.16 ns after the
+previous one. It must hold ``scan_en`` at 0 in functional operation. The
+models of release 1.0.1 come from the functional constraints and carry no
+``scan_en`` arc.
 
 Resets
 ------

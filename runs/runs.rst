@@ -173,3 +173,14 @@ cells without taps.
      - 75,752
      - 56.4% of the core
      - 14_release_1_0.rst
+   * - route_20f3902, views of 1.0.1
+     - 227063d (freeze), flow of 20f3902, the build of runs/14
+     - make views at 3afe5e0: stand-alone mode constraints, Liberty models from them
+     - +6.0 at sign-off, equal in the stand-alone constraints
+     - 0
+     - +5.2 (fast corner), equal in the stand-alone constraints
+     - 0
+     - not rerun
+     - 75,752
+     - 56.4% of the core
+     - 15_release_1_0_1.rst

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # The steps of `make ci`, each a make target, and their count.
 #
-# The model checks run first, one after another. The function checks
-# (signoff lock, design, bench, coverage, mutants) and the flow through
-# placement then run side by side, and the checks on the placed design after
-# the flow. Each step that exits non-zero counts as failed, and a step that is
-# not reached because an earlier one failed counts as failed too. The last
-# line is "N passed, N failed", and the script exits 1 on any failure.
+# The model checks and the hand-off constraints text check run first, one
+# after another. The function checks (signoff lock, design, bench, coverage,
+# mutants) and the flow through placement then run side by side, and the
+# checks on the placed design after the flow. Each step that exits non-zero
+# counts as failed, and a step that is not reached because an earlier one
+# failed counts as failed too. The last line is "N passed, N failed", and the
+# script exits 1 on any failure.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,7 +24,7 @@ count() {  # count STEP STATUS
   fi
 }
 
-for step in model-test check-cases lint; do
+for step in model-test check-cases lint check-handoff-lint; do
   $make_cmd --no-print-directory "$step"; count "$step" $?
 done
 

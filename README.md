@@ -12,13 +12,14 @@ SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Floorplan of orcas_epc, route_20f3902: the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_20f3902_floorplan.png)
 
-The block is **signed off** at its targets and **released as 1.0** at
-commit aebcc16 (Release below). Its database is route_20f3902, which
+The block is **signed off** at its targets and **released as 1.0.1** at
+commit 3afe5e0, on the database of release 1.0 (Release below). Its database is route_20f3902, which
 `make signoff` built to GDS from a clean checkout with an empty build/, and
 which a second clean build on another machine reproduced in every figure that
 we compared. The sign-off with the release bars ends in **SIGNOFF PASS
 orcas_epc** (29 passed, runs/14). The project's own checks (clock report,
 scan shift on every chain, four-state run) pass, the hand-off views agree,
+their mode constraints read stand-alone with the sign-off's slacks (runs/15),
 and the pending list is empty.
 
 ## Targets and results
@@ -94,9 +95,28 @@ The hand-off to chip integration is build/views from `make views`, with
 doc/integration.rst and doc/interface.rst. `make release` chains the same
 steps in one command from a clean checkout; for 1.0 its two steps ran side by
 side on the rebuilt build folder, and it has not yet run as one command from
-an empty build/. The commits after aebcc16 change records and documents, and
-add the first-ready-edge check to `make xcheck`, which passes on the release
-database's netlists (runs/14).
+an empty build/ in a recorded run. The commits after aebcc16 change records
+and documents, and add the first-ready-edge check to `make xcheck`, which
+passes on the release database's netlists (runs/14).
+
+Release 1.0.1 is commit 3afe5e0. It changes the views and the notes only, on
+the same database (route_20f3902) and sign-off as 1.0 (runs/15):
+
+- the mode constraints are one file for each mode and corner
+  (`orcas_epc_func_slow.sdc` and so on), written by
+  flow/scripts/handoff_sdc.tcl from the final database with every budget's
+  reference register written out; they source nothing and need no procedure,
+  environment variable or path of the build machine;
+- the Liberty models are written from the functional constraints, so
+  `scan_en` has no arc in them;
+- `make views` reads each file in a fresh `sta` session with the view
+  netlist, the view SPEF and the kit's Liberty alone, and every port group's
+  and the register paths' worst setup (SS) and hold (FF) slack equals the
+  sign-off's in both modes; the text check fails on the copies that 1.0 handed
+  off.
+
+`make views` at 3afe5e0 on the release build folder of runs/14 passed. The
+commits after 3afe5e0 change records and documents.
 
 ## Known weaknesses
 
@@ -122,6 +142,11 @@ database's netlists (runs/14).
   shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
   tightening only.
 - The cell count is about 49% above the plan (see Targets).
+- The hand-off constraints have been read by OpenSTA alone. Their shift files
+  hold the scan flops' SE pins at 1 instead of the `scan_en` port, because
+  OpenSTA with the kit's clock-gate model stops the clock at a gate whose SE
+  pin is held at 1 (runs/15); the sign-off reads a copy of the kit's Liberty
+  without that condition.
 
 ## Layout of the repository
 
@@ -150,7 +175,9 @@ what it covers.
 
 The test command is `make ci`, which .ci/run calls on every landing. It runs
 the model's own checks, regenerates the cases and compares them with the
-committed ones, lints the RTL, and then side by side runs
+committed ones, lints the RTL, requires the hand-off constraints' text check to fail on
+plain copies of constraints/*.sdc (`make check-handoff-lint`), and then side
+by side runs
 `signoff run signoff/orcas_epc.toml --only lock,design,bench,coverage,mutants`
 and the flow through placement (`make place`), the placed-design check
 (`make check-placed`: unconstrained endpoints, unmatched constraints, macro
@@ -163,10 +190,12 @@ each ready output first high at the edge that doc/integration.rst gives). script
 
 Other targets: `make cases` regenerates tests/cases, `make lint`, `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route` (14
-threads), `make finish`, `make views` (GDS, netlist, SPEF, SDC, abstract LEF
-and a Liberty model for each corner in build/views, then
-scripts/views_check.py, which holds them to each other and to the port table
-of doc/interface.rst), `make power-sources` (the feed points of the
+threads), `make finish`, `make views` (GDS, netlist, SPEF, abstract LEF, and for each
+corner the stand-alone mode constraints and a Liberty model in build/views,
+then scripts/handoff_check.py, which reads the constraints in a bare `sta`
+session and holds their slacks to the sign-off's, and
+scripts/views_check.py, which holds the views to each other and to the port
+table of doc/interface.rst), `make power-sources` (the feed points of the
 `[power]` table), `make worst-paths` (worst paths and endpoint tables for the
 run records, after a sign-off run), `make floorplan-picture` and
 `make signoff` (the flow to GDS, the whole sign-off and the project's own
