@@ -116,7 +116,8 @@ the same database (route_20f3902) and sign-off as 1.0 (runs/15):
   off.
 
 `make views` at 3afe5e0 on the release build folder of runs/14 passed. The
-commits after 3afe5e0 change records and documents.
+commits after 3afe5e0 change records and documents, and add the text
+check's failure on the 1.0 copies to CI.
 
 ## Known weaknesses
 
