@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views check-handoff-lint
+.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views check-handoff-lint clock-power
 
 synth:
 	bash flow/stamp.sh synth $(FLOW_RESULTS)
@@ -149,6 +149,19 @@ views:
 	python3 scripts/handoff_check.py --views $(VIEWS) --signoff $(SIGNOFF_TIMING) --report $(VIEWS)/handoff_check.txt
 	$(MAKE) --no-print-directory check-handoff-lint
 	python3 scripts/views_check.py --views $(VIEWS) --def $(FLOW_RESULTS)/6_final.def --interface doc/interface.rst
+
+# CLOCK POWER BY CLASS
+# Sign-off's power of each instance, from the workload run on the final
+# database, split by the part of the clock network that it belongs to.
+CLOCK_POWER_OUT ?= $(CURDIR)/build/clock_power
+clock-power:
+	mkdir -p $(CLOCK_POWER_OUT)
+	CLOCK_POWER_DB=$(FLOW_RESULTS)/6_final.odb \
+	CLOCK_POWER_INSTANCES=$(CURDIR)/build/signoff/orcas_epc/power/instances.tsv \
+	CLOCK_POWER_OUT=$(CLOCK_POWER_OUT) \
+	openroad -no_init -no_splash -exit -threads 4 $(CURDIR)/flow/scripts/clock_power.tcl > $(CLOCK_POWER_OUT)/run.log 2>&1 \
+	  || { tail -5 $(CLOCK_POWER_OUT)/run.log; exit 1; }
+	cat $(CLOCK_POWER_OUT)/summary.txt
 
 # The text check of scripts/handoff_check.py must fail on the mode
 # constraints as release 1.0 handed them off (plain copies of
