@@ -28,12 +28,7 @@ foreach inst [$block getInsts] {
 # 60 ps on each gated register. Instead, a gate with more than gate_sinks
 # registers is split by location into copies with the same inputs, each
 # driving one group from its centre, and every gated net is left to the gate
-# alone. With SLVT ICGx4, the register clock slew reached 81.8 ps at the
-# typical corner against the limit of 60 (route_4308ea7, runs/07): the load
-# of 16 registers and their wire is about 46 fF, where the Liberty gives
-# ICGx4 an 80 ps edge. ICGx8DC gives 41 ps at that load, for 0.70 um2
-# against 0.31 and 6.4 fF on its clock pin against 2.4.
-set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+# alone.
 set gate_sinks 16
 
 # A group's wire counts too: 16 registers of one gate spread over 37 x 26 um
@@ -78,13 +73,35 @@ proc split_by_location {pins count} {
   return [concat [split_by_location $lower $lower_count] [split_by_location $upper [expr {$count - $lower_count}]]]
 }
 
+# GATE SIZES
+# Each copy takes the smallest gate whose GCLK edge stays within 45 ps at
+# the typical corner, 15 ps inside the limit of 60. With a 40 ps edge at
+# CLK the SLVT TT Liberty gives 45 ps at 24.6 fF for ICGx4 and 29.6 fF for
+# ICGx5. ICGx4 on every gate reached 81.8 ps when a group's load was 46 fF
+# (route_4308ea7, runs/07). The DC gates carry 6.4 fF on their clock pin
+# against 2.35, which the leaf buffer above them switches every cycle.
+set ::pin_capacitance {}
+
+proc group_load {pins} {
+  set wire_capacitance 0.172 ;# fF/um, M5 of the platform RC
+  set load [expr {$wire_capacitance * [half_perimeter $pins]}]
+  foreach pin $pins {
+    set lib_pin "[[[$pin getInst] getMaster] getName]/[[$pin getMTerm] getName]"
+    if {![dict exists $::pin_capacitance $lib_pin]} {
+      dict set ::pin_capacitance $lib_pin [get_property [lindex [get_lib_pins */$lib_pin] 0] capacitance]
+    }
+    set load [expr {$load + [dict get $::pin_capacitance $lib_pin]}]
+  }
+  return $load
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster $gate_master
     lappend gates $inst
   }
 }
+set gate_counts {}
 set copies 0
 set gated_nets {}
 foreach gate $gates {
@@ -98,9 +115,19 @@ foreach gate $gates {
   }
   set index 0
   foreach group $groups {
+    set load [group_load $group]
+    set gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+    foreach {name limit} {ICGx5_ASAP7_75t_SL 29.6 ICGx4_ASAP7_75t_SL 24.6} {
+      if {$load <= $limit} {
+        set gate_master [$db findMaster $name]
+      }
+    }
+    dict incr gate_counts [$gate_master getName]
     set copy $gate
     set group_net $net
-    if {$index > 0} {
+    if {$index == 0} {
+      $gate swapMaster $gate_master
+    } else {
       set copy [odb::dbInst_create $block $gate_master "[$gate getName]_split_$index"]
       foreach pin [$gate getITerms] {
         set pin_name [[$pin getMTerm] getName]
@@ -130,7 +157,10 @@ foreach gate $gates {
     incr index
   }
 }
-puts "[llength $gates] clock gates on [$gate_master getName], $copies copies added, [llength $gated_nets] gated nets of at most $gate_sinks registers and $gate_span um"
+puts "[llength $gates] clock gates, $copies copies added, [llength $gated_nets] gated nets of at most $gate_sinks registers and $gate_span um"
+dict for {name count} $gate_counts {
+  puts "  $name $count"
+}
 
 # The builder takes the list as one string of exact names.
 set_cts_config -skip_nets [join $gated_nets " "]
