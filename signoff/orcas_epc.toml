@@ -137,6 +137,18 @@ what = "unread_input"
 names = ["edge_tdata[45]", "edge_tdata[46]", "edge_tdata[47]", "edge_tdata[48]", "edge_tdata[49]", "edge_tdata[50]", "edge_tdata[51]", "edge_tdata[52]", "edge_tdata[53]", "edge_tdata[54]", "edge_tdata[55]", "edge_tdata[56]", "edge_tdata[57]", "edge_tdata[58]", "edge_tdata[59]", "edge_tdata[60]", "edge_tdata[61]", "edge_tdata[62]", "edge_tdata[63]", "edge_tlast"]
 reason = "target-edge record bits 63:45 are reserved and edge_tlast is not used by the block (doc/interface.rst, Target-edge stream)"
 
+# POWER GOALS
+# The clock network's power, at least a fifth off release 1.0's 11.34 mW,
+# and the whole block's, in sign-off's workload run.
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.0
+
+[[goal]]
+figure = "power_mw"
+max = 52.5
+
 # POWER
 # Feed points on the M9 straps under the chip's bump pads, 20 um squares in a
 # 50 um array for each rail, one point every 2 um along each strap under a
