@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views check-handoff-lint clock-power
+.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views check-handoff-lint clock-power tree-power
 
 synth:
 	bash flow/stamp.sh synth $(FLOW_RESULTS)
@@ -162,6 +162,16 @@ clock-power:
 	openroad -no_init -no_splash -exit -threads 4 $(CURDIR)/flow/scripts/clock_power.tcl > $(CLOCK_POWER_OUT)/run.log 2>&1 \
 	  || { tail -5 $(CLOCK_POWER_OUT)/run.log; exit 1; }
 	cat $(CLOCK_POWER_OUT)/summary.txt
+
+# CLOCK POWER AT THE TREE STAGE
+# An estimate on the database with the tree built, with placement parasitics
+# and the pin activities of a sign-off's workload run (TREE_SIGNOFF).
+TREE_DB ?= $(FLOW_RESULTS)/4_cts.odb
+TREE_SIGNOFF ?= $(CURDIR)/build/signoff/orcas_epc
+tree-power:
+	FLOW_HOME=$(FLOW_HOME) TREE_DB=$(TREE_DB) TREE_SDC=$(CURDIR)/constraints/func.sdc \
+	TREE_ACTIVITY=$(TREE_SIGNOFF)/activity/activity.tcl TREE_PORTS=$(TREE_SIGNOFF)/power/ports.sdc \
+	openroad -no_init -no_splash -exit -threads 2 $(CURDIR)/flow/scripts/tree_power.tcl
 
 # The text check of scripts/handoff_check.py must fail on the mode
 # constraints as release 1.0 handed them off (plain copies of
