@@ -184,6 +184,12 @@ The checks seen to fail
   ``FAIL handoff_check: func setup SS gray: 0.3909 ns against sign-off's
   0.4009 ns`` (-10.00 ps). A change to one bit that is not the group's worst
   (``gray_tdata[3]``) passed, as the check compares each group's worst slack.
+* A copy with the three commands of ``gray_tvalid`` in
+  orcas_epc_func_slow.sdc pointed at a port ``gray_tvalidx``:
+  ``reading the SDC: Warning 366: orcas_epc_func_slow.sdc line 256, port
+  'gray_tvalidx' not found`` (and lines 257 and 625), then
+  ``check_setup: Warning: There is 1 input port missing set_input_delay``
+  for ``gray_tvalid``.
 * The false-path version of the shift file above:
   ``check_setup: Warning: There are 1022 unconstrained endpoints.``
 * The generator itself, on its first run, whose reason pattern for the reset
