@@ -119,6 +119,14 @@ the same database (route_20f3902) and sign-off as 1.0 (runs/15):
 commits after 3afe5e0 change records and documents, and add the text
 check's failure on the 1.0 copies to CI.
 
+Work towards release 1.1 (clock power) is on main after 3afe5e0 and is not
+released: flow/scripts/clock_trunk.tcl now sizes each clock gate copy to its
+load, and signoff/orcas_epc.toml holds the power goals (`clock_power_mw` at
+most 9.0, `power_mw` at most 52.5). runs/16 records the accounting of the
+11.34 mW and the tree-stage judgment. Until a release run of that flow passes,
+the signed-off design is release 1.0.1 on route_20f3902, and `make signoff`
+at main builds the new tree, not that database.
+
 ## Known weaknesses
 
 - Two mutants survive the bench, and doc/verification.rst (Surviving
