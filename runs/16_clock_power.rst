@@ -146,3 +146,163 @@ with no overflow, 2,082 hold buffers after the global-route repair against
 2,147 in route_20f3902 and setup -1.82 ps there against -2.02); nothing of it
 is used below, and the run was started again from the beginning.
 
+
+Attempt 1: route_705183c
+------------------------
+
+``make signoff`` from a clean checkout of de1e2ff (flow of 705183c) with an
+empty build/, 8 flow threads and 14 for detailed routing, took 1 h 42 min to
+the end of sign-off. The tree stage came out as A above (2,286 hold buffers
+after the tree, +1.27 ps setup and +7.72 ps hold after its repair); global
+routing had no overflow and inserted 2,082 hold buffers; detailed routing
+ended with 0 violations; the threshold-voltage ECO swapped 166 cells (3 for
+slew, 163 for setup: -12.21 to +2.41 ps).
+
+Sign-off (``signoff run signoff/orcas_epc.toml -j 8``) ended in **SIGNOFF
+FAIL**, 27 passed, failed ``electrical`` and ``record``:
+
+* ``electrical``: two nets over the 0.32 ns slew limit at their loads. One
+  placement buffer (BUFx3, SLVT after the ECO) drives 53 pins at up to
+  332.1 ps at SS (18 pins over in each mode); a BUFx6f drives 44 pins at up
+  to 320.4 ps at FF (2 pins over). The global-route estimate had them at 327
+  and 273 ps at their loads. The stage's slew repair runs before its timing
+  repair, at a 10% margin, and nothing repaired slew after it; the ECO's Vt
+  swap of the first driver was not enough.
+* ``record``: power (51.17 against 54.40 mW) and cell area (10,788 against
+  11,210 um2) moved by more than 2% from runs/signoff.csv of release 1.0, as
+  this change means them to.
+
+Every other check passed, and both goals:
+
+.. list-table:: route_705183c against route_20f3902 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - route_20f3902
+     - route_705183c
+   * - clock_power_mw (goal at most 9.0)
+     - 11.34
+     - 8.12
+   * - power_mw (goal at most 52.5)
+     - 54.40
+     - 51.17
+   * - sequential, combinational, leakage, macros (mW)
+     - 4.64, 1.41, 1.03, 37.01
+     - 4.63, 1.41, 0.98, 37.01
+   * - setup at SS, hold at FF
+     - +6.0, +5.2 ps
+     - +2.4, +4.3 ps
+   * - register clock slew at TT (limit 60 ps)
+     - 29.9 ps
+     - 41.4 ps
+   * - insertion delay at SS, skew (clock_report)
+     - 320.4, 30.8 ps
+     - 323.0 ps (registers 302.4, SRAMs 323.0), 39.3 ps
+   * - port skew at SS (clk)
+     - 16.5 ps
+     - 17.9 ps
+   * - SLVT share
+     - 7.2%
+     - 7.2%
+   * - IR drop VDD, VSS
+     - 1.86%, 2.66%
+     - 1.86%, 2.64%
+   * - placed cells, cell area
+     - 75,752, 11,210 um2
+     - 75,497, 10,788 um2
+   * - hold buffers
+     - 4,636
+     - 4,368
+   * - slew at the loads (limit 320 ps)
+     - within the limit
+     - 332.1 ps at SS, 320.4 ps at FF: fails
+
+The scan shift of every chain and the four-state run passed on its final
+netlist.
+
+``make clock-power`` on it (sign-off's instances, same classes as above):
+
+.. list-table:: Clock power by class, route_20f3902 against route_705183c (mW)
+   :header-rows: 1
+
+   * - class
+     - route_20f3902
+     - route_705183c
+   * - trunk, wire and delay buffers, tree stages 3 to 7
+     - 0.90
+     - 0.90
+   * - tree stage 8: leaf buffers driving the clock gates
+     - 5.41
+     - 3.63
+   * - tree stage 9: leaf buffers driving the ungated registers
+     - 1.35
+     - 1.35
+   * - SRAM clock buffers
+     - 0.16
+     - 0.16
+   * - dummy loads of the tree builder
+     - 0.12
+     - 0.11
+   * - ``ring_clk`` tree and gates
+     - 0.01
+     - 0.01
+   * - clock gate copies, with their gated nets
+     - 3.38 (ICGx8DC)
+     - 1.96 (ICGx4)
+   * - all clock
+     - 11.34
+     - 8.12
+
+The leaf buffers' switching into the gates' clock pins fell from 3.19 to
+1.17 mW (6,528 to 2,402 fF), and the gates' internal power from 2.39 to
+1.01 mW. The gated nets carry 1.3 to 17.3 fF.
+
+runs/13 recorded only the total and the shift hops between copies of one gate
+for route_20f3902, and its database is not at hand to count the rest.
+
+.. list-table:: Hold buffers by class (flow/scripts/hold_classes.tcl)
+   :header-rows: 1
+
+   * - class
+     - route_20f3902
+     - route_705183c
+   * - register to register
+     - not recorded
+     - 2,065
+   * - SRAM inputs
+     - not recorded
+     - 625
+   * - scan shift, same gate copy
+     - not recorded
+     - 133
+   * - scan shift, other copy of the same gate
+     - 1,214
+     - 1,037
+   * - scan shift, other gate or ungated
+     - not recorded
+     - 484
+   * - ports and scan_en
+     - not recorded
+     - 24
+   * - all
+     - 4,636
+     - 4,368
+
+The fix, and the record
+-----------------------
+
+flow/scripts/routing_post.tcl (commit 87c5439) repairs slew again at the end
+of the global-route stage, after the timing repair, at a margin of 20%, and
+writes the guides again. Rerun on the inputs of route_705183c (its synthesis
+to tree stage, seeded from that build), the global-route stage found 22 pins
+over the 256 ps target, buffered 21 nets with 38 buffers and resized one
+cell, and ended with 0 pins over the limit; the two nets above came to 157 to
+169 ps (the BUFx6f net) and 46 ps (the BUFx3 net) at their loads by the
+global-route estimate, and the worst slacks there did not move (-1.82 ps
+setup at SS, +12.37 ps hold at FF, before detailed routing and the ECO).
+
+runs/signoff.csv was recorded again from route_705183c by
+``signoff run signoff/orcas_epc.toml -j 6 --record``, which wrote its 16
+figures (power 51.174 mW, cell area 10,788 um2, setup +2.4 ps, hold +4.3 ps)
+and failed ``electrical`` as above. The release run below is compared with
+that record.
