@@ -184,3 +184,14 @@ cells without taps.
      - 75,752
      - 56.4% of the core
      - 15_release_1_0_1.rst
+   * - route_705183c (attempt 1 of release 1.1)
+     - 227063d (freeze), flow of 705183c, clean checkout of de1e2ff
+     - make signoff: clock gate copies sized to their load (ICGx4); sign-off fails slew at two nets' loads
+     - +2.4 at sign-off (-12.2 before the ECO)
+     - 0
+     - +4.3 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 75,497
+     - 54.9% of the core
+     - 16_clock_power.rst

@@ -210,7 +210,7 @@ run records, after a sign-off run), `make floorplan-picture` and
 `make signoff` (the flow to GDS, the whole sign-off and the project's own
 checks: four-state simulation, clock report and scan shift on the final
 design) and `make release` (`make signoff` with the release bars of the
-sign-off, under which any open item fails, then `make views`). flow/scripts/hold_classes.tcl counts hold buffers by path class
+sign-off, under which any open item fails, then `make views`). `make clock-power` splits the clock power of a sign-off's workload run by class (trunk, tree stages, gate copies, registers, hold buffers; flow/scripts/clock_power.tcl), and `make tree-power TREE_DB=... TREE_SIGNOFF=...` estimates the clock power of a database with the tree built, with placement parasitics and that run's activity (flow/scripts/tree_power.tcl). flow/scripts/hold_classes.tcl counts hold buffers by path class
 (`HOLD_DB=... openroad -exit flow/scripts/hold_classes.tcl`). Each flow stage
 is redone when the content of its inputs changes (flow/stamp.sh). `build/` is a link to a folder under
 /var/cache made by hand; a clean checkout builds into an ordinary folder.
