@@ -10,7 +10,15 @@ are derived in doc/plan.rst.
 Each figure names the run that made it. Unless a figure says otherwise it
 comes from the release database of route_20f3902: the sign-off run with the
 release bars on it (runs/14) and the views that ``make views`` wrote from it
-for release 1.0.1 (runs/15).
+for release 1.0.1 (runs/15). Release 1.1 (route_87c5439, runs/16) keeps
+the outline, the pins and the power grid; its power figures are given below
+(Power), and its pin, clock arrival, Liberty model and reference pin figures
+have not yet been read again from its views: the tables below that name
+route_20f3902 are of release 1.0 and 1.0.1. For release 1.1 the clock
+arrives at the mean register at 261.3 ps at SS (port skew 17.6 ps), the
+registers' clock slew is at most 42.0 ps at TT, and the insertion delay is
+322.3 ps at SS with 38.9 ps of skew (sign-off and scripts/clock_report.tcl on
+route_87c5439).
 
 Hand-off views
 --------------
@@ -577,10 +585,11 @@ block's, so the chip's own share is its total budget less the block's.
 Power
 -----
 
-The block draws 54.4 mW in the workload run (sustained dense bands at 1 GHz,
-functional mode, TT corner, extracted parasitics), of which 37.0 mW is in the
-SRAM macros, 11.3 mW in the clock network and 1.0 mW is leakage
-(route_20f3902). Sign-off adds 2 mW for each macro to the power that the
+Release 1.1 draws 51.17 mW in the workload run (sustained dense bands at
+1 GHz, functional mode, TT corner, extracted parasitics), of which 37.01 mW is
+in the SRAM macros, 8.12 mW in the clock network and 0.98 mW is leakage
+(route_87c5439, runs/16); release 1.0 drew 54.4 mW, 11.3 mW of it in the
+clock network (route_20f3902). The macros' power is the same in both. Sign-off adds 2 mW for each macro to the power that the
 macro's own Liberty model gives for the run's activity, as the specification
 requires.
 

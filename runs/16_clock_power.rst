@@ -306,3 +306,77 @@ runs/signoff.csv was recorded again from route_705183c by
 figures (power 51.174 mW, cell area 10,788 um2, setup +2.4 ps, hold +4.3 ps)
 and failed ``electrical`` as above. The release run below is compared with
 that record.
+
+Release run: route_87c5439
+--------------------------
+
+``make release`` from a clean checkout of aa34975 (flow of 87c5439: the
+gate sizing of 705183c and the slew repair above) with an empty build/ ran
+as one command in 1 h 39 min (11:48 to 13:27, 8 flow threads, 14 for
+detailed routing) and exited 0:
+
+* ``signoff run signoff/orcas_epc.toml --release``: **SIGNOFF PASS
+  orcas_epc: 29 passed** (not applicable: frozen, antenna, rebuilt, levels,
+  faults), with ``goals`` 5 of 5, ``record`` 18 of 18 against the record
+  above, and ``electrical`` 13 of 13 (worst slew 310.2 ps at SS, at a clock
+  gate's enable pin; 0 pins over in any corner or mode);
+* the own checks: four-state run (ready first at edges 3, 4 and 4),
+  clock_report (insertion 322.3 ps: registers 301.9, SRAMs 322.3; skew
+  38.9 ps; SLVT 7.3%, 5,520 of 75,535 cells) and scan shift (16 chains of
+  677 flops, 256 bits intact) pass;
+* ``make views``: the stand-alone constraints read clean in all four
+  sessions, every port group and the register paths agree with the sign-off
+  to 0.00 ps with equal endpoint counts, and views_check passes.
+
+.. list-table:: Release 1.0 (route_20f3902) against release 1.1 (route_87c5439), sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - route_20f3902
+     - route_87c5439
+   * - power_mw (goal at most 52.5)
+     - 54.40
+     - 51.17
+   * - clock_power_mw (goal at most 9.0)
+     - 11.34
+     - 8.12
+   * - sequential, combinational, leakage, macros (mW)
+     - 4.64, 1.41, 1.03, 37.01
+     - 4.64, 1.41, 0.98, 37.01
+   * - setup at SS, hold at FF, hold at SS
+     - +6.0, +5.2, +13.4 ps
+     - +5.5, +5.4, +13.6 ps
+   * - shift setup at SS
+     - +2383.9 ps
+     - +2381.8 ps
+   * - insertion delay, skew (clock_report)
+     - 320.4, 30.8 ps
+     - 322.3, 38.9 ps
+   * - register clock slew at TT (limit 60 ps)
+     - 29.9 ps
+     - 42.0 ps
+   * - port skew at SS (clk)
+     - 16.5 ps
+     - 17.6 ps
+   * - SLVT share
+     - 7.2%
+     - 7.3%
+   * - IR drop VDD, VSS
+     - 1.86%, 2.66%
+     - 1.86%, 2.64%
+   * - placed cells, cell area, wire length
+     - 75,752, 11,210 um2, 515,860 um
+     - 75,535, 10,799 um2, 512,774 um
+   * - hold buffers
+     - 4,636
+     - 4,368 (the same classes as route_705183c)
+   * - DRC, router
+     - 0 judged markers, 0
+     - 0 judged markers (63 of 315 windows), 0
+
+``make clock-power`` on route_87c5439 gives the classes of route_705183c
+within 0.01 mW: leaf buffers to the gates 3.63 mW, to the ungated registers
+1.35, gate copies 1.96, the rest 1.18; 8.12 mW in all.
+
+Three routed attempts were allowed; two were used (route_705183c and this
+one).

@@ -195,3 +195,14 @@ cells without taps.
      - 75,497
      - 54.9% of the core
      - 16_clock_power.rst
+   * - route_87c5439 (release 1.1)
+     - 227063d (freeze), flow of 87c5439, clean checkout of aa34975
+     - make release: slew repaired after the global-route timing repair; SIGNOFF PASS with the release bars and both power goals; make views
+     - +5.5 at sign-off
+     - 0
+     - +5.4 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 75,535
+     - 54.9% of the core
+     - 16_clock_power.rst

@@ -10,42 +10,61 @@ every target edge, the features that printed wrongly (open, extra, missing) and
 any overrun. The block is `orcas_epc`, one flat ASAP7 block at 1.0 GHz with six
 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Floorplan of orcas_epc, route_20f3902: the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_20f3902_floorplan.png)
+![Floorplan of orcas_epc, route_20f3902 (release 1.0; release 1.1 keeps its floorplan): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_20f3902_floorplan.png)
 
-The block is **signed off** at its targets and **released as 1.0.1** at
-commit 3afe5e0, on the database of release 1.0 (Release below). Its database is route_20f3902, which
-`make signoff` built to GDS from a clean checkout with an empty build/, and
-which a second clean build on another machine reproduced in every figure that
-we compared. The sign-off with the release bars ends in **SIGNOFF PASS
-orcas_epc** (29 passed, runs/14). The project's own checks (clock report,
-scan shift on every chain, four-state run) pass, the hand-off views agree,
-their mode constraints read stand-alone with the sign-off's slacks (runs/15),
-and the pending list is empty.
+The block is **signed off** at its targets and **released as 1.1** at
+commit aa34975 (Release below). Its database is route_87c5439, which
+`make release` built to GDS, signed off and wrote views for in one command
+from a clean checkout with an empty build/ (runs/16). The sign-off with the
+release bars ends in **SIGNOFF PASS orcas_epc** (29 passed), with the power
+goals met: 51.17 mW for the block (at most 52.5) and 8.12 mW in the clock
+network (at most 9.0), against 54.40 and 11.34 mW in release 1.0. The
+project's own checks (clock report, scan shift on every chain, four-state
+run) pass, the hand-off views agree, their mode constraints read stand-alone
+with the sign-off's slacks, and the pending list is empty.
 
 ## Targets and results
 
-Figures are from the release sign-off of route_20f3902 (RTL 227063d, flow of
-commit 20f3902, runs/13 and runs/14) unless the row says otherwise. Figures
+Figures are from the release run of route_87c5439 (RTL 227063d, flow of
+commit 87c5439, `make release` at aa34975, runs/16) unless the row says
+otherwise; the rows that still name route_20f3902 (release 1.0, runs/13 and
+runs/14) were not changed by release 1.1 or were not measured again. Figures
 on paths through the SRAM macros rest on abstracts with a typical-only
 Liberty and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +6.0 ps (SS), hold +5.2 ps (FF), +13.4 ps (SS) | route_20f3902 sign-off |
-| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2383.9 ps; crossings, sdc, constrained and exceptions pass in both modes | route_20f3902 sign-off |
-| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 16.5 ps | route_20f3902 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | 320.4 ps (registers 298.3, SRAMs 320.4); skew 30.8 ps; clock slew at the registers 29.9 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_20f3902 |
-| SLVT share | at most 25% of cells | 7.2% | scripts/clock_report.tcl on route_20f3902 |
-| scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, ordered by clock gate group, the ring flops behind one lockup latch; 388 clock gates in the RTL, 1,022 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_20f3902 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +5.5 ps (SS), hold +5.4 ps (FF), +13.6 ps (SS) | route_87c5439 sign-off |
+| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2381.8 ps; crossings, sdc, constrained and exceptions pass in both modes | route_87c5439 sign-off |
+| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 17.6 ps | route_87c5439 sign-off |
+| insertion delay, skew | 350 ps, 80 ps | 322.3 ps (registers 301.9, SRAMs 322.3); skew 38.9 ps; clock slew at the registers 42.0 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_87c5439 |
+| SLVT share | at most 25% of cells | 7.3% | scripts/clock_report.tcl on route_87c5439 |
+| scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, ordered by clock gate group, the ring flops behind one lockup latch; 388 clock gates in the RTL, 1,022 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_87c5439 |
 | floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, 52.6% at floorplan; die 29,265 um2 (locked goal 29,265) | route_20f3902 |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; power: rails on M1/M2 joined to M9 by via stacks, M9 straps 2.0 um at 6 um, M8 straps 0.22 um over every rail; no supply strap on M3 to M7 (`make check-placed` fails on one) | flow/scripts/pdn.tcl, pdn_m8.tcl, runs/11 |
-| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.66% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_20f3902 sign-off |
-| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_20f3902 sign-off (bench) |
-| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_20f3902 sign-off (bench, gatesim, equiv) |
-| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | route_20f3902 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 95% of control; the two survivors are shown equivalent | route_20f3902 release sign-off |
-| power | (reported) | 54.4 mW in the workload run, 37.0 mW of it in the macros | route_20f3902 sign-off |
-| size | about 51,000 placed cells | 75,752 placed cells (70,554 synthesized, 4,636 hold buffers), `EDGE_ENTRIES` = 16 | route_20f3902 sign-off |
+| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.64% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_87c5439 sign-off |
+| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_87c5439 sign-off (bench) |
+| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_87c5439 sign-off (bench, gatesim, equiv) |
+| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | route_87c5439 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 95% of control; the two survivors are shown equivalent | route_87c5439 release sign-off |
+| power | (reported); goals of release 1.1: block at most 52.5 mW, clock network at most 9.0 mW | 51.17 mW in the workload run, 37.01 mW of it in the macros, 8.12 mW in the clock network | route_87c5439 sign-off |
+| size | about 51,000 placed cells | 75,535 placed cells (70,554 synthesized, 4,368 hold buffers), `EDGE_ENTRIES` = 16 | route_87c5439 sign-off |
+
+Power by class, release 1.0 against 1.1 (sign-off's workload run, TT, mW;
+the clock classes from `make clock-power`, runs/16):
+
+| class | 1.0, route_20f3902 | 1.1, route_87c5439 |
+|---|---|---|
+| clock: leaf buffers driving the clock gates | 5.41 | 3.63 |
+| clock: clock gate copies and their gated nets | 3.38 (ICGx8DC) | 1.96 (ICGx4) |
+| clock: leaf buffers driving the ungated registers | 1.35 | 1.35 |
+| clock: trunk, upper tree, SRAM buffers, dummy loads, ring_clk | 1.19 | 1.18 |
+| clock network in all | 11.34 | 8.12 |
+| registers (sequential) | 4.64 | 4.64 |
+| combinational, hold buffers included | 1.41 | 1.41 |
+| leakage | 1.03 | 0.98 |
+| SRAM macros, 2 mW each added | 37.01 | 37.01 |
+| block | 54.40 | 51.17 |
 
 The cell count is about 49% above the plan's figure. The plan's unit
 estimates were low (runs/01_trial_placements.rst gives the breakdown);
@@ -63,7 +82,8 @@ freeze) derives the outline at 52% utilization from the frozen netlist: core
 
 ## Status
 
-Signed off on route_20f3902 (runs/13, runs/14): setup, hold, clocks, IR
+Release 1.1 is signed off on route_87c5439 (runs/16), and releases 1.0 and
+1.0.1 on route_20f3902 (runs/13, runs/14): setup, hold, clocks, IR
 drop, DRC, LVS, equivalence, gate-level simulation, power and the function
 checks in both modes. Power stands on M8 and M9 alone (runs/11); `make
 check-placed` fails on a supply strap on M3 to M7, and failed so on the M7
@@ -119,13 +139,27 @@ the same database (route_20f3902) and sign-off as 1.0 (runs/15):
 commits after 3afe5e0 change records and documents, and add the text
 check's failure on the 1.0 copies to CI.
 
-Work towards release 1.1 (clock power) is on main after 3afe5e0 and is not
-released: flow/scripts/clock_trunk.tcl now sizes each clock gate copy to its
-load, and signoff/orcas_epc.toml holds the power goals (`clock_power_mw` at
-most 9.0, `power_mw` at most 52.5). runs/16 records the accounting of the
-11.34 mW and the tree-stage judgment. Until a release run of that flow passes,
-the signed-off design is release 1.0.1 on route_20f3902, and `make signoff`
-at main builds the new tree, not that database.
+Release 1.1 is commit aa34975, on the database route_87c5439 (runs/16). It
+recovers clock power and keeps every target of 1.0:
+
+- flow/scripts/clock_trunk.tcl sizes each clock gate copy to its load, the
+  smallest of ICGx4, ICGx5 and ICGx8DC whose clock edge stays within 45 ps at
+  TT; every copy takes ICGx4 (2.35 fF on its clock pin against 6.39);
+- flow/scripts/routing_post.tcl repairs slew again after the global-route
+  timing repair, at a 20% margin (the first routed attempt, route_705183c,
+  failed slew at two nets' loads);
+- signoff/orcas_epc.toml holds the power goals, `clock_power_mw` at most 9.0
+  and `power_mw` at most 52.5, and runs/signoff.csv was recorded again;
+- `make release` ran as one command from a clean checkout of aa34975 with an
+  empty build/: 1 h 39 min, SIGNOFF PASS with the release bars (29 passed),
+  the own checks and `make views` passing, with the stand-alone constraints
+  of 1.0.1 agreeing with the sign-off to 0.00 ps in every group.
+
+Releases 1.0 (aebcc16) and 1.0.1 (3afe5e0) rest on route_20f3902 and stay
+buildable from their commits. doc/integration.rst takes the 1.1 figures for
+power; its pin, clock arrival, Liberty model and reference pin tables still
+give route_20f3902's figures and have not yet been read again from the views
+of route_87c5439 (build/views of `make release`).
 
 ## Known weaknesses
 
@@ -139,7 +173,7 @@ at main builds the new tree, not that database.
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (1,214 of 4,636 in route_20f3902, runs/13): the tree stage splits a gate by
+  (1,037 of 4,368 in route_87c5439, 1,214 of 4,636 in route_20f3902, runs/16): the tree stage splits a gate by
   location after the chains are stitched.
 - `model/epc_model.py tests/cases/commit` stops on the short background grid
   of that case; the case generator gives the model a whole stand-in grid, and
