@@ -380,3 +380,9 @@ within 0.01 mW: leaf buffers to the gates 3.63 mW, to the ungated registers
 
 Three routed attempts were allowed; two were used (route_705183c and this
 one).
+
+runs/route_87c5439.png is the final layout of the release run (cells and
+macros; written by flow/scripts/picture.tcl from its 6_final.odb), and
+runs/route_87c5439_release.txt holds the verdict lines of its sign-off, its
+own checks and the hand-off constraints check, copied from the log of
+``make release``.
