@@ -8,17 +8,12 @@ behaviour are specified in doc/interface.rst, and the clocking and floorplan
 are derived in doc/plan.rst.
 
 Each figure names the run that made it. Unless a figure says otherwise it
-comes from the release database of route_20f3902: the sign-off run with the
-release bars on it (runs/14) and the views that ``make views`` wrote from it
-for release 1.0.1 (runs/15). Release 1.1 (route_87c5439, runs/16) keeps
-the outline, the pins and the power grid; its power figures are given below
-(Power), and its pin, clock arrival, Liberty model and reference pin figures
-have not yet been read again from its views: the tables below that name
-route_20f3902 are of release 1.0 and 1.0.1. For release 1.1 the clock
-arrives at the mean register at 261.3 ps at SS (port skew 17.6 ps), the
-registers' clock slew is at most 42.0 ps at TT, and the insertion delay is
-322.3 ps at SS with 38.9 ps of skew (sign-off and scripts/clock_report.tcl on
-route_87c5439).
+comes from the release database of release 1.1, route_87c5439: the
+``make release`` run of runs/16 (sign-off with the release bars, and the
+views that ``make views`` wrote from it into build/views). Release 1.1 keeps
+the outline, the pins and the power grid of releases 1.0 and 1.0.1
+(route_20f3902, runs/14 and runs/15); figures of those releases are named as
+such.
 
 Hand-off views
 --------------
@@ -69,7 +64,7 @@ The die is 208.44 x 140.40 um (29,265 um2) with its origin at the lower left
 corner. The core is inset by 2.16 um on every side. The LEF ``SIZE`` equals the
 die.
 
-.. list-table:: Pins by edge, route_20f3902
+.. list-table:: Pins by edge, route_87c5439 (the same stretches as route_20f3902)
    :header-rows: 1
 
    * - ports
@@ -121,32 +116,34 @@ spine ends. One SLVT BUFx12 at the pin drives the trunk to the tree's root near
 the core centre. The chip must deliver ``clk`` to that pin, and the latency of
 its own spine adds to the figures below.
 
-.. list-table:: Insertion delay of clk from the clk pin, route_20f3902
+.. list-table:: Insertion delay of clk from the clk pin, route_87c5439
    :header-rows: 1
 
    * - corner
      - mean arrival at the registers (sign-off)
      - range in the Liberty model
    * - SS
-     - 260.4 ps
-     - 236.3 to 320.9 ps
+     - 261.3 ps
+     - 234.7 to 322.7 ps
    * - TT
-     - 205.9 ps
+     - 206.2 ps
      -
    * - FF
-     - 176.4 ps
-     - 160.6 to 215.5 ps
+     - 176.3 ps
+     - 159.8 to 217.0 ps
 
-At SS the latest register sees the clock 298.3 ps after the pin and the
-latest SRAM 320.4 ps, with 30.8 ps of skew over the registers, against the
+At SS the latest register sees the clock 301.9 ps after the pin and the
+latest SRAM 322.3 ps, with 38.9 ps of skew over the registers, against the
 targets of 350 ps and 80 ps (scripts/clock_report.tcl). The port registers lie
-within 16.5 ps of the mean arrival (sign-off's port skew).
+within 17.6 ps of the mean arrival (sign-off's port skew). Release 1.0 had
+260.4, 205.9 and 176.4 ps of mean arrival and 30.8 ps of skew
+(route_20f3902).
 
 The configuration ring clock ``ring_clk`` (8.000 ns, asynchronous to ``clk``)
 enters on the south edge at x = 63.47 um and reaches the ring node's flops,
 its reset synchronizer and the scan lockup latch through a small tree of its
-own. Its mean arrival is 91.0 ps at SS, 68.2 ps at TT and 55.7 ps at FF
-(route_20f3902). The chip distributes
+own. Its mean arrival is 92.8 ps at SS, 69.6 ps at TT and 56.7 ps at FF
+(route_87c5439). The chip distributes
 ``ring_clk`` to all eight blocks.
 
 Both clocks were closed with 30 ps of setup and 8 ps of hold uncertainty and
@@ -164,7 +161,7 @@ port delay.
 
 * An input with a budget B must be settled at the pin no later than B after
   the clock edge reaches the block's registers on average. At SS in
-  route_20f3902 that is B + 260.4 ps after the edge at the ``clk`` pin.
+  route_87c5439 that is B + 261.3 ps after the edge at the ``clk`` pin.
 * An output with a budget B is valid at the pin T - B after that mean arrival,
   where T is the period, and the remaining B belongs to the chip.
 
@@ -208,7 +205,7 @@ bits, with outputs at the loads above. A negative setup means that the data
 may arrive after the clock edge at the clock pin. ``scan_en`` has no arc in
 the models, since the functional mode holds it at 0 (Scan below).
 
-.. list-table:: Liberty models of route_20f3902 (ps)
+.. list-table:: Liberty models of route_87c5439 (ps)
    :header-rows: 1
 
    * - port
@@ -221,175 +218,183 @@ the models, since the functional mode holds it at 0 (Scan below).
      - FF clock to output
    * - ``gray_tdata``
      - clk
-     - -104.4
-     - 157.2
+     - -106.9
+     - 155.8
      -
-     - -94.0
-     - 125.8
+     - -94.8
+     - 123.2
      -
    * - ``gray_tvalid``
      - clk
-     - -83.2
-     - 184.8
+     - -99.8
+     - 175.4
      -
-     - -82.5
-     - 135.5
+     - -82.8
+     - 128.9
      -
-   * - ``gray_tlast``, ``gray_tuser``
+   * - ``gray_tlast``
      - clk
-     - -101.6
-     - 150.9
+     - -125.3
+     - 167.7
      -
-     - -93.5
-     - 121.7
+     - -104.2
+     - 128.4
+     -
+   * - ``gray_tuser``
+     - clk
+     - -103.6
+     - 151.8
+     -
+     - -93.0
+     - 120.8
      -
    * - ``gray_tready``
      - clk
      -
      -
-     - 537.4
+     - 519.4
      -
      -
-     - 341.8
+     - 324.9
    * - ``background_tdata``
      - clk
-     - 250.7
-     - 169.9
+     - 240.2
+     - 173.9
      -
-     - 86.4
-     - 130.7
+     - 79.3
+     - 131.8
      -
    * - ``background_tvalid``
      - clk
-     - 192.8
-     - 154.3
+     - 187.5
+     - 157.9
      -
-     - 53.4
-     - 126.0
+     - 49.9
+     - 128.5
      -
    * - ``background_tlast``
      - clk
-     - 28.4
-     - 143.4
+     - 22.8
+     - 148.3
      -
-     - -30.0
-     - 121.3
+     - -32.7
+     - 124.0
      -
    * - ``background_tready``
      - clk
      -
      -
-     - 500.8
+     - 489.5
      -
      -
-     - 320.6
+     - 307.0
    * - ``edge_tdata``
      - clk
-     - -92.2
-     - 157.5
+     - -98.7
+     - 161.3
      -
-     - -89.0
-     - 127.8
+     - -91.2
+     - 129.4
      -
    * - ``edge_tvalid``
      - clk
-     - 96.8
-     - 164.2
+     - 101.4
+     - 160.8
      -
-     - 11.9
-     - 129.5
+     - 15.4
+     - 126.9
      -
    * - ``edge_tready``
      - clk
      -
      -
-     - 548.8
+     - 540.3
      -
      -
-     - 351.1
+     - 338.8
    * - ``result_tdata``
      - clk
      -
      -
-     - 526.5
+     - 527.0
      -
      -
-     - 326.5
+     - 322.0
    * - ``result_tvalid``
      - clk
      -
      -
-     - 541.1
+     - 535.5
      -
      -
-     - 345.6
+     - 336.5
    * - ``result_tlast``
      - clk
      -
      -
-     - 386.0
+     - 381.0
      -
      -
-     - 238.3
+     - 234.9
    * - ``result_tready``
      - clk
-     - 34.0
-     - 179.7
+     - 39.2
+     - 180.9
      -
-     - 18.0
-     - 116.9
+     - 10.9
+     - 120.4
      -
    * - ``ring_in_data``
      - ring_clk
-     - 258.9
-     - 17.8
+     - 260.4
+     - 15.0
      -
-     - 129.5
-     - 21.3
+     - 130.6
+     - 19.1
      -
    * - ``ring_in_frame``
      - ring_clk
-     - 238.2
-     - 4.1
+     - 211.9
+     - 4.2
      -
-     - 121.1
-     - 15.2
+     - 107.8
+     - 15.7
      -
    * - ``ring_out_data``
      - ring_clk
      -
      -
-     - 337.4
+     - 333.5
      -
      -
-     - 176.7
+     - 175.2
    * - ``ring_out_frame``
      - ring_clk
      -
      -
-     - 336.3
+     - 331.2
      -
      -
-     - 172.5
+     - 172.2
    * - ``scan_in``
      - clk, ring_clk
-     - 0.6
-     - 204.6
+     - -3.5
+     - 203.3
      -
-     - -7.5
-     - 140.5
+     - -11.1
+     - 136.9
      -
    * - ``scan_out``
      - clk
      -
      -
-     - 506.1
+     - 495.5
      -
      -
-     - 335.5
+     - 325.1
 
 ``rst_n`` and ``ring_rst_n`` appear in the models with one setup arc each,
-on the rising edge that releases the reset (-233.8 ps and -71.2 ps at SS).
+on the rising edge that releases the reset (-236.9 ps and -71.4 ps at SS).
 ``edge_tlast`` has no arc, since the block does not read it.
 
 Mode constraints
@@ -422,7 +427,7 @@ domain's mean at that corner, so a timer counts the budget from the same
 arrival that the block was closed to, in its own delay calculation. The pin
 differs between the corners, so there is a file for each corner.
 
-.. list-table:: Reference pins of route_20f3902 (both modes)
+.. list-table:: Reference pins of route_87c5439 (both modes)
    :header-rows: 1
 
    * - clock
@@ -432,30 +437,31 @@ differs between the corners, so there is a file for each corner.
      - mean over the domain
    * - clk
      - SS
-     - ``u_row_fifo.record_row[2]$_DFF_P_/CLK``
-     - 260.4 ps
-     - 260.4 ps
+     - ``u_tracer.g_feature[45].parent[2]$_SDFF_PP1_/CLK``
+     - 261.3 ps
+     - 261.3 ps
    * - clk
      - FF
-     - ``u_background_input.g_buffer[1].g_group[6].cells[17]$_DFF_P_/CLK``
-     - 176.4 ps
-     - 176.4 ps
+     - ``u_tracer.seen_current[15]$_SDFF_PN0_/CLK``
+     - 176.3 ps
+     - 176.3 ps
    * - ring_clk
      - SS
-     - ``u_ring_node.request_address[4]$_DFF_P_/CLK``
-     - 89.1 ps
-     - 91.0 ps
+     - ``u_ring_node.request_data[7]$_DFF_P_/CLK``
+     - 92.4 ps
+     - 92.8 ps
    * - ring_clk
      - FF
-     - ``u_ring_node.request_address[4]$_DFF_P_/CLK``
-     - 54.3 ps
-     - 55.7 ps
+     - ``u_ring_node.request_data[7]$_DFF_P_/CLK``
+     - 56.1 ps
+     - 56.7 ps
 
 The shift files hold the 10,832 scan flops' SE pins at 1 instead of the
 ``scan_en`` port, and disable the CLK-to-SE checks of the 1,022 clock gates.
 With the kit's clock-gate model, OpenSTA takes a gate whose SE pin is held at
 1 as passing no rising clock edge, so a case analysis on the port leaves every
-gated register unclocked (15,500 unconstrained endpoints at SS). The gates
+gated register unclocked (15,500 unconstrained endpoints at SS on
+route_20f3902). The gates
 pass their clock whatever SE is, and with the port held high their enable
 checks had nothing to check, so the timing is that of the shift mode.
 
@@ -467,10 +473,10 @@ on any finding of ``check_setup`` (a port without a delay, an unconstrained
 endpoint, an unclocked register, a loop). It then compares the worst setup
 slack at SS and the worst hold slack at FF of each port group and of the
 register paths with the sign-off's figures for the same database. On
-route_20f3902 every group agreed exactly, with the same endpoint counts, in
-both modes (runs/15):
+route_87c5439 every group agreed exactly, with the same endpoint counts, in
+both modes (the release run, runs/16), as on route_20f3902 (runs/15):
 
-.. list-table:: Worst slack of the stand-alone constraints, route_20f3902 (ps)
+.. list-table:: Worst slack of the stand-alone constraints, route_87c5439 (ps)
    :header-rows: 1
 
    * - group
@@ -479,50 +485,50 @@ both modes (runs/15):
      - shift setup SS
      - shift hold FF
    * - gray
-     - 400.9
-     - 9.8
-     - 4400.9
-     - 9.8
+     - 417.7
+     - 16.5
+     - 4417.7
+     - 16.5
    * - background
-     - 37.0
-     - 13.8
-     - 4037.0
-     - 13.8
+     - 49.3
+     - 14.7
+     - 4049.3
+     - 14.7
    * - edge
-     - 114.0
-     - 13.0
-     - 4114.0
-     - 13.0
+     - 106.8
+     - 15.4
+     - 4106.8
+     - 15.4
    * - result
-     - 173.2
-     - 50.1
-     - 4173.2
-     - 50.1
+     - 178.8
+     - 47.3
+     - 4178.8
+     - 47.3
    * - handshakes
-     - 38.7
-     - 68.8
-     - 4038.7
-     - 68.8
+     - 36.2
+     - 65.9
+     - 4036.2
+     - 65.9
    * - ring
-     - 4406.9
-     - 9.8
-     - 2606.9
-     - 9.8
+     - 4404.6
+     - 14.3
+     - 2604.6
+     - 14.3
    * - scan
-     - 251.5
-     - 5.2
-     - 2651.5
-     - 5.2
+     - 252.2
+     - 9.0
+     - 2652.2
+     - 9.0
    * - resets
-     - 697.3
+     - 700.4
      - (no hold check)
-     - 4697.3
+     - 4700.4
      - (no hold check)
    * - registers
-     - 6.0
-     - 9.1
-     - 2383.9
-     - 9.1
+     - 5.5
+     - 5.4
+     - 2381.8
+     - 5.4
 
 A port group takes every path that starts or ends at one of its ports;
 handshakes are the four ``*_tready`` ports. No TT file is written, since the
@@ -589,11 +595,12 @@ Release 1.1 draws 51.17 mW in the workload run (sustained dense bands at
 1 GHz, functional mode, TT corner, extracted parasitics), of which 37.01 mW is
 in the SRAM macros, 8.12 mW in the clock network and 0.98 mW is leakage
 (route_87c5439, runs/16); release 1.0 drew 54.4 mW, 11.3 mW of it in the
-clock network (route_20f3902). The macros' power is the same in both. Sign-off adds 2 mW for each macro to the power that the
+clock network (route_20f3902). The macros' power is the same in both.
+Sign-off adds 2 mW for each macro to the power that the
 macro's own Liberty model gives for the run's activity, as the specification
 requires.
 
-.. list-table:: SRAM macro power in the workload run, route_20f3902 (mW)
+.. list-table:: SRAM macro power in the workload run, route_87c5439 (mW, the same as route_20f3902 to these figures)
    :header-rows: 1
 
    * - instance
@@ -660,19 +667,50 @@ hold miss.
 In shift mode ``scan_en`` is 1, every clock gate is open, and the tester pulses
 both ``clk`` and ``ring_clk`` at 5.000 ns (200 MHz). The scan ports have 40% of
 that period outside the block. A scan shift simulation through all 16 chains
-passes on the final netlist of route_20f3902.
+passes on the final netlist of route_87c5439 (the release run's own checks).
 
 Sign-off holds ``scan_en`` at a constant in each mode (0 in func, 1 in shift),
-so it does not time the switch between shift and capture. The flow bounds the
-paths from ``scan_en`` to 5 ns. The Liberty models of release 1.0, which were
-written from that flow variant, gave its setup and hold at ``clk`` (868.4 ps
-and 161.5 ps at SS, 561.6 ps and 119.3 ps at FF) and its setup at ``ring_clk``
-(500.2 ps at SS, runs/14). The chip's test controller must therefore change
-``scan_en`` at least 0.87 ns before the next rising edge of ``clk`` at the
-block's pin (0.50 ns for ``ring_clk``), and no sooner than 0.16 ns after the
-previous one. It must hold ``scan_en`` at 0 in functional operation. The
-models of release 1.0.1 come from the functional constraints and carry no
-``scan_en`` arc.
+so it does not time the switch between shift and capture, and the Liberty
+models, written from the functional constraints, carry no ``scan_en`` arc.
+The flow bounds the paths from ``scan_en`` to 5 ns, and the port reaches the
+10,832 scan flops and the 1,022 clock gates through a buffer tree of its own.
+``make views`` times the switch on the views (``make scan-en-window``,
+scripts/scan_en_window.tcl): it reads the functional constraints of each
+corner without their ``scan_en`` case analysis and port delays, lets the port
+switch at the edge of one clock at its pin, and gives the worst setup and hold
+of the paths from ``scan_en`` to that clock's flops and gates. The
+driving cell of the constraints (BUFx2_ASAP7_75t_L) is kept.
+
+.. list-table:: Setup and hold of scan_en at the block's pin, route_87c5439 (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``clk``
+     - 911.6
+     - 191.7
+     - 598.1
+     - 139.2
+   * - ``ring_clk``
+     - 528.1
+     - -182.6
+     - 325.9
+     - -119.8
+
+The ``clk`` setup ends at a clock gate of the crossing unit and the hold at a
+scan flop of the horizontal blur. At SS the two add up to 1.10 ns, more than
+the 1 ns ``clk`` period, so ``scan_en`` cannot switch between two functional
+``clk`` edges at SS. The chip's test controller must change ``scan_en`` while
+``clk`` runs at the shift period (5.000 ns) or is stopped, at least 0.91 ns
+before the next rising edge of ``clk`` at the block's pin and no sooner than
+0.19 ns after the previous one (0.53 ns before the next rising edge of
+``ring_clk``). It must hold ``scan_en`` at 0 in functional operation. The
+Liberty models of release 1.0, written from the flow's constraints, gave
+868.4 ps and 161.5 ps at SS for ``clk`` without the driving cell
+(route_20f3902, runs/14).
 
 Resets
 ------
@@ -733,14 +771,15 @@ handshake, with an access in the first cycle after each reset. It requires
 ``edge_tready`` within 8 cycles, and a frame taken in the first ring cycle
 after release. These tests (core_reset, ring_reset and both_resets) pass on the
 RTL and, from three random starts and from all ones, on the synthesized and the
-final netlists of route_20f3902 (release sign-off). The exact first cycles of
+final netlists of route_87c5439 (release sign-off). The exact first cycles of
 the ready outputs are held by the four-state check (``make xcheck``,
 scripts/xcheck), a zero-delay simulation in which ``rst_n`` rises between two
 edges. It fails unless ``gray_tready`` is first sampled high at the third edge
 after the release and ``background_tready`` and ``edge_tready`` at the fourth.
-It passes on the synthesized and the final netlist of route_20f3902, and it
-failed on a copy of the final netlist whose ``gray_tready`` buffer was fed
-from the background ready flop (first edges 4, 4 and 4). The ring's first
+It passes on the synthesized and the final netlist of route_87c5439 (the
+release run's own checks), and it failed on a copy of the final netlist of
+route_20f3902 whose ``gray_tready`` buffer was fed from the background ready
+flop (first edges 4, 4 and 4). The ring's first
 frame was not simulated beyond the testbench.
 
 Configuration ring
@@ -807,10 +846,13 @@ Not signed off or estimated
 * The Liberty models list ``VDD`` and ``VSS`` as plain input pins without
   ``pg_pin`` groups.
 * Sign-off does not time the switch of ``scan_en`` between shift and capture.
+  Its window above comes from the project's own timing of the views
+  (scripts/scan_en_window.tcl), in OpenSTA alone, and the switch needs a
+  slow or stopped ``clk`` at SS.
 * The IR figure includes no drop outside the block and assumes the bump
   arrays and the pad size above.
 * The kit has no antenna rules, so the LEF carries no antenna data.
 
 .. |pad| replace:: 20 um (assumed)
-.. |drop_vdd| replace:: 1.86% (route_20f3902)
-.. |drop_vss| replace:: 2.66% (route_20f3902)
+.. |drop_vdd| replace:: 1.86% (route_87c5439)
+.. |drop_vss| replace:: 2.64% (route_87c5439)

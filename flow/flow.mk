@@ -21,7 +21,7 @@ ORFS = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views check-handoff-lint clock-power tree-power
+.PHONY: synth floorplan place cts grt route finish check-placed power-sources flow-record floorplan-picture views scan-en-window check-handoff-lint clock-power tree-power
 
 synth:
 	bash flow/stamp.sh synth $(FLOW_RESULTS)
@@ -149,6 +149,29 @@ views:
 	python3 scripts/handoff_check.py --views $(VIEWS) --signoff $(SIGNOFF_TIMING) --report $(VIEWS)/handoff_check.txt
 	$(MAKE) --no-print-directory check-handoff-lint
 	python3 scripts/views_check.py --views $(VIEWS) --def $(FLOW_RESULTS)/6_final.def --interface doc/interface.rst
+	$(MAKE) --no-print-directory scan-en-window
+
+# THE SCAN_EN WINDOW
+# Sign-off and the mode constraints hold scan_en at a constant, and the
+# Liberty models carry no scan_en arc. scripts/scan_en_window.tcl times the
+# switch itself on the views (func constraints without the scan_en case
+# analysis), one corner a session, and gives the setup and hold of scan_en at
+# the pin for each clock (doc/integration.rst, Scan).
+scan-en-window:
+	mkdir -p $(VIEWS)/scan_en_window
+	status=0; pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  CHECK_SETTINGS=$(VIEWS)/settings.txt CHECK_CORNER=$$corner CHECK_NETLIST=$(VIEWS)/orcas_epc.v \
+	  CHECK_SPEF=$(VIEWS)/orcas_epc_$$corner.spef CHECK_SDC=$(VIEWS)/orcas_epc_func_$$corner.sdc \
+	  CHECK_WORK=$(VIEWS)/scan_en_window \
+	  sta -no_init -no_splash -exit -threads 2 $(CURDIR)/scripts/scan_en_window.tcl \
+	    > $(VIEWS)/scan_en_window/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^scan_en_window:" $(VIEWS)/scan_en_window/*.log | tee $(VIEWS)/scan_en_window.txt; \
+	for corner in $(VIEW_CORNERS); do \
+	  grep -qx "scan_en_window: done" $(VIEWS)/scan_en_window/$$corner.log || { echo "FAIL scan_en_window: $$corner did not finish"; status=1; }; \
+	done; exit $$status
 
 # CLOCK POWER BY CLASS
 # Sign-off's power of each instance, from the workload run on the final

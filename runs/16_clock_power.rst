@@ -386,3 +386,85 @@ macros; written by flow/scripts/picture.tcl from its 6_final.odb), and
 runs/route_87c5439_release.txt holds the verdict lines of its sign-off, its
 own checks and the hand-off constraints check, copied from the log of
 ``make release``.
+
+Views of the release run
+------------------------
+
+The views that ``make views`` wrote in the release run (build/views of the
+clean checkout of aa34975) were read for doc/integration.rst: the pin
+stretches and Liberty figures below are the output of scripts/views_check.py
+in the ``make release`` log, the reference pins come from the headers of the
+mode constraints, and the stand-alone slacks from handoff_check.txt. The
+clock arrivals at TT and the ring clock's come from the sign-off's
+report.json of the same run.
+
+.. code-block:: text
+
+   views_check: 28 ports agree in the LEF, both Liberty models, the netlist and both SPEF; 1422 port patterns of the SDCs match; outline 208.44 x 140.4 um equals the die; pins on their planned edges; VDD and VSS on M8 and M9
+   views_check: pins by group, um along the edge, die coordinates
+     result*       east   M4     y = 2.11 to 118.78
+     edge*         north  M5     x = 151.58 to 168.22
+     scan*         south  M5     x = 3.74 to 87.48
+     ring*         south  M5     x = 58.94 to 77.59
+     rst*          south  M5     x = 70.08 to 70.10
+     clk*          south  M5     x = 206.45 to 206.47
+     background*   west   M4     y = 32.16 to 35.45
+     gray*         west   M4     y = 104.93 to 106.10
+   views_check: worst over the bits, ps; outputs at the SDC load, max of rise and fall
+     port               clock          slow setup   slow hold slow output  fast setup   fast hold fast output
+     background_tdata   clk                 240.2       173.9           -        79.3       131.8           -
+     background_tlast   clk                  22.8       148.3           -       -32.7       124.0           -
+     background_tready  clk                     -           -       489.5           -           -       307.0
+     background_tvalid  clk                 187.5       157.9           -        49.9       128.5           -
+     edge_tdata         clk                 -98.7       161.3           -       -91.2       129.4           -
+     edge_tready        clk                     -           -       540.3           -           -       338.8
+     edge_tvalid        clk                 101.4       160.8           -        15.4       126.9           -
+     gray_tdata         clk                -106.9       155.8           -       -94.8       123.2           -
+     gray_tlast         clk                -125.3       167.7           -      -104.2       128.4           -
+     gray_tready        clk                     -           -       519.4           -           -       324.9
+     gray_tuser         clk                -103.6       151.8           -       -93.0       120.8           -
+     gray_tvalid        clk                 -99.8       175.4           -       -82.8       128.9           -
+     result_tdata       clk                     -           -       527.0           -           -       322.0
+     result_tlast       clk                     -           -       381.0           -           -       234.9
+     result_tready      clk                  39.2       180.9           -        10.9       120.4           -
+     result_tvalid      clk                     -           -       535.5           -           -       336.5
+     ring_in_data       ring_clk            260.4        15.0           -       130.6        19.1           -
+     ring_in_frame      ring_clk            211.9         4.2           -       107.8        15.7           -
+     ring_out_data      ring_clk                -           -       333.5           -           -       175.2
+     ring_out_frame     ring_clk                -           -       331.2           -           -       172.2
+     ring_rst_n         ring_clk            -71.4           -           -       -49.3           -           -
+     rst_n              clk                -236.9           -           -      -163.4           -           -
+     scan_in            clk,ring_clk         -3.5       203.3           -       -11.1       136.9           -
+     scan_out           clk                     -           -       495.5           -           -       325.1
+     clk tree in the slow model: 234.7 to 322.7 ps
+     clk tree in the fast model: 159.8 to 217.0 ps
+
+The ``scan_en`` window was timed afterwards on the same views by
+scripts/scan_en_window.tcl (``make scan-en-window``, which ``make views`` now
+runs last), on the views of the release run of aa34975 with the script of
+the commit that adds it; its output follows in full. The script fails if the
+functional constraints do not hold the three ``scan_en`` lines that it
+leaves out: given the shift constraints of the same run it stopped with
+``ERROR expected 3 scan_en lines ... found 2``, and ``make scan-en-window``
+with no views folder fails with ``FAIL scan_en_window: slow did not finish``.
+
+.. code-block:: text
+
+   scan_en_window: read build/views/orcas_epc_func_fast.sdc without its 3 scan_en lines
+   scan_en_window: fast clk period 1000.0 ps: setup slack 401.9 ps at u_crossing.u_g_gate.u_icg_split_5/SE, hold slack -139.2 ps at u_horizontal_blur.g_pixel[1].stage2_rows[89]$_DFF_P_/SE
+   scan_en_window: fast clk: setup 598.1 ps before a rising edge at the pin, hold 139.2 ps after it (a negative hold allows the change before the edge)
+   scan_en_window: fast ring_clk period 8000.0 ps: setup slack 7674.1 ps at u_ring_node.u_word_gate.u_icg/SE, hold slack 119.8 ps at u_ring_node.stage_data[4]$_SDFF_PN0_/SE
+   scan_en_window: fast ring_clk: setup 325.9 ps before a rising edge at the pin, hold -119.8 ps after it (a negative hold allows the change before the edge)
+   scan_en_window: done
+   scan_en_window: read build/views/orcas_epc_func_slow.sdc without its 3 scan_en lines
+   scan_en_window: slow clk period 1000.0 ps: setup slack 88.4 ps at u_crossing.u_g_gate.u_icg_split_5/SE, hold slack -191.7 ps at u_horizontal_blur.g_pixel[1].stage2_rows[89]$_DFF_P_/SE
+   scan_en_window: slow clk: setup 911.6 ps before a rising edge at the pin, hold 191.7 ps after it (a negative hold allows the change before the edge)
+   scan_en_window: slow ring_clk period 8000.0 ps: setup slack 7471.9 ps at u_ring_node.u_word_gate.u_icg/SE, hold slack 182.6 ps at u_ring_node.stage_data[4]$_SDFF_PN0_/SE
+   scan_en_window: slow ring_clk: setup 528.1 ps before a rising edge at the pin, hold -182.6 ps after it (a negative hold allows the change before the edge)
+   scan_en_window: done
+
+At SS the ``clk`` setup (911.6 ps) and hold (191.7 ps) add up to more than the
+1 ns period: ``scan_en`` is switched at the shift period or with the clock
+stopped (doc/integration.rst, Scan). Release 1.0's models gave 868.4 ps and
+161.5 ps at SS from the flow's constraints without the driving cell
+(runs/14), which add up to more than the period as well.

@@ -156,10 +156,16 @@ recovers clock power and keeps every target of 1.0:
   of 1.0.1 agreeing with the sign-off to 0.00 ps in every group.
 
 Releases 1.0 (aebcc16) and 1.0.1 (3afe5e0) rest on route_20f3902 and stay
-buildable from their commits. doc/integration.rst takes the 1.1 figures for
-power; its pin, clock arrival, Liberty model and reference pin tables still
-give route_20f3902's figures and have not yet been read again from the views
-of route_87c5439 (build/views of `make release`).
+buildable from their commits. doc/integration.rst gives the 1.1 figures
+throughout: power, pins, clock arrivals, Liberty models, reference pins,
+stand-alone slacks and IR drop, read from the sign-off report and the
+build/views of the release run of aa34975 (runs/16). `make views` now also
+times the switch of `scan_en` on the views (`make scan-en-window`), which
+sign-off and the models leave out: at SS it needs 0.91 ns of setup and
+0.19 ns of hold at the block's pin, so the tester switches it at the shift
+period or with `clk` stopped. That figure comes from the views of the
+release run, timed after the release commit by the same script that
+`make views` now runs.
 
 ## Known weaknesses
 
@@ -238,7 +244,9 @@ corner the stand-alone mode constraints and a Liberty model in build/views,
 then scripts/handoff_check.py, which reads the constraints in a bare `sta`
 session and holds their slacks to the sign-off's, and
 scripts/views_check.py, which holds the views to each other and to the port
-table of doc/interface.rst), `make power-sources` (the feed points of the
+table of doc/interface.rst, and last `make scan-en-window`, which times the
+switch of `scan_en` on the views with scripts/scan_en_window.tcl),
+`make power-sources` (the feed points of the
 `[power]` table), `make worst-paths` (worst paths and endpoint tables for the
 run records, after a sign-off run), `make floorplan-picture` and
 `make signoff` (the flow to GDS, the whole sign-off and the project's own
