@@ -468,3 +468,7 @@ At SS the ``clk`` setup (911.6 ps) and hold (191.7 ps) add up to more than the
 stopped (doc/integration.rst, Scan). Release 1.0's models gave 868.4 ps and
 161.5 ps at SS from the flow's constraints without the driving cell
 (runs/14), which add up to more than the period as well.
+
+runs/route_87c5439_floorplan.png, the floorplan picture at the top of the
+README, was written by ``make floorplan-picture`` from the release run's
+6_final.odb.

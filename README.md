@@ -10,7 +10,7 @@ every target edge, the features that printed wrongly (open, extra, missing) and
 any overrun. The block is `orcas_epc`, one flat ASAP7 block at 1.0 GHz with six
 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Floorplan of orcas_epc, route_20f3902 (release 1.0; release 1.1 keeps its floorplan): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_20f3902_floorplan.png)
+![Floorplan of orcas_epc, route_87c5439 (release 1.1, the floorplan of release 1.0): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_87c5439_floorplan.png)
 
 The block is **signed off** at its targets and **released as 1.1** at
 commit aa34975 (Release below). Its database is route_87c5439, which
