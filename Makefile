@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/orcas_epc.toml
 
-.PHONY: help cases check-cases model-test lint ci ci-model ci-function ci-place ci-flow early signoff release
+.PHONY: help cases check-cases model-test check-model-cases lint ci ci-model ci-function ci-place ci-flow early signoff release
 
 help:
 	@echo "make ci          continuous-integration checks (README)"
@@ -24,6 +24,12 @@ check-cases:
 
 model-test:
 	python3 model/test_model.py
+
+# The model run on the committed case files alone: it recomputes every
+# compared segment's records from the stimulus files and fails on any
+# difference from expected.hex.
+check-model-cases:
+	python3 model/epc_model.py tests/cases/*
 
 # RTL
 

@@ -64,9 +64,17 @@ the beats of a grid that has started (Background stream). It follows the
 transfers on the port, forgets the grid at a core reset, and fails the run with
 the cycle and the band number of the grid's first beat.
 
-The model reads only whole grids of eight beats. Where a case sends a grid that
-ends early, the generator gives the model a whole grid of the same band in its
-place, and the case sends no band that would use it.
+A grid ends at its ``background_tlast``. Where a case sends a grid that ends
+early (the commit case), the model takes the beats that came and marks the
+rest of the grid's cells unknown, as the block keeps whatever its buffer held
+there; a band that reads an unknown cell stops the model, so such a case sends
+no band that would use it. ``make check-model-cases`` (a CI step) runs the
+model on the committed case folders alone: it recomputes every compared
+segment's records from the four stimulus files and fails on any difference
+from expected.hex. It passes on all twelve cases, and it failed on a copy of
+the commit case with one bit of one expected record flipped (segment 0: 310
+model records, 310 expected, not equal). model/test_model.py checks the short
+grid's parsing and the stop.
 
 Bench runs
 ----------

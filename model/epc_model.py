@@ -501,16 +501,31 @@ def parse_gray(beats):
 
 
 def parse_grids(beats):
+    """Grids of the background stream, each ended by its tlast.
+
+    A grid that ends before its eighth beat (background_tlast early) is taken
+    as the block takes it: its beats fill their cells and the rest of the
+    slot keeps what it held, which the model does not know, so those cells
+    are None and a band that reads them stops the model. A grid without a
+    tlast on or before its eighth beat is outside the interface.
+    """
     grids = []
-    for start in range(0, len(beats) - GRID_BEATS + 1, GRID_BEATS):
-        words = [data for _, data in beats[start:start + GRID_BEATS]]
-        if beats[start + GRID_BEATS - 1][0] != 1:
+    words = []
+    start = 0
+    for index, (last, data) in enumerate(beats):
+        if not words:
+            start = index
+        words.append(data)
+        if len(words) == GRID_BEATS and last != 1:
             raise ModelError("grid at beat %d has no tlast on its eighth beat" % start)
-        cells = []
-        for word in words:
-            cells.extend([word & 0xFFF, (word >> 12) & 0xFFF])
-        grids.append(((words[0] >> 24) & 0xFF, cells))
-    if len(beats) % GRID_BEATS:
+        if last == 1:
+            cells = []
+            for word in words:
+                cells.extend([word & 0xFFF, (word >> 12) & 0xFFF])
+            cells.extend([None] * (2 * GRID_BEATS - len(cells)))
+            grids.append(((words[0] >> 24) & 0xFF, cells))
+            words = []
+    if words:
         raise ModelError("background stream ends inside a grid")
     return grids
 
@@ -591,6 +606,8 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
             if not band.lost:
                 result.incomplete_bands.append(band.number)
             continue
+        if grid is not None and None in grid:
+            raise ModelError("band %d reads a grid that ended before its eighth beat" % band.number)
         current_band = band.number
         drop_stale_heads()
         run_band(band, grid, queue, edge_file, records, result, drop_stale_heads)

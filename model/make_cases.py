@@ -244,7 +244,6 @@ class Segment:
         self.background_holds = {}      # gray beat that a background beat waits for, by index
         self.edges = []
         self.ring = []
-        self.model_background = None
         self.compared = True
         self.skipped_bands = set()
         self.band_starts = []
@@ -315,8 +314,7 @@ def run_case(case, edge_entries):
     for segment in case.segments:
         check_ring_timing(segment)
         check_spacing(segment)
-        background = segment.background if segment.model_background is None else segment.model_background
-        result = model.run_segment(segment.gray, background, segment.edges, segment.ring, edge_entries)
+        result = model.run_segment(segment.gray, segment.background, segment.edges, segment.ring, edge_entries)
         if not case.edge_entries_matter:
             if result.peak_entries > ENTRY_LIMIT:
                 raise model.ModelError("%s needs %d edge-file entries" % (case.name, result.peak_entries))
@@ -730,11 +728,9 @@ def case_commit():
 
     # Band 2's grid ends on its first beat and lands beside band 1's. Band 3's grid must then
     # wait for band 1 to release its buffer. Neither band is sent, so the short grid's missing
-    # cells are never used, and the model reads a whole grid in its place.
-    stand_in = grid_beats(2, smooth_grid(90, 140))
-    short = [(1, stand_in[0][1])]
+    # cells are never used; the model would stop if a band read them.
+    short = [(1, grid_beats(2, smooth_grid(90, 140))[0][1])]
     later = grid_beats(3, smooth_grid(90, 140))
-    segment.model_background = segment.background + stand_in + later
     segment.background += short + later
     return case
 

@@ -348,6 +348,32 @@ def test_epe_matches_brute_force():
     assert got == wanted
 
 
+def test_short_grid():
+    # A grid whose tlast comes on its first beat: one beat of cells, the rest unknown.
+    whole = grid_beats(2, list(range(16)))
+    grids = model.parse_grids([(1, whole[0][1])] + grid_beats(3, [5] * 16))
+    assert [number for number, _ in grids] == [2, 3]
+    assert grids[0][1] == [0, 1] + [None] * 14 and grids[1][1] == [5] * 16
+    # No tlast on the eighth beat, or a stream that ends inside a grid: outside the interface.
+    for beats in (whole[:7] + [(0, whole[7][1])] + whole, whole[:5]):
+        try:
+            model.parse_grids(beats)
+        except model.ModelError:
+            continue
+        raise AssertionError("parse_grids took a grid without its tlast")
+
+
+def test_short_grid_read_by_a_band():
+    # Band 0's grid ends on its first beat; the band is sent, so it would read unknown cells.
+    gray = np.zeros((256, 256), dtype=np.int64)
+    try:
+        model.run_segment(gray_beats(gray) + flush(), [(1, grid_beats(0, [0] * 16)[0][1])], [], [])
+    except model.ModelError as error:
+        assert "ended before its eighth beat" in str(error)
+        return
+    raise AssertionError("a band read a short grid without an error")
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 

@@ -24,7 +24,7 @@ count() {  # count STEP STATUS
   fi
 }
 
-for step in model-test check-cases lint check-handoff-lint; do
+for step in model-test check-cases check-model-cases lint check-handoff-lint; do
   $make_cmd --no-print-directory "$step"; count "$step" $?
 done
 

@@ -181,9 +181,6 @@ release run, timed after the release commit by the same script that
 - The hold buffers on shift hops between copies of one clock gate remain
   (1,037 of 4,368 in route_87c5439, 1,214 of 4,636 in route_20f3902, runs/16): the tree stage splits a gate by
   location after the chains are stitched.
-- `model/epc_model.py tests/cases/commit` stops on the short background grid
-  of that case; the case generator gives the model a whole stand-in grid, and
-  nothing in make or CI runs the model on the case files directly.
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
 - The locked limits give `cells = 102000`, twice the requirement's 51,000
@@ -224,7 +221,8 @@ what it covers.
 
 The test command is `make ci`, which .ci/run calls on every landing. It runs
 the model's own checks, regenerates the cases and compares them with the
-committed ones, lints the RTL, requires the hand-off constraints' text check to fail on
+committed ones, runs the model on the committed case files alone
+(`make check-model-cases`), lints the RTL, requires the hand-off constraints' text check to fail on
 plain copies of constraints/*.sdc (`make check-handoff-lint`), and then side
 by side runs
 `signoff run signoff/orcas_epc.toml --only lock,design,bench,coverage,mutants`
