@@ -779,8 +779,17 @@ after the release and ``background_tready`` and ``edge_tready`` at the fourth.
 It passes on the synthesized and the final netlist of route_87c5439 (the
 release run's own checks), and it failed on a copy of the final netlist of
 route_20f3902 whose ``gray_tready`` buffer was fed from the background ready
-flop (first edges 4, 4 and 4). The ring's first
-frame was not simulated beyond the testbench.
+flop (first edges 4, 4 and 4). The same simulation releases ``ring_rst_n``
+between two ``ring_clk`` edges and sends a read of SCALE with hop 0 whose
+first byte is sampled at the third rising edge of ``ring_clk`` after the
+release, then a fetch 16 cycles later. It fails unless the read is passed on
+with its operation set to none at edges 4 to 7 and the fetch returns SCALE's
+reset value, 0x80, with a clear dropped-write flag. This ring part passes on
+the synthesized and the final netlist of route_87c5439 (build folder of the
+release run, with the script of the commit that adds it), and it failed on a
+copy of that final netlist with a third stage in the ring reset synchronizer:
+the first frame was lost (``ring_out_frame`` low at edges 4 to 7) and the
+fetch returned 0.
 
 Configuration ring
 ------------------

@@ -133,14 +133,30 @@ module orcas_epc_xcheck_tb;
            && edge_first_edge == STREAM_FIRST_EDGE;
   endfunction
 
-  // RING FRAME
-  // One read of SCALE with hop 0, sent in the ring domain.
-  task automatic send_ring_read();
+  // RING FRAMES
+  // The first frame after the ring reset is a read of SCALE with hop 0 whose
+  // first byte is sampled at the third rising edge of ring_clk after
+  // ring_rst_n rose (doc/interface.rst, the first transfer after a reset).
+  // The node takes it and passes it on with the operation set to none, one
+  // cycle later. Sixteen cycles on, a fetch returns the read's value (SCALE
+  // resets to 0x80) in byte 3 and the clear dropped-write flag in byte 2.
+  // ring_out is sampled at each rising edge, so the bytes taken at edges
+  // 3 to 6 are seen at edges 4 to 7, and the fetch's at edges 20 to 23.
+  localparam int RING_FIRST_EDGE = 3;
+  localparam int RING_FETCH_EDGE = RING_FIRST_EDGE + 16;
+  localparam int RING_SAMPLE_EDGES = 26;
+
+  logic [8:0] ring_sample [1:RING_SAMPLE_EDGES];  // {ring_out_frame, ring_out_data}
+  logic [8:0] ring_expected [1:RING_SAMPLE_EDGES];
+  int ring_mismatches = 0;
+
+  task automatic send_ring_frame(input logic [7:0] byte0, input logic [7:0] byte1,
+                                 input logic [7:0] byte2, input logic [7:0] byte3);
     logic [7:0] frame [0:3];
-    frame[0] = 8'h80;
-    frame[1] = 8'h10;
-    frame[2] = 8'h00;
-    frame[3] = 8'h00;
+    frame[0] = byte0;
+    frame[1] = byte1;
+    frame[2] = byte2;
+    frame[3] = byte3;
     for (int index = 0; index < 4; index++) begin
       @(negedge ring_clk);
       ring_in_frame = 1'b1;
@@ -150,6 +166,42 @@ module orcas_epc_xcheck_tb;
     ring_in_frame = 1'b0;
     ring_in_data = 8'd0;
   endtask
+
+  initial begin
+    for (int edge_count = 1; edge_count <= RING_SAMPLE_EDGES; edge_count++) begin
+      ring_expected[edge_count] = 9'h000;
+    end
+    ring_expected[RING_FIRST_EDGE + 1] = {1'b1, 8'h00};  // read, passed on as none, hop 0
+    ring_expected[RING_FIRST_EDGE + 2] = {1'b1, 8'h10};  // SCALE
+    ring_expected[RING_FIRST_EDGE + 3] = {1'b1, 8'h00};
+    ring_expected[RING_FIRST_EDGE + 4] = {1'b1, 8'h00};
+    ring_expected[RING_FETCH_EDGE + 1] = {1'b1, 8'h00};  // fetch, passed on as none
+    ring_expected[RING_FETCH_EDGE + 2] = {1'b1, 8'h00};
+    ring_expected[RING_FETCH_EDGE + 3] = {1'b1, 8'h00};  // dropped-write flag clear
+    ring_expected[RING_FETCH_EDGE + 4] = {1'b1, 8'h80};  // SCALE's reset value
+
+    @(posedge ring_rst_n);
+    fork
+      begin
+        repeat (RING_FIRST_EDGE - 1) @(posedge ring_clk);
+        send_ring_frame(8'h80, 8'h10, 8'h00, 8'h00);
+        repeat (RING_FETCH_EDGE - RING_FIRST_EDGE - 4) @(posedge ring_clk);
+        send_ring_frame(8'hC0, 8'h00, 8'h00, 8'h00);
+      end
+      begin
+        for (int edge_count = 1; edge_count <= RING_SAMPLE_EDGES; edge_count++) begin
+          @(posedge ring_clk);
+          ring_sample[edge_count] = {ring_out_frame, ring_out_data};
+          if (ring_sample[edge_count] !== ring_expected[edge_count]) begin
+            ring_mismatches++;
+            $display("xcheck: ring_out at ring_clk edge %0d after ring_rst_n rose: frame %b data %h, expected frame %b data %h",
+                     edge_count, ring_sample[edge_count][8], ring_sample[edge_count][7:0],
+                     ring_expected[edge_count][8], ring_expected[edge_count][7:0]);
+          end
+        end
+      end
+    join
+  end
 
   initial begin
     // Both resets together, each at its minimum length, with both clocks running.
@@ -163,13 +215,6 @@ module orcas_epc_xcheck_tb;
         #0.25 ring_rst_n = 1'b1;
       end
     join
-
-    fork
-      begin
-        repeat (4) @(posedge ring_clk);
-        send_ring_read();
-      end
-    join_none
 
     // STIMULUS AND CHECK
     // Inputs change a quarter period after each edge, and the outputs are
@@ -218,13 +263,16 @@ module orcas_epc_xcheck_tb;
              gray_first_edge, background_first_edge, edge_first_edge);
     if (unknown_count != 0) begin
       $display("FAIL xcheck: %0d unknown control output samples in %0d cycles after reset", unknown_count, CHECK_CYCLES);
+    end else if (ring_mismatches != 0) begin
+      $display("FAIL xcheck: the first ring frame after ring_rst_n, sampled at ring_clk edge %0d, and the fetch after it differ at %0d ring_out samples",
+               RING_FIRST_EDGE, ring_mismatches);
     end else if (!first_edges_match()) begin
       $display("FAIL xcheck: first ready edges %0d, %0d, %0d after reset, expected %0d, %0d, %0d",
                gray_first_edge, background_first_edge, edge_first_edge,
                GRAY_FIRST_EDGE, STREAM_FIRST_EDGE, STREAM_FIRST_EDGE);
     end else begin
-      $display("PASS xcheck: no unknown control output in %0d cycles after reset; ready first at edges %0d, %0d and %0d",
-               CHECK_CYCLES, GRAY_FIRST_EDGE, STREAM_FIRST_EDGE, STREAM_FIRST_EDGE);
+      $display("PASS xcheck: no unknown control output in %0d cycles after reset; ready first at edges %0d, %0d and %0d; first ring frame taken at ring_clk edge %0d and read back by a fetch",
+               CHECK_CYCLES, GRAY_FIRST_EDGE, STREAM_FIRST_EDGE, STREAM_FIRST_EDGE, RING_FIRST_EDGE);
     end
     $finish;
   end

@@ -230,8 +230,10 @@ and the flow through placement (`make place`), the placed-design check
 (`make check-placed`: unconstrained endpoints, unmatched constraints, macro
 legality and placement rules, supply connections, no supply strap on M3 to
 M7, utilization, pin sides, routing layers), `signoff run --early` on the placed database and the
-four-state check (`make xcheck`: no unknown control output after reset, and
-each ready output first high at the edge that doc/integration.rst gives). scripts/ci.sh runs these steps, prints
+four-state check (`make xcheck`: no unknown control output after reset,
+each ready output first high at the edge that doc/integration.rst gives, and
+the first ring frame after the ring reset taken at the third `ring_clk` edge
+and read back by a fetch). scripts/ci.sh runs these steps, prints
 `ci step NAME: passed` or `FAILED` for each, ends on the line
 `N passed, N failed`, and exits non-zero if any step failed.
 
