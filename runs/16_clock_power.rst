@@ -472,3 +472,18 @@ stopped (doc/integration.rst, Scan). Release 1.0's models gave 868.4 ps and
 runs/route_87c5439_floorplan.png, the floorplan picture at the top of the
 README, was written by ``make floorplan-picture`` from the release run's
 6_final.odb.
+
+Record from the release database
+--------------------------------
+
+The release run's ``record`` check compared route_87c5439 with the figures of
+route_705183c (attempt 1) and passed. After the release, runs/signoff.csv was
+recorded from the release database itself:
+``signoff run signoff/orcas_epc.toml -j 14 --record`` in the clean checkout
+of aa34975 on its build folder, with its own --out. Its verdict:
+``SIGNOFF PASS orcas_epc: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` (--record cannot be combined with
+--release, and ``record`` writes rather than compares). The 16 figures equal
+the release run's: cell area 10,799 um2, wire length 512,774 um, power
+51.173 mW, setup +5.5 ps, hold +5.4 ps, 46,612 timed endpoints. Its own DRC
+draw (the default seed) passed with no judged marker.

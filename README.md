@@ -149,7 +149,8 @@ recovers clock power and keeps every target of 1.0:
   timing repair, at a 20% margin (the first routed attempt, route_705183c,
   failed slew at two nets' loads);
 - signoff/orcas_epc.toml holds the power goals, `clock_power_mw` at most 9.0
-  and `power_mw` at most 52.5, and runs/signoff.csv was recorded again;
+  and `power_mw` at most 52.5, and runs/signoff.csv was recorded again
+  (after the release, from the release database itself, runs/16);
 - `make release` ran as one command from a clean checkout of aa34975 with an
   empty build/: 1 h 39 min, SIGNOFF PASS with the release bars (29 passed),
   the own checks and `make views` passing, with the stand-alone constraints
