@@ -501,14 +501,8 @@ def parse_gray(beats):
 
 
 def parse_grids(beats):
-    """Grids of the background stream, each ended by its tlast.
-
-    A grid that ends before its eighth beat (background_tlast early) is taken
-    as the block takes it: its beats fill their cells and the rest of the
-    slot keeps what it held, which the model does not know, so those cells
-    are None and a band that reads them stops the model. A grid without a
-    tlast on or before its eighth beat is outside the interface.
-    """
+    # A grid that ends early leaves the rest of its buffer as it was, which the
+    # model does not know, so those cells are None.
     grids = []
     words = []
     start = 0

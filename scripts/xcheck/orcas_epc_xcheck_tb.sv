@@ -134,14 +134,9 @@ module orcas_epc_xcheck_tb;
   endfunction
 
   // RING FRAMES
-  // The first frame after the ring reset is a read of SCALE with hop 0 whose
-  // first byte is sampled at the third rising edge of ring_clk after
-  // ring_rst_n rose (doc/interface.rst, the first transfer after a reset).
-  // The node takes it and passes it on with the operation set to none, one
-  // cycle later. Sixteen cycles on, a fetch returns the read's value (SCALE
-  // resets to 0x80) in byte 3 and the clear dropped-write flag in byte 2.
-  // ring_out is sampled at each rising edge, so the bytes taken at edges
-  // 3 to 6 are seen at edges 4 to 7, and the fetch's at edges 20 to 23.
+  // A read of SCALE whose first byte is sampled at the third ring_clk edge
+  // after ring_rst_n rose, then a fetch that returns its value. ring_out is
+  // sampled at each edge, so each passed-on byte is seen one edge later.
   localparam int RING_FIRST_EDGE = 3;
   localparam int RING_FETCH_EDGE = RING_FIRST_EDGE + 16;
   localparam int RING_SAMPLE_EDGES = 26;
