@@ -182,6 +182,10 @@ release run, timed after the release commit by the same script that
 - The hold buffers on shift hops between copies of one clock gate remain
   (1,037 of 4,368 in route_87c5439, 1,214 of 4,636 in route_20f3902, runs/16): the tree stage splits a gate by
   location after the chains are stitched.
+- The switch of `scan_en` is timed only by the project's own script on the
+  views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
+  1.10 ns, more than the 1 ns period, so the tester must switch it while
+  `clk` runs at the shift period or is stopped (doc/integration.rst, Scan).
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
 - The locked limits give `cells = 102000`, twice the requirement's 51,000
