@@ -487,3 +487,49 @@ rebuilt, levels, faults, record`` (--record cannot be combined with
 the release run's: cell area 10,799 um2, wire length 512,774 um, power
 51.173 mW, setup +5.5 ps, hold +5.4 ps, 46,612 timed endpoints. Its own DRC
 draw (the default seed) passed with no judged marker.
+
+More DRC windows
+----------------
+
+Sign-off's DRC reads 63 of the die's 315 windows, drawn by a seed. After the
+release we ran it alone on the release database with 21 other draws
+(``signoff run signoff/orcas_epc.toml -j 6 --only drc --seed N`` for N = 2
+to 22, each with its own --out, two at a time, about 8.5 minutes each). Each
+passed with no judged marker; the unjudged markers in rules that stock
+blocks break too numbered 33,376 to 39,128 a draw.
+
+.. code-block:: text
+
+   seed 2: PASS drc 3 of 3 items passed, 508 s | 35898 markers lie in 23 rules that stock blocks break too, and are not judged
+   seed 9: PASS drc 3 of 3 items passed, 532 s | 38885 markers lie in 22 rules that stock blocks break too, and are not judged
+   seed 16: PASS drc 3 of 3 items passed, 474 s | 35577 markers lie in 22 rules that stock blocks break too, and are not judged
+   seed 22: PASS drc 3 of 3 items passed, 495 s | 34536 markers lie in 23 rules that stock blocks break too, and are not judged
+
+We placed each window on the 21 x 15 grid by the centre of the box common to
+its layers' shapes. Counted so, the release run and the 21 draws read 241 of
+the 315 windows. Of the 74 never drawn, 42 lie mostly over the SRAM macros,
+where the GDS holds empty cells, and 32 do not: 11 at the northwest corner
+(x below 60 um, y above 112 um), 6 at the northeast corner, 3 at the southern
+corners, 9 beside the row FIFO and dose macros, and 3 in the core at x 129 to
+139 um (y 37 to 47, 65 to 75 and 84 to 94 um). The deck has not read
+those 32 windows. The counts in each window from all 22 draws:
+
+.. code-block:: text
+
+   y top
+   ......2444286441.....
+   ...1.58799a5698213.5.
+   .7678888ab675c6115573
+   1467544328beaa5..7875
+   ..764677886a586..6883
+   .29655596583e.9756641
+   .3a889771...484897a64
+   .5577746....5.6898664
+   .4556755....1b8967bb6
+   .27784b6.....6bbe7777
+   .1587266....9.54754b7
+   375674441....34.34363
+   295596381....62.56632
+   255667871...152255621
+   .2654441....112.133..
+   y 0, x 0 at the left (one column is 9.93 um, one row 9.36 um; a to e are 10 to 14 draws)

@@ -173,9 +173,12 @@ release run, timed after the release commit by the same script that
 - Two mutants survive the bench, and doc/verification.rst (Surviving
   mutants) shows both equivalent: the band-edge masking of the dose line
   buffer and the tracer's band-end condition.
-- Sign-off's DRC reads 63 of the die's 315 windows. With three more draws
-  on the release database (runs/14) about 168 windows have been read, all
-  without a judged marker; the rest of the die has not.
+- Sign-off's DRC reads 63 of the die's 315 windows a run. On the release 1.1
+  database, 21 more draws (seeds 2 to 22, runs/16) passed without a judged
+  marker, and together with the release run they read about 241 windows.
+  Of the 74 never drawn, 42 lie mostly over the SRAM macros, and 32 at the
+  die's corners, beside the macros and three in the core; those 32 have not
+  been checked by the deck.
 - The IR figure assumes 20 um bump pads on the two 50 um arrays
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
