@@ -507,6 +507,116 @@ includes the drop in M9. In the chip the block's drop adds to the top level's,
 so the chip's integration notes give this block's measured figure and the feed
 assumption.
 
+Spare cells
+-----------
+
+The base layers carry spare gates and flops, so that a later fix to the logic
+can be made in metal alone. They are planned for fixes in general: one rule
+sets the mix and the places for the whole block, and no unit is favoured.
+
+Mix. The final netlist of route_87c5439 (release 1.1) holds 75,535 cells. By
+function:
+
+=====================  ======  =====
+function               cells   share
+=====================  ======  =====
+AO, OA and their kin   15,426  20.4%
+flip-flops             10,837  14.3%
+AND and OR, 2 to 5      9,474  12.5%
+buffers                 8,967  11.9%
+NAND and NOR            8,198  10.9%
+XOR and XNOR            7,462   9.9%
+inverters               7,179   9.5%
+MAJ                     4,613   6.1%
+AOI and OAI             2,088   2.8%
+clock gates             1,022   1.4%
+tie cells                 269   0.4%
+=====================  ======  =====
+
+A fix most often changes a condition, a comparison or a select, and now and
+then adds a state bit. Each cluster therefore holds 14 LVT gates and flops and
+two tie cells:
+
+* two NAND2x1 and two NOR2x1: any AND, OR or condition of two to four inputs,
+  which with the inverters also stand in for the AND, OR and AO cells that
+  make up a third of the netlist;
+* two INVx1, for polarity, and one BUFx2, to repair a slew or add a delay
+  where a fix lengthens a net;
+* one AOI22x1 and one OAI22x1, the compact two-level forms of a condition;
+* one AO22x1, a two-way select (a mux with both selects given);
+* one XOR2x2 and one XNOR2x2, for comparisons and parity, a tenth of the
+  netlist (the kit's XOR2x1 is larger and the flow uses the x2 cells);
+* two SDFHx1, for new state bits. They are the block's own flop, so a new bit
+  has the same timing as its neighbours and could later join a chain in metal
+  through its SI and SE pins;
+* two TIELOx1, one for the gates' inputs and one for the flops' pins.
+
+MAJ cells are left out, since they come from the adders' carries, where a fix
+would replace the adder rather than patch it. Clock gates are left out: a fix
+that needs a gated clock uses a spare flop with a mux in front of it.
+
+Amount. A cluster is two rows of 73 and 69 sites, 3.94 x 0.54 um, 2.07 um2 of
+cells. The places below give 85 clusters on the release 1.1 floorplan, 1,360
+cells and 176.0 um2, 1.6% of the 10,799 um2 of standard cells of route_87c5439
+(runs/signoff.csv). The count follows from the reach rule, not from the area:
+a cluster with one of each kind would meet the rule at 1.1%, and the second
+flop, NAND2, NOR2 and inverter of each cluster are the cells that a fix uses
+more than once.
+
+Places. flow/scripts/spares.tcl places the clusters at the floorplan stage,
+before the power grid and placement, in three steps:
+
+1. a staggered grid over the whole core: in rows of targets 14 um apart, one
+   target every 28 um, with alternate rows shifted by 14 um. Every point of the
+   open core is then within 14 um (Manhattan) of a target. Each target takes
+   the nearest free place for a cluster within 7 um; targets over a macro find
+   none and are dropped;
+2. one cluster beside the middle of each macro's pin edge, outside its halo;
+3. further clusters at the row point farthest from any cluster, until no
+   point of any row is more than 17.5 um from a cluster's centre.
+
+The kinds sit at most about 2 um from their cluster's centre, so every
+standard cell is within about 20 um of a spare of each kind.
+scripts/spare_check.tcl measures that distance on the final database and fails
+above 20.0 um. The grid covers the lanes and the edge file between them as it
+covers every other unit.
+
+In the crowded region of the lanes and the edge file a cluster takes 2.1 um2
+of cells in about 400 um2 of core, half a percent of the area, and almost no
+tracks. Its inputs reach the tie cells inside the cluster on M1 and M2, its
+outputs are open, and nothing crosses it that would not cross a standard cell.
+Global placement treats the clusters as fixed and spreads the logic round
+them.
+
+Connections. Every input of a spare gate is on its cluster's gate tie net, and
+every pin of its flops (D, SI, SE and CLK) on the flop tie net. Outputs are
+open. The gates and the gate tie cell are dont_touch. The flops and their tie
+cell are not, since a dont_touch flop stops the tree builder (ODB-0370). A
+flop whose clock pin is tied low is no clock sink: the tree builder and the
+clock constraints never reach it, and the tree's insertion delay and skew do
+not change. The spare flops are on no scan chain: stitching
+(flow/scripts/scan_stitch.tcl) leaves out every flop whose clock pin is on a
+tie net, and all their pins are tied. The 16 chains of 677 flops stay as they
+are, and the shift mode's hand-off constraints hold the SE pins of the
+chains' flops only.
+
+Flow. The clusters are made at the end of the tap stage (2_3, TAPCELL_TCL),
+FIXED, so that global placement, the legalizer, the tree builder's buffer
+placement and the repairs place other cells round them, and the power grid's
+global connection reaches their supply pins. Floorplan's dead-logic removal
+and tie repair run before that stage. Repair, resizing and buffer removal
+leave the dont_touch gates alone. The flops have no timing path (a tied clock
+and tied inputs) and no load, so nothing in repair touches them. The router
+routes the tie nets, and fill fills round the placed spares. They appear:
+
+* in the netlist as ``spare_<cluster>_<kind>_<n>`` instances with the tie nets
+  ``spare_<cluster>_tie`` and ``spare_<cluster>_tie_dff``, their outputs
+  unconnected;
+* in the DEF as FIXED components, and in the GDS as the cells' layouts;
+* in the abstract LEF not at all, since they have no port and lie inside the
+  block's obstruction;
+* in the Liberty models not at all, since they lie on no port's path.
+
 Size
 ----
 
