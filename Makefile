@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_CORES ?= 4
 CONFIG := signoff/orcas_epc.toml
 
-.PHONY: help cases check-cases model-test check-model-cases lint ci ci-model ci-function ci-place ci-flow early signoff release
+.PHONY: help cases check-cases model-test check-model-cases lint ci ci-model ci-function ci-place ci-flow ci-spares early signoff release
 
 help:
 	@echo "make ci          continuous-integration checks (README)"
@@ -59,6 +59,12 @@ ci-flow: ci-place
 	$(MAKE) check-placed
 	$(MAKE) early
 	$(MAKE) xcheck
+	$(MAKE) ci-spares
+
+# The spare check and its two failure cases on the placed database.
+ci-spares:
+	$(MAKE) --no-print-directory spare-check SPARE_DB=$(FLOW_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-spare-check SPARE_DB=$(FLOW_RESULTS)/3_place.odb
 
 # scripts/ci.sh runs the steps above, counts them and ends on the line
 # "N passed, N failed".

@@ -590,7 +590,8 @@ them.
 
 Connections. Every input of a spare gate is on its cluster's gate tie net, and
 every pin of its flops (D, SI, SE and CLK) on the flop tie net. Outputs are
-open. The gates and the gate tie cell are dont_touch. The flops and their tie
+open. The gates and the gate tie cell are dont_touch from the power grid stage
+on (the grid's global connection skips dont_touch cells, so it runs first). The flops and their tie
 cell are not, since a dont_touch flop stops the tree builder (ODB-0370). A
 flop whose clock pin is tied low is no clock sink: the tree builder and the
 clock constraints never reach it, and the tree's insertion delay and skew do
@@ -600,8 +601,8 @@ tie net, and all their pins are tied. The 16 chains of 677 flops stay as they
 are, and the shift mode's hand-off constraints hold the SE pins of the
 chains' flops only.
 
-Flow. The clusters are made at the end of the tap stage (2_3, TAPCELL_TCL),
-FIXED, so that global placement, the legalizer, the tree builder's buffer
+Flow. The clusters are made at the end of the tap stage (2_3, TAPCELL_TCL,
+by flow/scripts/spares.tcl), FIXED, so that global placement, the legalizer, the tree builder's buffer
 placement and the repairs place other cells round them, and the power grid's
 global connection reaches their supply pins. Floorplan's dead-logic removal
 and tie repair run before that stage. Repair, resizing and buffer removal

@@ -37,7 +37,7 @@ if [ "$(cat "$stamps"/config/*.mk | wc -l)" -ne "$(wc -l < flow/config.mk)" ]; t
 fi
 
 inputs_synth="$(ls rtl/*.sv) constraints/func.sdc"
-inputs_floorplan="flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl flow/scripts/pdn_m8.tcl"
+inputs_floorplan="flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/spares.tcl flow/scripts/pdn.tcl flow/scripts/pdn_m8.tcl"
 inputs_place="flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl"
 inputs_cts="flow/scripts/clock_trunk.tcl flow/scripts/clock_repair.tcl constraints/shift.sdc"
 inputs_route="flow/scripts/routing.tcl flow/scripts/routing_post.tcl flow/scripts/route_keepout.tcl flow/scripts/route_keepout_remove.tcl"

@@ -16,9 +16,9 @@ CLOCK_SPEF ?=
 SCAN_DESIGN ?= $(CHECKS_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.tsv
 
-.PHONY: own-checks xcheck clock-report scan-shift
+.PHONY: own-checks xcheck clock-report scan-shift spare-check check-spare-check
 
-own-checks: xcheck clock-report scan-shift
+own-checks: xcheck clock-report scan-shift spare-check check-spare-check
 
 xcheck:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/xcheck/xcheck.sh $(XCHECK_NETLIST) $(CHECKS_WORK)/xcheck
@@ -33,6 +33,40 @@ clock-report:
 
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift/scan_shift.sh $(SCAN_DESIGN) $(SCAN_CHAINS) $(CHECKS_WORK)/scan_shift
+
+# Spare cells against doc/plan.rst, Spare cells (scripts/spare_check.tcl), on
+# the final database unless another is named.
+SPARE_DB ?= $(CHECKS_RESULTS)/6_final.odb
+spare_check = SPARE_DB=$(1) SPARE_CHAINS=$(CHECKS_RESULTS)/scan_chains.tsv \
+	openroad -no_init -no_splash -exit -threads 2 scripts/spare_check.tcl > $(2) 2>&1
+
+spare-check:
+	mkdir -p $(CHECKS_WORK)
+	$(call spare_check,$(SPARE_DB),$(CHECKS_WORK)/spare_check.log); status=$$?; \
+	grep -v "^spare_check: cluster [0-9]" $(CHECKS_WORK)/spare_check.log | grep "spare_check" || tail -5 $(CHECKS_WORK)/spare_check.log; \
+	grep -qx "spare_check: PASS" $(CHECKS_WORK)/spare_check.log && exit $$status; exit 1
+
+# The spare check must fail on a database without spares (the floorplan
+# before the tap stage) and on a copy of SPARE_DB in which a spare's output
+# drives a net.
+SPARE_EMPTY_DB ?= $(CHECKS_RESULTS)/2_1_floorplan.odb
+check-spare-check:
+	mkdir -p $(CHECKS_WORK)
+	@if $(call spare_check,$(SPARE_EMPTY_DB),$(CHECKS_WORK)/spare_check_empty.log); then \
+	  echo "FAIL check-spare-check: the check passes on $(SPARE_EMPTY_DB)"; exit 1; fi; \
+	grep -q "spare_check: FAIL no spare cells" $(CHECKS_WORK)/spare_check_empty.log \
+	  || { echo "FAIL check-spare-check: no \"no spare cells\" on $(SPARE_EMPTY_DB)"; tail -5 $(CHECKS_WORK)/spare_check_empty.log; exit 1; }; \
+	echo "check-spare-check: fails on $(notdir $(SPARE_EMPTY_DB)): $$(grep -m1 'FAIL no spare' $(CHECKS_WORK)/spare_check_empty.log)"
+	@SPARE_DB=$(SPARE_DB) SPARE_BAD_DB=$(CHECKS_WORK)/spare_bad.odb \
+	openroad -no_init -no_splash -exit scripts/spare_check_bad.tcl > $(CHECKS_WORK)/spare_bad.log 2>&1 \
+	  || { echo "FAIL check-spare-check: no bad copy made"; tail -5 $(CHECKS_WORK)/spare_bad.log; exit 1; }
+	@if $(call spare_check,$(CHECKS_WORK)/spare_bad.odb,$(CHECKS_WORK)/spare_check_bad.log); then \
+	  echo "FAIL check-spare-check: the check passes on a spare output that drives a net"; exit 1; fi; \
+	grep -q "spare_check: FAIL spare_000_nand2_0/Y drives net" $(CHECKS_WORK)/spare_check_bad.log \
+	  || { echo "FAIL check-spare-check: no drive failure reported"; tail -5 $(CHECKS_WORK)/spare_check_bad.log; exit 1; }; \
+	echo "check-spare-check: fails on a copy of $(notdir $(SPARE_DB)) where $$(grep -m1 '^spare_check_bad' $(CHECKS_WORK)/spare_bad.log | sed 's/^spare_check_bad: //'):"; \
+	grep "spare_check: FAIL" $(CHECKS_WORK)/spare_check_bad.log
+	rm -f $(CHECKS_WORK)/spare_bad.odb
 
 # Worst paths for the run records: setup at the slow corner and hold at the
 # fast one, one corner and mode to a session, on sign-off's SPEF.

@@ -34,7 +34,7 @@ $make_cmd --no-print-directory ci-function > build/ci-function.log 2>&1 &
 function_pid=$!
 
 flow_ok=1
-for step in ci-place check-placed early xcheck; do
+for step in ci-place check-placed early xcheck ci-spares; do
   if [ $flow_ok -eq 1 ]; then
     $make_cmd --no-print-directory "$step"; status=$?
     count "$step" $status

@@ -354,15 +354,36 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 if {$latches != 1} {
   fail "$latches lockup latches on the chains, the plan has one"
 }
+# Spare flops have their clock pin on a tie net and belong to no chain.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[tied_clock $inst]} {
+    incr spare_flops
+    if {[dict exists $stitched $inst]} {
+      fail "spare flop [$inst getName] is on a scan chain"
+    }
+    continue
+  }
   if {![dict exists $stitched $inst]} {
     fail "[$inst getName] is on no scan chain"
   } elseif {[dict get $stitched $inst] > 1} {
     fail "[$inst getName] is on several scan chains"
   }
 }
-puts "Scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+puts "Scan chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $spare_flops spare flops on none"
 
 if {$failures} {
   puts "$failures checks failed"

@@ -68,6 +68,8 @@ foreach case $::handoff_cases {
   if {$mode eq "shift" && $value == 1 && $names eq {scan_en}} {
     set se_pins {}
     foreach cell [get_cells -filter "ref_name=~SDFH*" *] {
+      # Spare flops keep SE tied low (doc/plan.rst, Spare cells).
+      if {[string match spare_* [get_full_name $cell]]} continue
       lappend se_pins [get_pins -of_objects $cell -filter "lib_pin_name==SE"]
     }
     if {![llength $se_pins]} { handoff_fail "no scan flop found for the shift mode's case analysis" }

@@ -5,6 +5,16 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# Spare gates and their tie cell are dont_touch from here on; the spare flops
+# and their tie cell are left free for the tree builder (doc/plan.rst, Spare
+# cells).
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && ![string match spare_*_dff_* $name]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID

@@ -124,9 +124,24 @@ while {[llength $nets]} {
   }
 }
 
+# Spare flops (flow/scripts/spares.tcl) have their clock pin on a tie net and
+# stay out of the chains.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set core_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $ring_flops} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $ring_flops && ![tied_clock $inst]} {
     lappend core_flops $inst
   }
 }

@@ -48,3 +48,5 @@ foreach row [$block getRows] {
 if {$bare} {
   error "$bare rows have no tap"
 }
+
+source [file join [file dirname [info script]] spares.tcl]
