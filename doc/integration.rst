@@ -712,6 +712,38 @@ Liberty models of release 1.0, written from the flow's constraints, gave
 868.4 ps and 161.5 ps at SS for ``clk`` without the driving cell
 (route_20f3902, runs/14).
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare gates and flops for later fixes in
+metal alone (doc/plan.rst, Spare cells). They are part of the block's
+netlist and layout like any other cell, and the chip sees them only there.
+
+* Count and kinds: 85 clusters of 16 cells, 1,360 in all: 170 NAND2x1, 170
+  NOR2x1, 170 INVx1, 85 BUFx2, 85 AOI22x1, 85 OAI22x1, 85 AO22x1, 85 XOR2x2,
+  85 XNOR2x2 and 170 SDFHx1 (all LVT, ``_ASAP7_75t_L``), and 170
+  TIELOx1_ASAP7_75t_L tie cells.
+* Names: ``spare_<cluster>_<kind>_<n>`` in ``orcas_epc.v``, tie nets
+  ``spare_<cluster>_tie`` (gate inputs) and ``spare_<cluster>_tie_dff`` (the
+  flops' D, SI, SE and CLK). Outputs are unconnected.
+* ``orcas_epc.gds`` and the final DEF hold them as placed cells (FIXED in the
+  DEF). The abstract LEF and the Liberty models do not show them: they have
+  no port, lie under the block's obstruction and are on no port's path.
+* The spare flops are clock sinks of neither clock and on no scan chain; the
+  chain table above is unchanged. The shift mode's constraints hold SE at 1
+  on the chains' flops only, so the spares' SE pins stay tied low.
+
+Chip-level LVS compares the block's layout with ``orcas_epc.v``, which holds
+every spare, its tie net and its open outputs, so they match cell for cell.
+A compare of the block against an RTL netlist, or any check that expects
+every cell to drive a load, will report them: an output pin with no net is a
+spare's, not an error. For equivalence of ``orcas_epc.v`` with the RTL, the
+spare gates reach no output and no register, and the spare flops are
+registers with no counterpart and no fan-out. An equivalence checker must be
+told to leave out the instances ``spare_*`` (or treats them as unreachable
+points); the block's own equivalence in sign-off is run by the sign-off
+tool, and this document does not restate it.
+
 Resets
 ------
 

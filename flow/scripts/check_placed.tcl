@@ -84,6 +84,20 @@ foreach name $unmatched {
   fail "constraint matches nothing: $name"
 }
 
+# Spare flops have their clock pin on a tie net and no clock, and belong to no chain.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set labels {
   unconstrained_endpoints "unconstrained endpoint"
   no_input_delay "input without a delay"
@@ -94,6 +108,10 @@ foreach {kind label} $labels {
   set flags [lmap other {no_input_delay no_output_delay multiple_clock no_clock unconstrained_endpoints loops generated_clocks} {expr {$other eq $kind}}]
   foreach finding [sta::check_timing_cmd {*}$flags] {
     foreach name [lrange $finding 1 end] {
+      if {$kind eq "no_clock" && [regexp {^(.*)/CLK$} $name -> inst_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [tied_clock $inst]} continue
+      }
       fail "$label: $name"
     }
   }
@@ -353,19 +371,6 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
 }
 if {$latches != 1} {
   fail "$latches lockup latches on the chains, the plan has one"
-}
-# Spare flops have their clock pin on a tie net and belong to no chain.
-proc tied_clock {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
 }
 set spare_flops 0
 foreach inst [$block getInsts] {

@@ -83,9 +83,11 @@ set ungated_sum 0.0
 set ungated_count 0
 foreach pin [all_registers -clock_pins] {
   if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  # Spare flops (flow/scripts/spares.tcl) have their clock pin tied.
+  if {$net eq "NULL" || [string match TIE* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq ""} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
   if {[string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
     set gated_sum [expr {$gated_sum + $arrival}]
     incr gated_count

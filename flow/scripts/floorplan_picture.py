@@ -19,6 +19,7 @@ PALETTE = [
 TOP_COLOUR = "#b0b0b0"
 CLOCK_COLOUR = "#404040"
 INK = "#000000"
+SPARE_NAME = re.compile(r"^spare_(\d+)_")
 
 
 def fail(message):
@@ -61,6 +62,14 @@ with open(data) as handle:
             nets.append((fields[1], unit_of(fields[2]), [int(member) for member in fields[3:]]))
 if not cells:
     fail("no cells in " + data)
+
+# Spare cells (flow/scripts/spares.tcl) are drawn as one marker a cluster.
+clusters = defaultdict(list)
+for identifier, (name, box) in list(cells.items()):
+    match = SPARE_NAME.match(name)
+    if match:
+        clusters[match.group(1)].append(box)
+        del cells[identifier]
 
 # UNITS BY NAME
 label = {identifier: unit_of(name) for identifier, (name, box) in cells.items()}
@@ -161,6 +170,17 @@ for identifier, (name, box) in cells.items():
     else:
         top_shapes.insert(box)
 
+# Each cluster is 3.9 x 0.5 um, a few pixels, so its marker is a black
+# square of 9 pixels round its centre.
+spare_shapes = layer(INK, INK)
+spare_half = 4.5 * pixel
+for boxes in clusters.values():
+    bound = pya.Box()
+    for box in boxes:
+        bound += box
+    centre = bound.center()
+    spare_shapes.insert(pya.Box(centre.x - spare_half, centre.y - spare_half, centre.x + spare_half, centre.y + spare_half))
+
 die_shapes = layer(INK, "#606060", 2, hollow=True)
 die_shapes.insert(die)
 
@@ -259,6 +279,10 @@ outline = layer("#ffffff", INK, 2)
 outline.insert(pya.Box(left, y - swatch / 2, left + swatch, y + swatch / 2))
 text(words, "macro", left + swatch + 6 * pixel, y, 12)
 y -= row
+if clusters:
+    spare_shapes.insert(pya.Box(left + swatch / 2 - spare_half, y - spare_half, left + swatch / 2 + spare_half, y + spare_half))
+    text(words, "spare cluster", left + swatch + 6 * pixel, y, 12)
+    y -= row
 pin_shapes.insert(pya.Box(left, y - pixel, left + swatch, y + pixel))
 text(words, "I/O pin", left + swatch + 6 * pixel, y, 12)
 y -= 1.5 * row
@@ -290,7 +314,7 @@ for index, fill, frame, width, hollow in layers:
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.save_image_with_options(output, WIDTH, height, 0, 1, 0, pya.DBox(world.left * layout.dbu, world.bottom * layout.dbu, world.right * layout.dbu, world.top * layout.dbu), False)
-print("floorplan picture: %d cells, %d units, %d macros, %d pins, %s" % (len(cells), len(units), len(macros), len(pins), output))
+print("floorplan picture: %d cells, %d units, %d macros, %d pins, %d spare clusters, %s" % (len(cells), len(units), len(macros), len(pins), len(clusters), output))
 for unit in units:
     print("  %-22s %6d" % (unit, count[unit]))
 print("  %-22s %6d" % ("top level", sum(1 for identifier in cells if not label[identifier] and identifier not in clock_only)))
