@@ -125,6 +125,51 @@ estimate_parasitics -placement
 
 report_clock_latency -clocks clk
 
+# WIDE NETS
+# Placement parasitics give every load its driver's slew, so no repair sees
+# the slew that a wide net's own routed wire adds. In route_80e58c1
+# (runs/17) a net of 97 loads reached 341 ps at FF after routing, 92 ps by
+# the estimate, against the limit of 320 ps; every net of up to 64 loads
+# stayed at 254 ps or less. Each signal net of more than 64 loads therefore
+# gets one buffer for every group of at most 24 of its loads, cut along the
+# longer side of their box, at the group's centre. The repairs below then
+# size them and mend the timing.
+set wide_limit 64
+set wide_group 24
+set wide_count 0
+set wide_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  if {[llength [$net getITerms]] <= $wide_limit + 1} continue
+  set sta_net [get_nets -quiet [list [$net getName]]]
+  if {[llength $sta_net] != 1} {
+    error "wide nets: [$net getName] is not found by name"
+  }
+  set loads {}
+  foreach pin [get_pins -of_objects $sta_net -filter "direction==input"] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend loads [list $pin $x $y]
+  }
+  if {[llength $loads] <= $wide_limit} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $wide_group - 1) / $wide_group}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name wide_$wide_buffers -net_name wide_net_$wide_buffers
+    incr wide_buffers
+  }
+  incr wide_count
+}
+puts "Wide nets: $wide_count nets of more than $wide_limit loads, $wide_buffers buffers"
+
 # SLEW REPAIR
 # The gate copies of the PRE_CTS hook share their enable nets, which no
 # repair has seen since placement: in route_4308ea7 five split gates' ENA
