@@ -15,6 +15,13 @@ the outline, the pins and the power grid of releases 1.0 and 1.0.1
 (route_20f3902, runs/14 and runs/15); figures of those releases are named as
 such.
 
+Release 1.2, which adds spare cells (Spare cells below) and keeps the
+outline, the pins, the power grid and the constraints of release 1.1, is
+not yet declared: its run route_dfe5623 (runs/17) passed sign-off, but its
+views failed the hand-off constraints check on the spare flops' tied clock
+pins. The Spare cells section describes route_dfe5623; every other figure
+here is of release 1.1.
+
 Hand-off views
 --------------
 
@@ -716,7 +723,8 @@ Spare cells
 -----------
 
 From release 1.2 the block carries spare gates and flops for later fixes in
-metal alone (doc/plan.rst, Spare cells). They are part of the block's
+metal alone (doc/plan.rst, Spare cells); the figures here are of its run
+route_dfe5623. They are part of the block's
 netlist and layout like any other cell, and the chip sees them only there.
 
 * Count and kinds: 85 clusters of 16 cells, 1,360 in all: 170 NAND2x1, 170
@@ -741,8 +749,13 @@ spare's, not an error. For equivalence of ``orcas_epc.v`` with the RTL, the
 spare gates reach no output and no register, and the spare flops are
 registers with no counterpart and no fan-out. An equivalence checker must be
 told to leave out the instances ``spare_*`` (or treats them as unreachable
-points); the block's own equivalence in sign-off is run by the sign-off
-tool, and this document does not restate it.
+points). Sign-off's own equivalence check compares the final netlist with
+the synthesized one, and passed on route_dfe5623 with the spares in.
+
+A static timing run at the chip will list the 170 spare flops as
+unclocked registers, since their clock pins are tied low. The block's own
+hand-off constraints check does the same today, and stops ``make views``
+on them (runs/17).
 
 Resets
 ------

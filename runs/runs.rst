@@ -206,3 +206,25 @@ cells without taps.
      - 75,535
      - 54.9% of the core
      - 16_clock_power.rst
+   * - route_80e58c1 (attempt 1 of release 1.2)
+     - 227063d (freeze), flow of 80e58c1, clean checkout of 80e58c1
+     - make release: 85 spare clusters (1,360 cells); sign-off fails slew at TT and FF on one 97-load net, and the record (cell area +2.2%); the own clock report reads 351.8 ps of insertion
+     - +6.8 at sign-off
+     - 0
+     - +7.2 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 77,325 (1,360 spares)
+     - 55.8% of the core
+     - 17_spare_cells.rst
+   * - route_dfe5623 (attempt 2 of release 1.2)
+     - 227063d (freeze), flow of dfe5623, clean checkout of dfe5623
+     - make release: register tree clustered as in 1.1 with a buffer every 60 um, wide nets split after the tree; SIGNOFF PASS with the release bars and both power goals; make views fails its constraints check on the spare flops' tied clocks
+     - +3.6 at sign-off
+     - 0
+     - +0.3 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 77,287 (1,360 spares)
+     - 55.7% of the core
+     - 17_spare_cells.rst

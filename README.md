@@ -12,6 +12,15 @@ SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Floorplan of orcas_epc, route_87c5439 (release 1.1, the floorplan of release 1.0): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_87c5439_floorplan.png)
 
+Release 1.2 (spare cells in the base layers) is **not yet declared**: its
+run, `make release` at dfe5623 (route_dfe5623, runs/17), ended in
+**SIGNOFF PASS orcas_epc** (29 passed) with the release bars, every target
+and both power goals held (setup +3.6 ps, hold +0.3 ps, insertion 328.8 ps,
+skew 72.4 ps, 50.87 mW, 7.80 mW in the clock network) and the own checks and
+the spare check passing, but `make views` then failed: the hand-off
+constraints check counts the 170 spare flops, whose clock pins are tied, as
+unclocked registers (Release below).
+
 The block is **signed off** at its targets and **released as 1.1** at
 commit aa34975 (Release below). Its database is route_87c5439, which
 `make release` built to GDS, signed off and wrote views for in one command
@@ -168,6 +177,28 @@ period or with `clk` stopped. That figure comes from the views of the
 release run, timed after the release commit by the same script that
 `make views` now runs.
 
+Release 1.2 is not declared. Its best attempt is commit dfe5623, on the
+database route_dfe5623 (runs/17). It adds spare cells to the base layers and
+keeps every target of 1.0 and both power goals of 1.1:
+
+- flow/scripts/spares.tcl makes 85 clusters of 16 cells at the tap stage,
+  FIXED: 170 NAND2x1, 170 NOR2x1, 170 INVx1, 85 BUFx2, 85 AOI22x1, 85
+  OAI22x1, 85 AO22x1, 85 XOR2x2, 85 XNOR2x2 and 170 SDFHx1, all LVT, with
+  two TIELOx1 a cluster; 1,360 cells and 176.0 um2, 1.6% of the standard
+  cells (doc/plan.rst, Spare cells);
+- scripts/spare_check.tcl, run by `make signoff` and by CI on the placed
+  design, reads the final database: every spare of the planned kind, FIXED, its inputs on tie nets and its outputs open, no spare flop on a chain or a clock net, and a spare of each kind within 17.74 um of every standard cell (limit 20 um); it failed, as `make check-spare-check` requires, on the floorplan before the spares and on a copy of the final database in which a spare drives a net;
+- the spare flops are on no chain and are no clock sink; the 16 chains of
+  677 flops are unchanged;
+- the first attempt, route_80e58c1, failed slew at TT and FF on one 97-load
+  net and the clock report's insertion (351.8 ps); the flow now splits
+  signal nets of more than 64 loads after the tree stage and clusters the
+  register tree as in 1.1 with a buffer every 60 um (runs/17);
+- runs/signoff.csv was recorded from the route_80e58c1 database, since the
+  spares move cell area by 2.2% and wire length by 2.5%;
+- `make release` ran as one command from a clean checkout of dfe5623 with an
+  empty build/: SIGNOFF PASS with the release bars (29 passed, the record within 2% of runs/signoff.csv), setup +3.6 ps and hold +0.3 ps, insertion 328.8 ps and skew 72.4 ps, 50.87 mW and 7.80 mW in the clock network, and the own checks and the spare check passing. `make views` then stopped: scripts/handoff_check.py fails on any finding of `check_setup`, and the 170 spare flops, whose clock pins are tied low, are unclocked registers to it (684 findings over the two modes and two corners). The check holds the views to a rule that the spares break by design; it has to learn the tied clock pins, and `make release` has to run again, before 1.2 can be declared. Until then release 1.1 (aa34975) stays the release.
+
 ## Known weaknesses
 
 - Two mutants survive the bench, and doc/verification.rst (Surviving
@@ -178,12 +209,24 @@ release run, timed after the release commit by the same script that
   marker, and together with the release run they read about 241 windows.
   Of the 74 never drawn, 42 lie mostly over the SRAM macros, and 32 at the
   die's corners, beside the macros and three in the core; those 32 have not
-  been checked by the deck.
+  been checked by the deck. The release 1.2 attempt route_dfe5623, which adds
+  spare clusters in every region, has had only its release run's own draw.
+- Global-route and placement parasitics give every load its driver's slew,
+  so the flow cannot see the slew that a net's routed wire adds. The flow
+  splits signal nets of more than 64 loads after the tree stage, a limit
+  read off one database (route_80e58c1, runs/17); a routed ECO for slew was
+  tried and stopped in the router (DRT-1231), so none stands in the flow.
+- The spare flops are not dont_touch, since a dont_touch flop stops the tree
+  builder; they have no timing path and no load, and the spare check holds
+  their kind, place and connections on the final database.
+- In route_dfe5623 hold at FF is +0.3 ps at sign-off, port skew 45.9 ps (at
+  most 50) and clock skew 72.4 ps (at most 80), all closer to their limits
+  than in release 1.1 (+5.4, 17.6 and 38.9 ps).
 - The IR figure assumes 20 um bump pads on the two 50 um arrays
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (1,037 of 4,368 in route_87c5439, 1,214 of 4,636 in route_20f3902, runs/16): the tree stage splits a gate by
+  (1,037 of 4,368 in route_87c5439, 1,214 of 4,636 in route_20f3902, runs/16; not counted for route_dfe5623): the tree stage splits a gate by
   location after the chains are stitched.
 - The switch of `scan_en` is timed only by the project's own script on the
   views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
@@ -195,7 +238,7 @@ release run, timed after the release commit by the same script that
   placed cells, and no port budgets for the ready outputs, result_tready, the
   shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
   tightening only.
-- The cell count is about 49% above the plan (see Targets).
+- The cell count is about 49% above the plan (see Targets); route_dfe5623, with 1,360 spares, is 52% above it.
 - The hand-off constraints have been read by OpenSTA alone. Their shift files
   hold the scan flops' SE pins at 1 instead of the `scan_en` port, because
   OpenSTA with the kit's clock-gate model stops the clock at a gate whose SE
@@ -211,7 +254,7 @@ release run, timed after the release commit by the same script that
 | model/ | the bit-exact reference model and the case generator |
 | tests/cases/ | generated bench cases (model/make_cases.py writes them) |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | ORFS configuration and the hook scripts (floorplan, macros, pins, power grid, taps, scan, checks) |
+| flow/ | ORFS configuration and the hook scripts (floorplan, macros, pins, power grid, taps, spares, scan, checks) |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the plan (specification), interface, units, verification plan and review table |
 | runs/ | run table, run records, layout pictures and report excerpts |
@@ -241,7 +284,11 @@ M7, utilization, pin sides, routing layers), `signoff run --early` on the placed
 four-state check (`make xcheck`: no unknown control output after reset,
 each ready output first high at the edge that doc/integration.rst gives, and
 the first ring frame after the ring reset taken at the third `ring_clk` edge
-and read back by a fetch). scripts/ci.sh runs these steps, prints
+and read back by a fetch), and the spare check on the placed database with
+its two failure cases (`make ci-spares`: `make spare-check`, then
+`make check-spare-check`, which requires scripts/spare_check.tcl to fail on
+the floorplan before the spares are made and on a copy in which a spare's
+output drives a net). scripts/ci.sh runs these steps, prints
 `ci step NAME: passed` or `FAILED` for each, ends on the line
 `N passed, N failed`, and exits non-zero if any step failed.
 
@@ -256,11 +303,15 @@ table of doc/interface.rst, and last `make scan-en-window`, which times the
 switch of `scan_en` on the views with scripts/scan_en_window.tcl),
 `make power-sources` (the feed points of the
 `[power]` table), `make worst-paths` (worst paths and endpoint tables for the
-run records, after a sign-off run), `make floorplan-picture` and
+run records, after a sign-off run), `make floorplan-picture` (spare clusters marked) and
 `make signoff` (the flow to GDS, the whole sign-off and the project's own
-checks: four-state simulation, clock report and scan shift on the final
-design) and `make release` (`make signoff` with the release bars of the
-sign-off, under which any open item fails, then `make views`). `make clock-power` splits the clock power of a sign-off's workload run by class (trunk, tree stages, gate copies, registers, hold buffers; flow/scripts/clock_power.tcl), and `make tree-power TREE_DB=... TREE_SIGNOFF=...` estimates the clock power of a database with the tree built, with placement parasitics and that run's activity (flow/scripts/tree_power.tcl). flow/scripts/hold_classes.tcl counts hold buffers by path class
+checks: four-state simulation, clock report, scan shift and the spare
+check with its two failure cases on the final design) and `make release` (`make signoff` with the release bars of the
+sign-off, under which any open item fails, then `make views`). `make clock-power` splits the clock power of a sign-off's workload run by class (trunk, tree stages, gate copies, registers, hold buffers; flow/scripts/clock_power.tcl), and `make tree-power TREE_DB=... TREE_SIGNOFF=...` estimates the clock power of a database with the tree built, with placement parasitics and that run's activity (flow/scripts/tree_power.tcl). For the spare run records, scripts/cell_change.tcl counts cells and area
+by class (`CHANGE_DB=... openroad -exit scripts/cell_change.tcl`),
+scripts/spare_density.tcl gives the cell density round each cluster, and
+scripts/spare_rudy.tcl with scripts/spare_congestion.py the placer's
+congestion estimate there. flow/scripts/hold_classes.tcl counts hold buffers by path class
 (`HOLD_DB=... openroad -exit flow/scripts/hold_classes.tcl`). Each flow stage
 is redone when the content of its inputs changes (flow/stamp.sh). `build/` is a link to a folder under
 /var/cache made by hand; a clean checkout builds into an ordinary folder.
