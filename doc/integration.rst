@@ -19,7 +19,8 @@ Release 1.2, which adds spare cells (Spare cells below) and keeps the
 outline, the pins, the power grid and the constraints of release 1.1, is
 not yet declared: its run route_dfe5623 (runs/17) passed sign-off, but its
 views failed the hand-off constraints check on the spare flops' tied clock
-pins. The Spare cells section describes route_dfe5623; every other figure
+pins; the mended check passes on those views, and the release run has to
+be repeated with it. The Spare cells section describes route_dfe5623; every other figure
 here is of release 1.1.
 
 Hand-off views
@@ -754,8 +755,8 @@ the synthesized one, and passed on route_dfe5623 with the spares in.
 
 A static timing run at the chip will list the 170 spare flops as
 unclocked registers, since their clock pins are tied low. The block's own
-hand-off constraints check does the same today, and stops ``make views``
-on them (runs/17).
+hand-off constraints check leaves out exactly the clock pins that it finds
+on a tie cell and fails on any other unclocked register (runs/17).
 
 Resets
 ------

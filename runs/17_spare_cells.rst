@@ -213,3 +213,16 @@ constraint file in a bare ``sta`` session and fails on any finding of
 unclocked registers there, 684 findings over two modes and two corners. The
 check must learn tied clock pins and ``make release`` must run again before
 release 1.2 can be declared; release 1.1 stays the release.
+
+After the run, scripts/handoff_sta.tcl lists the register clock pins that
+its session finds on a tie cell, and scripts/handoff_check.py leaves those
+out of check_setup, only when check_setup's count of unclocked pins equals
+them. On the views of route_dfe5623 the check then passed in all four
+sessions, 170 tied pins each, with every group's worst slack equal to the
+sign-off's; on a copy whose netlist clocks spare_000_dff_0 from the logic
+net _001661_ it failed ("spare_000_dff_0/CLK" and "170 unclocked register
+pins, 169 of them tied spare clock pins" in each session). views_check.py,
+the text check and ``make scan-en-window`` passed on the same views: at SS
+``scan_en`` needs 859.9 ps of setup and 228.7 ps of hold at ``clk``. The
+output is runs/route_dfe5623_views.txt. ``make release`` has not run again
+at a commit with the mended check.

@@ -204,14 +204,32 @@ def session(views, settings, mode, corner, work):
             problems.append(line[len("handoff_sta: "):])
     if status != 0:
         problems.append(f"sta exited with {status}")
+    tied = {line[len("handoff_sta: tied clock pin "):].strip() for line in lines
+            if line.startswith("handoff_sta: tied clock pin ")}
     if len(marks) != 5:
         problems.append("the session did not reach its end (markers: " + ", ".join(sorted(marks)) + ")")
     else:
+        # Unclocked registers are findings, except the spare flops whose
+        # clock pin the session found on a tie cell, and only when the
+        # count that check_setup gives is exactly theirs.
         for first, last, what in (("reading", "SDC read", "reading the SDC"), ("check_setup", "check_setup done", "check_setup")):
-            for line in lines[marks[first] + 1:marks[last]]:
+            block = lines[marks[first] + 1:marks[last]]
+            unclocked = None
+            tied_seen = 0
+            for line in block:
+                header = re.match(r"\s*Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.", line)
+                if what == "check_setup" and header and tied:
+                    unclocked = int(header.group(1))
+                    continue
+                if what == "check_setup" and unclocked is not None and line.strip() in tied:
+                    tied_seen += 1
+                    continue
                 if re.match(r"\s*(Warning|Error)", line) or (what == "check_setup" and line.strip()):
                     problems.append(f"{what}: {line.strip()}")
+            if unclocked is not None and unclocked != tied_seen:
+                problems.append(f"{what}: {unclocked} unclocked register pins, {tied_seen} of them tied spare clock pins")
     settings_line = next((line for line in lines if line.startswith("handoff_sta: analysis")), "")
+    settings_line += f"; {len(tied)} tied spare clock pins left out of check_setup"
     return mode, corner, out, problems, settings_line
 
 

@@ -14,6 +14,16 @@ if {[catch {
   read_sdc $::env(CHECK_SDC)
   puts "handoff_sta: SDC read"
 
+  # Spare flops (doc/plan.rst, Spare cells) have their clock pin on a tie
+  # cell, and check_setup lists them as unclocked registers.
+  foreach cell [get_cells -quiet -filter "ref_name=~SDFH*" *] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      puts "handoff_sta: tied clock pin [get_full_name $pin]"
+    }
+  }
+
   puts "handoff_sta: check_setup"
   # Every check: ports without a delay, unconstrained endpoints, unclocked
   # registers, several clocks on a register, loops, generated clocks.

@@ -18,8 +18,9 @@ run, `make release` at dfe5623 (route_dfe5623, runs/17), ended in
 and both power goals held (setup +3.6 ps, hold +0.3 ps, insertion 328.8 ps,
 skew 72.4 ps, 50.87 mW, 7.80 mW in the clock network) and the own checks and
 the spare check passing, but `make views` then failed: the hand-off
-constraints check counts the 170 spare flops, whose clock pins are tied, as
-unclocked registers (Release below).
+constraints check counted the 170 spare flops, whose clock pins are tied, as
+unclocked registers. The check is mended and passes on those views; the
+release run has to be repeated at a commit with it (Release below).
 
 The block is **signed off** at its targets and **released as 1.1** at
 commit aa34975 (Release below). Its database is route_87c5439, which
@@ -197,7 +198,7 @@ keeps every target of 1.0 and both power goals of 1.1:
 - runs/signoff.csv was recorded from the route_80e58c1 database, since the
   spares move cell area by 2.2% and wire length by 2.5%;
 - `make release` ran as one command from a clean checkout of dfe5623 with an
-  empty build/: SIGNOFF PASS with the release bars (29 passed, the record within 2% of runs/signoff.csv), setup +3.6 ps and hold +0.3 ps, insertion 328.8 ps and skew 72.4 ps, 50.87 mW and 7.80 mW in the clock network, and the own checks and the spare check passing. `make views` then stopped: scripts/handoff_check.py fails on any finding of `check_setup`, and the 170 spare flops, whose clock pins are tied low, are unclocked registers to it (684 findings over the two modes and two corners). The check holds the views to a rule that the spares break by design; it has to learn the tied clock pins, and `make release` has to run again, before 1.2 can be declared. Until then release 1.1 (aa34975) stays the release.
+  empty build/: SIGNOFF PASS with the release bars (29 passed, the record within 2% of runs/signoff.csv), setup +3.6 ps and hold +0.3 ps, insertion 328.8 ps and skew 72.4 ps, 50.87 mW and 7.80 mW in the clock network, and the own checks and the spare check passing. `make views` then stopped: scripts/handoff_check.py fails on any finding of `check_setup`, and the 170 spare flops, whose clock pins are tied low, are unclocked registers to it (684 findings over the two modes and two corners). The check now leaves out the clock pins that its own `sta` session finds on a tie cell, and still fails unless check_setup's count of unclocked pins is exactly theirs: on the views of route_dfe5623 it passed in all four sessions (170 tied pins each, every group's slack equal to the sign-off's), and it failed on a copy whose netlist clocks one spare flop from a logic net; `views_check.py`, the text check and `make scan-en-window` passed on the same views (runs/route_dfe5623_views.txt). `make release` has not yet run as one command at a commit with that check, so 1.2 is not declared, and release 1.1 (aa34975) stays the release.
 
 ## Known weaknesses
 
