@@ -780,8 +780,10 @@ Either reset may be applied alone or with the other, at any time.
      - every core-domain register: pipelines, FIFOs, queues, edge file,
        feature table, counters, both register banks (to their reset values)
        and the core side of the ring handshake
-     - the ring domain, and a ring write or read in its handshake is carried
-       out after the core leaves reset
+     - the ring domain; a ring write or read that the core had not taken when
+       the reset began is carried out after the core leaves reset, a write
+       taken before it is cleared with the banks, and a read across it returns
+       the byte read before it or the value after it
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring stage, the request bit, the read data and the dropped-write

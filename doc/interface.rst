@@ -132,7 +132,10 @@ The block counts beats and rows itself. After a core reset it drops beats until
 the first beat with ``gray_tuser[0]`` high. A ``gray_tlast`` or
 ``gray_tuser[0]`` that disagrees with the count gives one FRAMING record in that
 band, and the count is kept. A ``gray_tuser[0]`` in the middle of a band starts
-a new band at once, and the rest of the old band is lost.
+a new band at once, and the rest of the old band is lost. Its FRAMING record
+belongs to the old band and carries the row and beat that the count expected.
+Inside a flush row a ``gray_tlast`` or ``gray_tuser[0]`` that disagrees with
+the count is ignored, with no record and no error flag.
 
 Bands are numbered from 0 after each core reset, modulo 256.
 
@@ -160,7 +163,9 @@ band number that it expects, counting from 0 after a core reset. A grid whose
 first beat carries another band number is read and dropped to its
 ``background_tlast`` with one BAND_MISMATCH record (stream bit 0). A band whose
 grid has not arrived by its first blurred row uses a zero background and gives
-one NO_BACKGROUND record.
+one NO_BACKGROUND record. A grid that completes after its band's first blurred
+row is not used. It is dropped with one BAND_MISMATCH record if its first beat
+also came after that row, and without a record otherwise.
 
 The block may hold ``background_tready`` low before the first beat of a grid.
 Once it has taken that beat, it takes every later beat of the grid in the cycle
@@ -201,8 +206,11 @@ file") and assigns no slots. Edges go into a 256-entry queue. The queue's head
 is loaded when the back end has finished row max(S, 4) - 4 of the edge's band.
 Edges must be in the queue by then, or they may miss crossings. A head whose
 band number is neither the back end's current band nor the next one is dropped
-with a BAND_MISMATCH record (stream bit 1). An edge that finds the edge file
-full is dropped with a FILE_FULL record.
+with a BAND_MISMATCH record (stream bit 1). A band without target edges lets
+the next band's edges reach the head early, so the host sends the edges of
+band b behind those of band b - 1, or, when band b - 1 has none, only after
+the BAND_END of band b - 2. An edge that finds the edge file full is dropped
+with a FILE_FULL record.
 
 Target edges that cover one row (vertical) or one column (horizontal) must lie
 at least two pixels apart, which every mask layout meets at 10 nm pixels.
@@ -251,7 +259,9 @@ payload in bits 51:0 whose unused bits are 0.
    * - 8
      - BAND_MISMATCH
      - 7:0 band number received, 8 stream (0 background, 1 target edges)
-     - a grid or an edge of an unexpected band was dropped
+     - a grid or an edge of an unexpected band was dropped; the header carries
+       the band that the block expected (the next grid's band for stream 0,
+       the back end's current band for stream 1)
    * - 9
      - FRAMING
      - 7:0 row, 14:8 beat
@@ -259,7 +269,7 @@ payload in bits 51:0 whose unused bits are 0.
    * - 10
      - NO_BACKGROUND
      - 0
-     - a band started without its grid
+     - a band's grid had not arrived by its first blurred row
    * - 15
      - BAND_END
      - 0
@@ -269,17 +279,21 @@ The first row and column of a feature are those of its first pixel in raster
 order. A feature that touches the inner window's border is reported OPEN and
 never EXTRA.
 
-Record order. Records of one band from one source keep this order: EDGE and
-MISSING in the edge file's order (vertical edges by position, then horizontal
-edges by position, ties in load order); EXTRA and OPEN by label, which is free
-for the host to ignore. Records from different sources may interleave in any
+Record order. Edges retire at their own end rows. The EDGE and MISSING records
+of the entries that retire after one row come in the edge file's order
+(vertical edges by position, then horizontal edges by position, ties in load
+order). While the result stream stalls, the retirements of consecutive rows may
+merge into one, also in the file's order. EXTRA and OPEN come by label, which
+is free for the host to ignore. Records from different sources may interleave in any
 order. BAND_END of band b follows every EDGE, MISSING, EXTRA, OPEN and
 TABLE_FULL record of band b. The test bench compares each band's records as a
 set, and checks the BAND_END order.
 
 When ``result_tready`` is low the records wait in a 16-entry output FIFO, then
 in the back end, then in the 18-row blurred-row FIFO, which covers 2,304 cycles
-of stall. Beyond that the band overruns.
+of stall in total. The back end takes pixels at exactly the input rate, so the
+FIFO drains only in gaps of the gray stream, and stalls add up while the gray
+stream runs at full rate. Beyond that the band overruns.
 
 Configuration ring
 ------------------
@@ -304,7 +318,8 @@ A frame is four bytes with ``ring_in_frame`` high on each.
      - register address
    * - 2
      - 7:0
-     - write data; in a fetch, returned as bit 0 the dropped-write flag
+     - write data; in a fetch, returned as bit 0 the dropped-write flag, with
+       bits 7:1 at 0
    * - 3
      - 7:0
      - in a fetch, returned as the data of the last completed read
@@ -358,17 +373,20 @@ BANK_STATUS bit 1 to fall before writing the idle bank again. Reads of 0x00 to
      - field scale, unsigned 1.7
    * - 0x11 + 2k, 0x12 + 2k
      - COEFF[k], k = 0 to 4
-     - 12 (low byte, then bits 11:8)
+     - 12 (low byte, then bits 11:8; the high byte's bits 7:4 are ignored on
+       write and read 0)
      - 4095 for k = 0, else 0
      - blur coefficient of tap offset k, unsigned 0.12
    * - 0x1B, 0x1C
      - RATIO
-     - 10 (low byte, then bits 9:8)
+     - 10 (low byte, then bits 9:8; the high byte's bits 7:2 are ignored on
+       write and read 0)
      - 0
      - backscatter ratio, unsigned 0.10
    * - 0x1D, 0x1E
      - THRESHOLD
-     - 14 (low byte, then bits 13:8)
+     - 14 (low byte, then bits 13:8; the high byte's bits 7:6 are ignored on
+       write and read 0)
      - 0x2000
      - print threshold, unsigned 8.6
    * - 0x1F
@@ -378,7 +396,7 @@ BANK_STATUS bit 1 to fall before writing the idle bank again. Reads of 0x00 to
      - largest matched |EPE|, in 1/16 pixel
    * - 0x20
      - COMMIT
-     - write only
+     - write only, reads 0
      -
      - any write commits the idle bank
    * - 0x21
@@ -393,12 +411,12 @@ BANK_STATUS bit 1 to fall before writing the idle bank again. Reads of 0x00 to
      - bands finished by the back end, modulo 256
    * - 0x23 to 0x25
      - BAND_CYCLES
-     - 24, read only
+     - 24, read only, low byte first
      - 0
      - cycles from the first to the last pixel pair of the last band at the tracer, plus one
    * - 0x26, 0x27
      - FIFO_PEAK
-     - 10, read only
+     - 10, read only, low byte first
      - 0
      - highest fill of the blurred-row FIFO in words since reset
    * - 0x28
@@ -408,7 +426,9 @@ BANK_STATUS bit 1 to fall before writing the idle bank again. Reads of 0x00 to
      - bit 0 overrun, bit 1 framing, bit 2 missing background; sticky
 
 Writes to read-only or unused addresses are ignored, and reads of unused
-addresses return 0.
+addresses return 0. BAND_CYCLES and FIFO_PEAK are read one byte per ring read,
+with no latch, so a value that changes between the reads can mix two values.
+The host reads them between bands, or twice until both reads agree.
 
 Shared resources
 ----------------
@@ -453,8 +473,10 @@ clock, asserting at once and releasing after two clock edges.
      - every core-domain register: pipelines, FIFOs, queues, edge file,
        feature table, counters, both register banks (to their reset values),
        the core side of the ring handshake
-     - the ring domain; a ring request that is pending is carried out after
-       the core leaves reset
+     - the ring domain; a ring write or read that the core had not taken when
+       the reset began is carried out after the core leaves reset, a write
+       taken before the reset is cleared with the banks, and a read across the
+       reset returns the byte read before it or the value after it
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring stage, the request bit, the read data and the dropped-write flag

@@ -215,7 +215,10 @@ Merged labels. A label merged during row r is freed at the end of row r + 1.
 Pixels of row r stored before the merge still carry it, and row r + 1 reads
 them through the parent table; the crossings that carry it belong to rows up to
 r, which the lanes have finished by then. Merged labels are therefore free
-again one row after their merge, so 64 labels serve 64 open features.
+again one row after their merge. In the row after a merge each merged label is
+one label fewer for new features, so TABLE_FULL can come with 64 or fewer
+features open (62 bars, a U-shaped feature merged in row 40 and a new feature
+in row 41 give it).
 
 Labels freed at the end of a row are free for the next row. The model follows
 the same rule, so label numbers, TABLE_FULL and the order of EXTRA and OPEN
