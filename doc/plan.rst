@@ -492,9 +492,10 @@ each gate by location into copies of at most 16 registers, each with the
 gate's own enable and test enable, and builds no tree below any gate. An SLVT
 ICGx4 then drives its group directly in about 40 ps. The builder balances the
 ungated registers against the gates' clock pins, so they arrive about one gate
-delay early. Buffers in front of the root of their tree close that gap. The
-SRAM clock pins hang beside the nearest leaf of that tree, each on a buffer of
-its own.
+delay early. Buffers in front of the root of their tree close that gap. Each
+SRAM's clock pins hang on a buffer of their own beside the nearest leaf buffer
+of either tree, so the macro is clocked with that leaf's sinks from a short
+net. Skew counts every sink, registers and SRAM clock pins alike.
 
 The tree and trunk route on M4 to M7, the trunk and the tree's inner nets with
 double width and spacing. runs/04_clock_tree_structure.rst has the trials

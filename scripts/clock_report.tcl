@@ -106,8 +106,8 @@ if {$tree_cells == 0 || $port_sinks > 0} {
 
 # INSERTION DELAY AND SKEW
 # Late arrivals of the rising edge at the slow corner, derates included.
-# Skew is their spread over the registers, so it holds no OCV between
-# early and late paths.
+# Skew is their spread over every sink, registers and SRAM clock pins, so it
+# holds no OCV between early and late paths.
 set register_arrivals {}
 set sram_arrivals {}
 foreach pin [all_registers -clock_pins] {
@@ -137,9 +137,12 @@ result insertion [expr {$insertion <= $insertion_limit}] \
   [format "%.1f ps (registers %.1f, SRAMs %.1f), limit %.0f ps" $insertion $register_insertion $sram_insertion $insertion_limit]
 
 set skew_limit 80.0
-set skew [expr {$register_insertion - [tcl::mathfunc::min {*}$register_arrivals]}]
+set arrivals [concat $register_arrivals $sram_arrivals]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set skew [expr {$insertion - $earliest}]
 result skew [expr {$skew <= $skew_limit}] \
-  [format "%.1f ps over %d registers, limit %.0f ps" $skew [llength $register_arrivals] $skew_limit]
+  [format "%.1f ps over %d sinks (%d registers, %d SRAM clock pins; earliest %.1f, latest %.1f), limit %.0f ps" \
+    $skew [llength $arrivals] [llength $register_arrivals] [llength $sram_arrivals] $earliest $insertion $skew_limit]
 
 # THRESHOLD VOLTAGE MIX
 set standard_cells 0

@@ -1,7 +1,8 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Register leaves are the tree's nets that clock flops.
+# Leaves are the tree's nets that clock flops or clock gates, in either of
+# the builder's trees.
 set leaves {}
 set nets [list [$block findNet clk_root_out]]
 while {[llength $nets]} {
@@ -18,7 +19,7 @@ while {[llength $nets]} {
       if {$output ne "NULL"} {
         lappend nets $output
       }
-    } elseif {[string match SDFH* $master]} {
+    } elseif {[string match SDFH* $master] || [string match ICG* $master]} {
       set clocks_flops 1
     }
   }
@@ -28,11 +29,14 @@ while {[llength $nets]} {
 }
 
 # Each macro gets a buffer of its own beside its clock pins, a sibling of
-# the nearest leaf buffer, so that it is clocked with that leaf's flops.
+# the nearest leaf buffer, so that it is clocked with that leaf's sinks.
 # Hung on the leaf itself, a regfile's two clock pins (50 fF) slowed the leaf
 # and put the macro about 90 ps behind the flops that feed it, which cost
-# hold buffers on every macro input. clear_of_macros comes from the PRE_CTS
-# hook of the same session.
+# hold buffers on every macro input. The gate tree's leaves count too: the
+# register tree has only two levels, and the west dose macro's nearest
+# register leaf hung on a net 125 um long, which clocked it 13 ps after the
+# latest register and set the skew over all sinks. clear_of_macros comes from
+# the PRE_CTS hook of the same session.
 set macro_pins {}
 foreach pin $::sram_clock_pins {
   dict lappend macro_pins [$pin getInst] $pin
