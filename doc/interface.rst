@@ -263,7 +263,7 @@ payload in bits 51:0 whose unused bits are 0.
    * - 15
      - BAND_END
      - 0
-     - once the band's last pixel pair has reached the tracer, after all EDGE, MISSING, EXTRA, OPEN and TABLE_FULL records of the band; ``result_tlast`` high
+     - once the band's last pixel pair has reached the tracer and the lanes have finished its row 255, after all EDGE, MISSING, EXTRA, OPEN and TABLE_FULL records of the band; ``result_tlast`` high
 
 The first row and column of a feature are those of its first pixel in raster
 order. A feature that touches the inner window's border is reported OPEN and
@@ -274,8 +274,11 @@ MISSING in the edge file's order (vertical edges by position, then horizontal
 edges by position, ties in load order); EXTRA and OPEN by label, which is free
 for the host to ignore. Records from different sources may interleave in any
 order. BAND_END of band b follows every EDGE, MISSING, EXTRA, OPEN and
-TABLE_FULL record of band b. The test bench compares each band's records as a
-set, and checks the BAND_END order.
+TABLE_FULL record of band b. That includes the record of an edge of band b
+that loads after the row-251 retirement, whether its S is 255 or it reached
+the queue's head late, since such an edge retires when the lanes finish row
+255 at the latest. The test bench compares each band's records as a set, and
+checks the BAND_END order.
 
 When ``result_tready`` is low the records wait in a 16-entry output FIFO, then
 in the back end, then in the 18-row blurred-row FIFO, which covers 2,304 cycles

@@ -208,8 +208,9 @@ closes: it is reported OPEN if its boundary flag is set, else EXTRA if its
 matched flag is clear, else not at all. Its label is freed once its record is
 written. Rows 252 and 253 hold no foreground, so every feature of a band has
 closed at the end of row 253. BAND_END follows their records once the band's
-last pixel pair has reached the tracer, and the tracer then reports the band as
-done to the configuration's status.
+last pixel pair has reached the tracer, the lanes have finished row 255 and the
+edge file has written the records of its last retirement. The tracer then
+reports the band as done to the configuration's status.
 
 Merged labels. A label merged during row r is freed at the end of row r + 1.
 Pixels of row r stored before the merge still carry it, and row r + 1 reads
@@ -245,11 +246,13 @@ k - 1. A full file drops the edge with a FILE_FULL record. The loader takes at
 most one edge per cycle.
 
 Retire. When the lanes have finished row r, every entry with E <= r retires,
-and at row 251 every entry does. Retiring entries write their EDGE or MISSING
-records in index order, one per cycle, and free their slots as they go. The
-next band's edges load only once its row 0 has been finished by the lanes, so
-entries of two bands never share the file, and a dense band needs at most 16
-entries.
+and at row 251 every entry does. An edge that loads after that, because its S
+is 255 or because it reached the queue's head late, retires at the first later
+row with E <= r, at the latest row 255. Retiring entries write their EDGE or
+MISSING records in index order, one per cycle, and free their slots as they
+go. The next band's edges load only once its row 0 has been finished by the
+lanes, so entries of two bands never share the file, and a dense band needs at
+most 16 entries.
 
 Timing rule for the model. After the lanes finish row r: first retire, then
 load every queued edge of the current band with max(S, 4) - 4 <= r, in order.

@@ -150,6 +150,9 @@ Lanes back to the tracer
 finished every crossing of that row; rows come in order, one pulse per row.
 ``epc_edge_file`` computes it.
 
+``retire_active`` (``epc_edge_file``, registered): in the cycle before, a row
+count was firing or an entry was retiring.
+
 Records
 -------
 
@@ -181,8 +184,9 @@ Records
      - FRAMING
      - 7
 
-Fixed priority keeps every EDGE and MISSING record of a band ahead of its
-BAND_END.
+The tracer holds BAND_END until the lanes have finished row 255 and
+``retire_active`` is low. Fixed priority then keeps the band's last EDGE or
+MISSING record, if it still waits in the edge file, ahead of BAND_END.
 
 Ports inside a pair of units that one engineer owns are not listed here:
 ``epc_crossing`` and ``epc_tracer`` (pair, label and hold signals),

@@ -43,6 +43,7 @@ module epc_edge_file #(
   output logic [7:0]                                     backend_band,
   output logic                                           backend_row_valid,
   output logic                                           edge_bank,
+  output logic                                           retire_active,
 
   output logic                                           edge_file_record_valid,
   output logic [63:0]                                    edge_file_record_data,
@@ -166,8 +167,12 @@ module epc_edge_file #(
   always_ff @(posedge clk) begin
     if (reset) begin
       retire_band <= 8'd0;
-    end else if (|retire_mark) begin
-      retire_band <= done_band;
+      retire_active <= 1'b0;
+    end else begin
+      if (|retire_mark) begin
+        retire_band <= done_band;
+      end
+      retire_active <= retire_busy;
     end
   end
 

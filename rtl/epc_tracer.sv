@@ -21,6 +21,7 @@ module epc_tracer (
   input  logic [3:0][5:0] match_label,
   input  logic            lanes_row_done,
   input  logic [7:0]      lanes_done_row,
+  input  logic            retire_active,
 
   output logic            tracer_record_valid,
   output logic [63:0]     tracer_record_data,
@@ -786,7 +787,7 @@ module epc_tracer (
   // BAND COUNT AND CYCLES
 
   logic        band_last;
-  logic        last_pair_done;
+  logic        last_row_done;
   logic [23:0] band_cycle_count;
   logic        band_cycles_clk;
   logic        take_band_end;
@@ -798,7 +799,7 @@ module epc_tracer (
       band_number <= 8'd255;
       band_cycle_count <= 24'd0;
       band_cycles_valid <= 1'b0;
-      last_pair_done <= 1'b0;
+      last_row_done <= 1'b0;
       band_closed <= 1'b0;
     end else begin
       if (pair_taken && pair_band_start) begin
@@ -808,10 +809,10 @@ module epc_tracer (
         band_cycle_count <= band_cycle_count + 24'd1;
       end
       band_cycles_valid <= band_last;
-      if (band_last) begin
-        last_pair_done <= 1'b1;
+      if (lanes_done_1 && lanes_done_row_1 == 8'd255) begin
+        last_row_done <= 1'b1;
       end else if (take_band_end) begin
-        last_pair_done <= 1'b0;
+        last_row_done <= 1'b0;
       end
       if (fire && row_end_row == 8'd255) begin
         band_closed <= 1'b1;
@@ -875,9 +876,12 @@ module epc_tracer (
   assign pending_first = first_high;
   assign pending_open = |(record_select & boundary);
 
-  // BAND_END leaves after the band's last pair and after every record of the band.
+  // BAND_END leaves after every record of the band. An edge loaded after the
+  // row-251 retirement retires only when the lanes finish row 255, so BAND_END
+  // waits for that row, which follows the band's last pair, and for the
+  // retirement after it.
   assign pending_ready = record_label_valid & ~update_merge;
-  assign band_end_ready = band_closed & last_pair_done & ~pending_any & ~table_full_pending;
+  assign band_end_ready = band_closed & last_row_done & ~retire_active & ~pending_any & ~table_full_pending;
   assign take_table_full = record_free & table_full_pending;
   assign take_pending = record_free & ~table_full_pending & pending_ready;
   assign take_band_end = record_free & band_end_ready;

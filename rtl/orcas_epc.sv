@@ -456,6 +456,7 @@ module orcas_epc #(
   logic [3:0][5:0] match_label;
   logic            lanes_row_done;
   logic [7:0]      lanes_done_row;
+  logic            retire_active;
 
   epc_tracer u_tracer (
     .clk                 (clk),
@@ -477,6 +478,7 @@ module orcas_epc #(
     .match_label         (match_label),
     .lanes_row_done      (lanes_row_done),
     .lanes_done_row      (lanes_done_row),
+    .retire_active       (retire_active),
     .tracer_record_valid (tracer_record_valid),
     .tracer_record_data  (tracer_record_data),
     .tracer_record_ready (tracer_record_ready),
@@ -585,6 +587,7 @@ module orcas_epc #(
     .backend_band           (backend_band),
     .backend_row_valid      (backend_row_valid),
     .edge_bank              (edge_bank),
+    .retire_active          (retire_active),
     .edge_file_record_valid (edge_file_record_valid),
     .edge_file_record_data  (edge_file_record_data),
     .edge_file_record_ready (edge_file_record_ready)
