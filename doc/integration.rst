@@ -779,9 +779,9 @@ Either reset may be applied alone or with the other, at any time.
      - 8 ``clk`` cycles
      - every core-domain register: pipelines, FIFOs, queues, edge file,
        feature table, counters, both register banks (to their reset values)
-       and the core side of the ring handshake
-     - the ring domain, and a ring write or read in its handshake is carried
-       out after the core leaves reset
+     - the ring domain, and the core's side of a ring request that it has
+       carried out, which finishes with the byte that a read returned; a ring
+       write or read still pending is carried out after the core leaves reset
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring stage, the request bit, the read data and the dropped-write

@@ -454,10 +454,10 @@ clock, asserting at once and releasing after two clock edges.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - every core-domain register: pipelines, FIFOs, queues, edge file,
-       feature table, counters, both register banks (to their reset values),
-       the core side of the ring handshake
-     - the ring domain; a ring request that is pending is carried out after
-       the core leaves reset
+       feature table, counters, both register banks (to their reset values)
+     - the ring domain, and the core's side of a ring request that it has
+       carried out, which finishes with the byte that a read returned; a ring
+       request that is pending is carried out after the core leaves reset
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring stage, the request bit, the read data and the dropped-write flag

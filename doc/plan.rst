@@ -334,6 +334,11 @@ A read returns its byte in a core-domain register that is held until the
 acknowledge falls, and the ring node captures it when the synchronized
 acknowledge rises.
 
+The core reset leaves the request synchronizer and the read byte alone, and
+lets the acknowledge fall but never rise. A request that the core carried out
+before the reset therefore finishes its handshake with the byte that it read,
+and a request still pending is carried out after the reset.
+
 Clocks, resets and modes
 ------------------------
 

@@ -98,7 +98,9 @@ Ring handshake between ``epc_ring_node`` (ring domain) and ``epc_config``
 ``request_address`` (8), ``request_data`` (8), all held from before
 ``request`` rises until ``acknowledge`` falls; ``acknowledge`` (core flop);
 ``response_data`` (8, core flops, held while ``acknowledge`` is high). Each
-side synchronizes the other's bit with ``epc_synchronizer``.
+side synchronizes the other's bit with ``epc_synchronizer``, which neither
+side's reset clears. In a core reset ``acknowledge`` follows ``request`` down
+but does not rise, and ``response_data`` has no reset.
 
 Front end to back end
 ---------------------

@@ -89,6 +89,10 @@ module epc_config (
   endfunction
 
   // HANDSHAKE
+  // The core reset leaves the request synchronizer alone, and in reset the
+  // acknowledge may fall but not rise. A request carried out before the reset
+  // therefore stays acknowledged, with its response byte, until the ring node
+  // drops it, and a request still pending is carried out after the reset.
   logic request_sync;
   logic fire;
   logic write_fire;
@@ -98,21 +102,17 @@ module epc_config (
     .WIDTH (1)
   ) u_request_synchronizer (
     .clk   (clk),
-    .reset (reset),
+    .reset (1'b0),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign fire = request_sync & ~acknowledge;
+  assign fire = request_sync & ~acknowledge & ~reset;
   assign write_fire = fire & (request_operation == 2'd1);
   assign read_fire = fire & (request_operation == 2'd2);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_sync;
-    end
+    acknowledge <= request_sync & (acknowledge | ~reset);
   end
 
   // COMMIT
@@ -290,21 +290,19 @@ module epc_config (
     end
   end
 
+  // The response byte has no reset, because an acknowledge held through a
+  // core reset still hands it to the ring node.
   logic response_clk;
 
   epc_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (reset | read_fire),
+    .enable      (read_fire),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (reset) begin
-      response_data <= 8'h00;
-    end else begin
-      response_data <= read_value;
-    end
+    response_data <= read_value;
   end
 
 endmodule
