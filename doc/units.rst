@@ -98,7 +98,9 @@ Ring handshake between ``epc_ring_node`` (ring domain) and ``epc_config``
 ``request_address`` (8), ``request_data`` (8), all held from before
 ``request`` rises until ``acknowledge`` falls; ``acknowledge`` (core flop);
 ``response_data`` (8, core flops, held while ``acknowledge`` is high). Each
-side synchronizes the other's bit with ``epc_synchronizer``.
+side synchronizes the other's bit with ``epc_synchronizer``, which neither
+side's reset clears. In a core reset ``acknowledge`` follows ``request`` down
+but does not rise, and ``response_data`` has no reset.
 
 Front end to back end
 ---------------------
@@ -150,6 +152,9 @@ Lanes back to the tracer
 finished every crossing of that row; rows come in order, one pulse per row.
 ``epc_edge_file`` computes it.
 
+``retire_active`` (``epc_edge_file``, registered): in the cycle before, a row
+count was firing or an entry was retiring.
+
 Records
 -------
 
@@ -181,8 +186,9 @@ Records
      - FRAMING
      - 7
 
-Fixed priority keeps every EDGE and MISSING record of a band ahead of its
-BAND_END.
+The tracer holds BAND_END until the lanes have finished row 255 and
+``retire_active`` is low. Fixed priority then keeps the band's last EDGE or
+MISSING record, if it still waits in the edge file, ahead of BAND_END.
 
 Ports inside a pair of units that one engineer owns are not listed here:
 ``epc_crossing`` and ``epc_tracer`` (pair, label and hold signals),
