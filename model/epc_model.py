@@ -41,6 +41,7 @@ LABELS = 64
 GRID_CELLS = 4
 GRID_BEATS = 8
 FLUSH_ROWS = 4
+BLUR_ROWS = 4                  # blurred row o leaves with input row o + 4
 
 # REGISTERS
 COMMIT_ADDRESS = 0x20
@@ -439,7 +440,6 @@ class Band:
         self.rows_after = 0
         self.framing = None
         self.lost = False
-        self.follows = None
 
     def complete(self):
         return self.rows_received == ROWS and self.rows_after >= FLUSH_ROWS and not self.lost
@@ -449,6 +449,7 @@ def parse_gray(beats):
     """Split one segment's gray beats (tuser, tlast, tdata) into bands."""
     bands = []
     current = None
+    awaiting = None
     started = False
     flush_beats = 0
     row = 0
@@ -459,8 +460,8 @@ def parse_gray(beats):
             if current is not None and current.rows_received < ROWS:
                 raise ModelError("flush row inside band %d at beat %d" % (current.number, index))
             flush_beats += 1
-            if current is not None and flush_beats % BEATS_PER_ROW == 0:
-                current.rows_after += 1
+            if awaiting is not None and flush_beats % BEATS_PER_ROW == 0:
+                awaiting.rows_after += 1
             continue
         if not started and not first_mark:
             continue
@@ -476,9 +477,7 @@ def parse_gray(beats):
                     current.framing = (row, beat)
                 current.lost = True
             number = (current.number + 1) & 0xFF if current is not None else 0
-            previous = current if current is not None and not in_band and not flush_beats else None
             current = Band(number, index, None)
-            current.follows = previous
             if not first_mark:
                 current.framing = (0, 0)
             bands.append(current)
@@ -495,8 +494,13 @@ def parse_gray(beats):
             beat = 0
             row += 1
             current.rows_received = row
-            if current.follows is not None and row <= FLUSH_ROWS:
-                current.follows.rows_after = row
+
+            # The last complete band takes its last blurred rows from whatever rows
+            # follow it, so the rows of a band cut early count as well.
+            if awaiting is not None:
+                awaiting.rows_after += 1
+            if row == ROWS:
+                awaiting = current
     return bands
 
 
@@ -542,7 +546,8 @@ def land_bank(frames, banks, before_beat):
             banks.ring_write(address, data)
 
 
-def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entries=DEFAULT_EDGE_ENTRIES):
+def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entries=DEFAULT_EDGE_ENTRIES,
+                edge_holds=None):
     """Records of one segment, from reset, in the order the block would write them."""
     result = SegmentResult()
     records = result.records
@@ -572,7 +577,20 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
             else:
                 records.append(make_record(BAND_MISMATCH, expected_grid, number))
 
-    queue = deque(edge_words)
+    # A held edge and every edge after it reach the queue once the gray stream
+    # has sent the held number of beats. The lanes finish row r of a band by the
+    # end of its input row r + 4.
+    arrivals = deque()
+    hold = 0
+    for index, word in enumerate(edge_words):
+        hold = max(hold, (edge_holds or {}).get(index, 0))
+        arrivals.append((hold, word))
+    queue = deque()
+
+    def arrive(beat):
+        while arrivals and arrivals[0][0] <= beat:
+            queue.append(arrivals.popleft()[1])
+
     current_band = 0
     edge_file = EdgeFile(edge_entries)
 
@@ -581,6 +599,7 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
             received = (queue.popleft() >> 37) & 0xFF
             records.append(make_record(BAND_MISMATCH, current_band, received | (1 << 8)))
 
+    arrive(0)
     drop_stale_heads()
     read_grids()
     previous = None
@@ -603,8 +622,9 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
         if grid is not None and None in grid:
             raise ModelError("band %d reads a grid that ended before its eighth beat" % band.number)
         current_band = band.number
+        arrive(band.start_beat + BLUR_ROWS * BEATS_PER_ROW)
         drop_stale_heads()
-        run_band(band, grid, queue, edge_file, records, result, drop_stale_heads)
+        run_band(band, grid, queue, edge_file, records, result, drop_stale_heads, arrive)
     if previous is not None:
         buffered.pop(previous.number, None)
     read_grids()
@@ -612,7 +632,7 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
     return result
 
 
-def run_band(band, grid, queue, edge_file, records, result, drop_stale_heads):
+def run_band(band, grid, queue, edge_file, records, result, drop_stale_heads, arrive):
     settings = band.bank
     threshold = settings.threshold
     distance = settings.match_distance
@@ -649,6 +669,7 @@ def run_band(band, grid, queue, edge_file, records, result, drop_stale_heads):
                 tracer.set_matched(label)
 
         # retire first, then load
+        arrive(band.start_beat + (row + BLUR_ROWS + 1) * BEATS_PER_ROW)
         for entry in edge_file.retire(row):
             records.append(retirement_record(entry))
         drop_stale_heads()
@@ -702,28 +723,47 @@ def case_streams(folder):
     for k in range(len(gray)):
         gray_beats = [((w >> 9) & 3, (w >> 8) & 1, w & 0xFF) for w in gray[k]]
         background_beats = [((w >> 32) & 1, w & 0xFFFFFFFF) for w in background[k] if w >> 36 != 3]
-        edge_words = [w & ((1 << 64) - 1) for w in edges[k]]
+        edge_words = []
+        edge_holds = {}
+        for w in edges[k]:
+            if w >> 68 == 3:
+                edge_holds[len(edge_words)] = w & 0xFFFFF
+            else:
+                edge_words.append(w & ((1 << 64) - 1))
         ring_frames = [((w >> 24) & 0xFFFFF, (w >> 22) & 3, (w >> 16) & 0x3F, (w >> 8) & 0xFF, w & 0xFF)
                        for w in ring[k]]
-        segments.append((gray_beats, background_beats, edge_words, ring_frames))
+        segments.append((gray_beats, background_beats, edge_words, ring_frames, edge_holds))
     return segments
 
 
 def expected_segments(folder):
-    segments = [{"compared": True, "skipped_bands": set(), "records": []}]
+    def segment():
+        return {"compared": True, "skipped_bands": set(), "cut_bands": set(), "records": []}
+
+    # Kinds 7 and 8 direct the bench's register checks and result sink.
+    segments = [segment()]
     for word in read_hex(Path(folder) / "expected.hex"):
         kind = word >> 64
         if kind == 2:
             break
         if kind == 1:
-            segments.append({"compared": True, "skipped_bands": set(), "records": []})
+            segments.append(segment())
         elif kind == 4:
             segments[-1]["compared"] = False
         elif kind == 5:
             segments[-1]["skipped_bands"].add(word & 0xFF)
-        else:
+        elif kind == 6:
+            segments[-1]["cut_bands"].add(word & 0xFF)
+        elif kind == 0:
             segments[-1]["records"].append(word & ((1 << 64) - 1))
     return segments
+
+
+def compared_records(records, skipped, cut):
+    """Records that the bench compares: none of a skipped band, and of a cut one neither
+    BAND_END nor NO_BACKGROUND, which it may give or not."""
+    return [r for r in records if record_band(r) not in skipped
+            and (record_band(r) not in cut or record_kind(r) not in (BAND_END, NO_BACKGROUND))]
 
 
 def check_case(folder, edge_entries=DEFAULT_EDGE_ENTRIES):
@@ -736,9 +776,9 @@ def check_case(folder, edge_entries=DEFAULT_EDGE_ENTRIES):
     for k, (stream, wanted) in enumerate(zip(streams, expected)):
         if not wanted["compared"]:
             continue
-        result = run_segment(*stream, edge_entries=edge_entries)
-        skipped = wanted["skipped_bands"]
-        model = sorted(r for r in result.records if record_band(r) not in skipped)
+        gray, background, edges, ring, holds = stream
+        result = run_segment(gray, background, edges, ring, edge_entries, holds)
+        model = sorted(compared_records(result.records, wanted["skipped_bands"], wanted["cut_bands"]))
         if model != sorted(wanted["records"]):
             problems.append("segment %d: %d model records, %d expected" % (k, len(model), len(wanted["records"])))
     return problems

@@ -348,6 +348,41 @@ def test_epe_matches_brute_force():
     assert got == wanted
 
 
+# BAND CUTS AND LATE EDGES
+
+def test_band_cut_in_its_first_rows():
+    # Band 1 is cut after 44 beats. Band 0 takes its last rows from band 2, band 2
+    # keeps its own number and grid, and band 1 gives FRAMING alone.
+    gray = np.zeros((256, 256), dtype=np.int64)
+    gray[50:60, 50:60] = 15
+    beats = gray_beats(gray) + gray_beats(np.zeros((256, 256), dtype=np.int64))[:44] + gray_beats(gray) + flush()
+    grids = [beat for band in range(3) for beat in grid_beats(band, [0] * 16)]
+    result = model.run_segment(beats, grids, [], [])
+    assert [(band.number, band.lost, band.complete()) for band in result.bands] == [
+        (0, False, True), (1, True, False), (2, False, True)]
+    square = [model.make_record(model.EXTRA, band, 50 | (50 << 8)) for band in (0, 2)]
+    assert result.records == [model.make_record(model.FRAMING, 1, 44 << 8), square[0],
+                              model.make_record(model.BAND_END, 0), square[1], model.make_record(model.BAND_END, 2)]
+    assert model.compared_records(result.records + [model.make_record(model.BAND_END, 1)], set(), {1}) == result.records
+
+
+def test_held_edge_and_late_retirement():
+    # Band 2's edge, held until band 2's first blurred row, finds band 2 in the back end,
+    # while sent at once it is dropped under band 0. An edge whose window starts at row 255
+    # loads after the row-251 retirement and retires before BAND_END.
+    gray = np.zeros((256, 256), dtype=np.int64)
+    beats = 3 * gray_beats(gray) + flush()
+    grids = [beat for band in range(3) for beat in grid_beats(band, [0] * 16)]
+    words = [edge_word(2056, 255, 255, 3), edge_word(1000, 20, 30, 4, band=2)]
+    band_end = [model.make_record(model.BAND_END, band) for band in range(3)]
+    held = model.run_segment(beats, grids, words, [], edge_holds={1: 2 * 32768 + 4 * 128 + 10})
+    assert held.records == [model.make_record(model.MISSING, 0, 3), band_end[0], band_end[1],
+                            model.make_record(model.MISSING, 2, 4), band_end[2]]
+    early = model.run_segment(beats, grids, words, [])
+    assert early.records == [model.make_record(model.BAND_MISMATCH, 0, 2 | (1 << 8)),
+                             model.make_record(model.MISSING, 0, 3)] + band_end
+
+
 def test_short_grid():
     # A grid whose tlast comes on its first beat: one beat of cells, the rest unknown.
     whole = grid_beats(2, list(range(16)))
