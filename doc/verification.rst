@@ -38,10 +38,14 @@ starts with a kind nibble.
      - 67:64 kind, 63:0 record
 
 Kinds: 0 an item, 1 a core reset mark, 2 the end of the file, 3 (background.hex
-only) the stream waits until the gray stream of its segment has sent the number
-of beats in bits 19:0, 4 (expected.hex only) the records of this segment are
-not compared, 5 (expected.hex only) the records of the band in bits 7:0 of this
-segment are not compared.
+and edges.hex) the stream waits until the gray stream of its segment has sent
+the number of beats in bits 19:0, 4 (expected.hex only) the records of this
+segment are not compared, 5 (expected.hex only) the band in bits 7:0 of this
+segment overruns and its records are not compared, 6 (expected.hex only) the
+band in bits 7:0 is cut by the next band's start, 7 (expected.hex only) the
+bands of this segment arrive without gaps, 8 (expected.hex only)
+``result_tready`` is low for the number of cycles in bits 39:20 from the gray
+beat in bits 19:0 of this segment.
 
 The reset marks split every stream into segments. The bench plays segment k of
 all streams, and when the gray stream reaches its reset mark it pulses
@@ -58,6 +62,20 @@ apart unless the case tests the spacing.
 The bench compares each segment's records with the model's as a multiset, and
 checks that every BAND_END comes after all EDGE, MISSING, EXTRA, OPEN and
 TABLE_FULL records of its band.
+
+A band cut by the next band's ``gray_tuser[0]`` is blank in every case, so it
+prints nothing and the model gives it its FRAMING record alone. The interface
+leaves open whether such a band gives BAND_END or NO_BACKGROUND, so the bench
+ignores those two records of it and bit 2 of ERROR_FLAGS, and does not read
+BANDS_DONE in its segment. The band before a band cut in its first rows may end
+once the band after the cut has started. The model lets a held edge reach the
+queue once the gray stream has passed the held beat, and takes the lanes to
+finish row r of a band at the end of its input row r + 4.
+
+In a gapless segment the bench reads BAND_CYCLES, FIFO_PEAK and ERROR_FLAGS over
+the ring after each BAND_END. BAND_CYCLES must read exactly 32,768, FIFO_PEAK
+one word, which is the fill of a back end that never stalls, and the overrun
+flag must be clear.
 
 In every run a monitor holds ``background_tready`` to the interface's rule for
 the beats of a grid that has started (Background stream). It follows the
@@ -89,13 +107,13 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - checks
    * - ``+test=workload``
      - two dense bands back to back, then four flush rows; no gaps, no backpressure
-     - every record; FIGURE dense_overruns, FIGURE dense_pixels_per_kcycle (65,536,000 / BAND_CYCLES, the lower of the two bands, read over the ring at each BAND_END), FIFO_PEAK; BAND_CYCLES is exactly 32,768 in each band, since gapless rows must pass at two pixels per cycle
+     - every record; FIGURE dense_overruns, FIGURE dense_pixels_per_kcycle (65,536,000 / BAND_CYCLES, the lower of the two bands, read over the ring at each BAND_END), FIFO_PEAK; a gapless segment, since gapless rows must pass at two pixels per cycle
    * - ``+test=random``
      - random patterns over three bands, gaps on every input stream, random ``result_tready``, over 256 edges so the queue wraps
      - every record
    * - ``+test=core_reset``
-     - a core reset in mid-band, an access in the first cycle after it, stale grids and edges sent again
-     - records after the reset, BAND_MISMATCH for the stale ones, ready outputs low in reset
+     - a core reset in mid-band, an access in the first cycle after it, stale grids and edges sent again; after another reset, at the input rate, band 0 cut after 511 beats, band 1 whole, band 2 cut after 44 beats and band 3 whole, with every grid sent at the start and band 3's edges sent after its first blurred row
+     - records after the reset, BAND_MISMATCH for the stale ones, ready outputs low in reset; FRAMING for each cut band, and bands 1 and 3 exact with their own numbers and grids
    * - ``+test=ring_reset``
      - ring resets in each phase of a pending write, and at the minimum length
      - the register holds the old or the new byte, never another; frames after the reset land
@@ -106,17 +124,17 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - a commit in mid-band changing a two-byte coefficient from 0x3FF to 0x400; after the two grids, a grid for band 2 that ends on its first beat and a whole grid for band 3, whose bands are not sent
      - every band matches the model with its own bank; the block holds two grids, so band 3's grid must wait for band 1 to release its buffer and band 1 keeps its own grid
    * - ``+test=edges``
-     - the review's edge cases: line ends out of y order, diagonal contacts, a full file, a jog, a staircase of horizontal edges, an extra feature far from any edge
-     - every record
+     - the review's edge cases: line ends out of y order, diagonal contacts, a full file, a jog, a staircase of horizontal edges, an extra feature far from any edge; after a reset, a band at MATCH_DISTANCE 8 with a vertical edge on row 255 alone, a horizontal one at y = 4,095 (S = 255), and another at y = 4,095 sent during the first flush row
+     - every record; the three edges load after the row-251 retirement and their MISSING records come before BAND_END
    * - ``+test=labels``
      - 128 features on one row (table full), combs that merge labels every eight rows, eight rows of 20 dots that each close at one row end; ``result_tready`` high one cycle in sixteen at random
      - every record; the records of each row of dots back up into the tracer, and each must leave exactly once
    * - ``+test=overrun``
-     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full
-     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND)
+     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
+     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band and the band after the cut band exact, without OVERRUN
    * - ``+test=one_band``
-     - one band, then flush rows; features that cross the band border
-     - every record leaves, including BAND_END
+     - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251
+     - every record leaves, including BAND_END; a gapless segment, every record
    * - ``+test=ring_spacing``
      - frames to the node closer than eight ring cycles
      - the dropped-write flag is set, reads over the ring

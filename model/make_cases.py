@@ -17,6 +17,9 @@ KIND_END = 2
 KIND_HOLD = 3
 KIND_SEGMENT_SKIPPED = 4
 KIND_BAND_SKIPPED = 5
+KIND_BAND_CUT = 6
+KIND_GAPLESS = 7
+KIND_RESULT_STALL = 8
 
 SUBCELLS = 4                   # quarter-pixel layout grid
 BAND_PITCH = 248               # bands overlap by eight rows
@@ -243,11 +246,14 @@ class Segment:
         self.background = []
         self.background_holds = {}      # gray beat that a background beat waits for, by index
         self.edges = []
+        self.edge_holds = {}
         self.ring = []
         self.compared = True
         self.skipped_bands = set()
         self.band_starts = []
         self.planned_epe = {}
+        self.gapless = False            # full-rate bands: the bench checks BAND_CYCLES and FIFO_PEAK
+        self.result_stall = None        # (gray beat, cycles) of result_tready low
 
     def add_band(self, gray, framing=()):
         self.band_starts.append(len(self.gray))
@@ -314,7 +320,8 @@ def run_case(case, edge_entries):
     for segment in case.segments:
         check_ring_timing(segment)
         check_spacing(segment)
-        result = model.run_segment(segment.gray, segment.background, segment.edges, segment.ring, edge_entries)
+        result = model.run_segment(segment.gray, segment.background, segment.edges, segment.ring, edge_entries,
+                                   segment.edge_holds)
         if not case.edge_entries_matter:
             if result.peak_entries > ENTRY_LIMIT:
                 raise model.ModelError("%s needs %d edge-file entries" % (case.name, result.peak_entries))
@@ -322,6 +329,11 @@ def run_case(case, edge_entries):
                 raise model.ModelError("%s fills the edge file" % case.name)
         if segment.planned_epe:
             check_planned_epe(case, segment, result)
+
+        # The model runs no band that a band start cut, so such a band must print nothing
+        for band in result.bands:
+            if band.lost and band.gray.any():
+                raise model.ModelError("%s: band %d is cut but not blank" % (case.name, band.number))
         results.append(result)
     return results
 
@@ -346,24 +358,40 @@ def background_words(segment):
     return words
 
 
+def edge_stream_words(segment):
+    words = []
+    for index, word in enumerate(segment.edges):
+        if index in segment.edge_holds:
+            words.append((KIND_HOLD << 68) | segment.edge_holds[index])
+        words.append(word)
+    return words
+
+
 def write_case(case, results, directory, edge_entries):
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
     gray = [[(user << 9) | (last << 8) | data for user, last, data in s.gray] for s in case.segments]
     background = [background_words(s) for s in case.segments]
-    edges = [list(s.edges) for s in case.segments]
+    edges = [edge_stream_words(s) for s in case.segments]
     ring = [[(beat << 24) | (operation << 22) | (hop << 16) | (address << 8) | data
              for beat, operation, hop, address, data in sorted(s.ring, key=lambda frame: frame[0])]
             for s in case.segments]
     expected = []
     for segment, result in zip(case.segments, results):
         words = []
+        if segment.gapless:
+            words.append(KIND_GAPLESS << 64)
+        if segment.result_stall is not None:
+            beat, cycles = segment.result_stall
+            words.append((KIND_RESULT_STALL << 64) | (cycles << 20) | beat)
         if not segment.compared:
             words.append(KIND_SEGMENT_SKIPPED << 64)
         else:
-            skipped = set(segment.skipped_bands) | set(result.incomplete_bands) | set(result.lost_bands)
+            skipped = set(segment.skipped_bands) | set(result.incomplete_bands)
+            cut = set(result.lost_bands) - skipped
             words += [(KIND_BAND_SKIPPED << 64) | band for band in sorted(skipped)]
-            words += [r for r in result.records if model.record_band(r) not in skipped]
+            words += [(KIND_BAND_CUT << 64) | band for band in sorted(cut)]
+            words += model.compared_records(result.records, skipped, cut)
         expected.append(words)
     write_hex(folder / "gray.hex", 16, gray)
     write_hex(folder / "background.hex", 40, background)
@@ -494,6 +522,7 @@ def case_workload():
     settings = resist_settings(ratio=102, grid_mean=(grid_low + grid_high) // 2)
     segment.ring += write_frames(0, register_bytes(**settings))
     layout, targets_only, untargeted = dense_layout()
+    segment.gapless = True
     for band in range(2):
         first_row = BAND_PITCH * band
         segment.add_band(band_gray(layout, untargeted, first_row))
@@ -502,6 +531,41 @@ def case_workload():
         segment.edges += edge_words(edges, band, settings["distance"])
     segment.add_flush()
     return case
+
+
+# Dose 255 for gray 15 gives 14,137 on a two-pixel line and 2,183 beside it,
+# so lines and squares print two pixels wide against a threshold of 128.0.
+DENSE_DISTANCE = 8
+DENSE_SETTINGS = full_settings(coeff=(3000, 548, 0, 0, 0), threshold=0x2000, distance=DENSE_DISTANCE)
+
+
+def line_band():
+    """Two-pixel vertical lines at a four-pixel pitch: 122 row crossings a row for lane 1."""
+    gray = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    for column in range(6, 247, 4):
+        gray[:, column:column + 2] = 15
+    return gray
+
+
+def square_corners(pitch, first):
+    places = range(first, model.INNER_LAST - 1, pitch)
+    return [(row, column) for row in places for column in places]
+
+
+def square_band(pitch, first):
+    gray = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    for row, column in square_corners(pitch, first):
+        gray[row:row + 2, column:column + 2] = 15
+    return gray
+
+
+def square_edges(pitch, first, left=0):
+    edges = []
+    for row, column in square_corners(pitch, first):
+        if column >= left:
+            edges += [(0, 16 * column - 8, row, row + 1), (0, 16 * column + 24, row, row + 1),
+                      (1, 16 * row - 8, column, column + 1), (1, 16 * row + 24, column, column + 1)]
+    return edges
 
 
 def layout_band(rng, layout=None, first_row=0, zones=(8, 244)):
@@ -591,6 +655,26 @@ def case_one_band():
     case.segment.ring += write_frames(0, register_bytes(**settings))
     single_band(case.segment, rng, 0, settings, smooth_grid(120, 200), extra=border_features)
     case.segment.add_flush()
+
+    # Two dense bands back to back at the input rate, which the back end must hold
+    case.reset()
+    segment = case.segment
+    segment.gapless = True
+    segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
+
+    # Squares from column 5 start each row of squares early enough to meet the EXTRA
+    # records of the row before. Only the squares of the right half have target edges.
+    segment.add_band(square_band(4, 5))
+    segment.background += grid_beats(0, np.zeros(16, dtype=np.int64))
+    edges = select_edges(square_edges(4, 5, left=model.COLUMNS // 2), DENSE_DISTANCE)
+    segment.edges += edge_words(edges, 0, DENSE_DISTANCE)
+
+    # Lines with 16 long target edges on their left sides
+    lefts = [6 + 4 * round(k * 60 / 15) for k in range(16)]
+    segment.add_band(line_band())
+    segment.background += grid_beats(1, np.zeros(16, dtype=np.int64))
+    segment.edges += edge_words([(0, 16 * c - 8, 4, 251) for c in lefts], 1, DENSE_DISTANCE)
+    segment.add_flush()
     return case
 
 
@@ -681,6 +765,30 @@ def case_core_reset():
     stale = edge_words(select_edges(mask_edges(next_layout.band_mask(0)), 32), 2, 32)[:5]
     segment.edges += stale
     single_band(segment, rng, 0, full_settings(), smooth_grid(60, 90))
+    segment.add_flush()
+
+    # Blank bands cut in their first four rows, 511 beats into band 0 and 44 into band 2.
+    # Every grid is sent at the start. Band 3's edges follow its first blurred row, since
+    # the back end takes band 3 only then, and they all load from row 8 on.
+    rng = np.random.default_rng(32)
+    case.reset()
+    segment = case.segment
+    settings = resist_settings(ratio=102, grid_mean=160)
+    segment.ring += write_frames(0, register_bytes(**settings))
+    for band, cut in enumerate((511, None, 44, None)):
+        start = len(segment.gray)
+        segment.background += grid_beats(band, smooth_grid(110 + 20 * band, 210, band))
+        if cut is not None:
+            segment.add_band(np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64))
+            segment.gray = segment.gray[:start + cut]
+            continue
+        layout = layout_band(rng)
+        segment.add_band(gray_from_mask(layout.band_mask(0)))
+        edges = select_edges(mask_edges(layout.band_mask(0)), settings["distance"],
+                             keep=lambda edge: band == 1 or edge_window(edge, settings["distance"])[0] >= 12)
+        if band == 3:
+            segment.edge_holds[len(segment.edges)] = start + model.BLUR_ROWS * model.BEATS_PER_ROW + 96
+        segment.edges += edge_words(edges[:40], band, settings["distance"])
     segment.add_flush()
     return case
 
@@ -780,6 +888,25 @@ def case_edges():
     segment.background += grid_beats(0, smooth_grid(120, 200))
     segment.edges += edge_words(edges, 0, settings["distance"])
     segment.add_flush()
+
+    # Edges that load after the row-251 retirement: a vertical and a horizontal one whose
+    # window starts at row 255, and a horizontal one sent once the band's rows have all
+    # arrived. Each must retire before BAND_END.
+    rng = np.random.default_rng(36)
+    case.reset()
+    segment = case.segment
+    settings = resist_settings(ratio=102, grid_mean=160, distance=8)
+    segment.ring += write_frames(0, register_bytes(**settings))
+    layout = layout_band(rng)
+    late = (1, 4095, 160, 190)
+    edges = select_edges(mask_edges(layout.band_mask(0)), settings["distance"])
+    edges += [(0, 16 * 128 + 8, 255, 255), (1, 4095, 60, 90), late]
+    segment.add_band(gray_from_mask(layout.band_mask(0)))
+    segment.background += grid_beats(0, smooth_grid(120, 200))
+    words = edge_words(edges, 0, settings["distance"])
+    segment.edge_holds[len(words) - 1] = model.ROWS * model.BEATS_PER_ROW + 96
+    segment.edges += words
+    segment.add_flush()
     return case
 
 
@@ -845,7 +972,42 @@ def case_overrun():
     segment.add_flush(3 * model.FLUSH_ROWS)
     single_band(segment, rng, 1, full_settings(), smooth_grid(60, 90))
     segment.add_flush()
+
+    # Bands at the input rate after an overrun band. Band 0 overruns under a stall of
+    # 5,000 cycles from its blurred row 2, and the next band must not overrun.
+    rng = np.random.default_rng(62)
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
+    square_bands(segment, rng, 0, 2, edges_from=1)
+    segment.skipped_bands.add(0)
+    segment.result_stall = ((model.BLUR_ROWS + 2) * model.BEATS_PER_ROW, 5000)
+    segment.add_flush()
+
+    # A blank band 0 cut in row 60 to 63, so that most of it is lost, then a band at the
+    # input rate that must not overrun
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
+    segment.add_band(np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64))
+    segment.gray = segment.gray[:int(rng.integers(60 * model.BEATS_PER_ROW, 64 * model.BEATS_PER_ROW))]
+    segment.background += grid_beats(0, smooth_grid(60, 90))
+    square_bands(segment, rng, 1, 1, edges_from=1)
+    segment.add_flush()
     return case
+
+
+def square_bands(segment, rng, first_band, bands, edges_from):
+    """Bands of 2 x 2 squares at a five-pixel pitch, with 20 target edges from band edges_from on."""
+    gray = square_band(5, 6)
+    candidates = square_edges(5, 6)
+    for band in range(first_band, first_band + bands):
+        segment.add_band(gray)
+        segment.background += grid_beats(band, smooth_grid(60, 90, band))
+        if band >= edges_from:
+            edges = select_edges(candidates, DENSE_DISTANCE, rng=rng)
+            picked = sorted(rng.choice(len(edges), 20, replace=False))
+            segment.edges += edge_words([edges[k] for k in picked], band, DENSE_DISTANCE)
 
 
 def case_ring_reset():

@@ -2,8 +2,8 @@
 module orcas_epc_tb;
 
   // CASE FILES
-  localparam int GRAY_DEPTH = 140000;
-  localparam int BACKGROUND_DEPTH = 64;
+  localparam int GRAY_DEPTH = 200000;
+  localparam int BACKGROUND_DEPTH = 128;
   localparam int EDGE_DEPTH = 2048;
   localparam int RING_DEPTH = 512;
   localparam int EXPECTED_DEPTH = 8192;
@@ -22,6 +22,9 @@ module orcas_epc_tb;
   localparam logic [3:0] KIND_HOLD = 4'd3;
   localparam logic [3:0] KIND_SKIP_SEGMENT = 4'd4;
   localparam logic [3:0] KIND_SKIP_BAND = 4'd5;
+  localparam logic [3:0] KIND_CUT_BAND = 4'd6;
+  localparam logic [3:0] KIND_GAPLESS = 4'd7;
+  localparam logic [3:0] KIND_RESULT_STALL = 4'd8;
 
   // RECORDS
   localparam logic [3:0] TYPE_EDGE = 4'd1;
@@ -68,6 +71,7 @@ module orcas_epc_tb;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int READY_LIMIT = 8;
   localparam int DENSE_BAND_PAIRS = 32768;
+  localparam int PIPELINE_WORDS = 1;          // FIFO fill of a back end that never stalls
 
   // PORTS
   logic clk = 1'b0;
@@ -178,9 +182,15 @@ module orcas_epc_tb;
   int expected_total = 0;
   int band_pending [256];                   // records that must come before the band's BAND_END
   bit skip_band [256];
+  bit cut_band [256];                       // cut by a band start: BAND_END and NO_BACKGROUND not compared
   bit overrun_seen [256];
   bit skip_segment = 1'b0;
   bit any_skip_band = 1'b0;
+  bit any_cut_band = 1'b0;
+  bit gapless_segment = 1'b0;               // BAND_CYCLES and FIFO_PEAK checked at each BAND_END
+  int case_stall_beat = 0;
+  int case_stall_cycles = 0;
+  bit case_stall_armed = 1'b0;
   int band_end_total = 0;
   bit expect_overrun_flag = 1'b0;
   bit expect_framing_flag = 1'b0;
@@ -323,8 +333,9 @@ module orcas_epc_tb;
         ended = (kind == KIND_END);
       end else if (kind == 4'hF) begin
         fail($sformatf("%s ends at word %0d without an end mark", file_name(file), index));
-      end else if (kind != KIND_ITEM && !(file == BACKGROUND_FILE && kind == KIND_HOLD)
-                   && !(file == EXPECTED_FILE && (kind == KIND_SKIP_SEGMENT || kind == KIND_SKIP_BAND))) begin
+      end else if (kind != KIND_ITEM && !((file == BACKGROUND_FILE || file == EDGE_FILE) && kind == KIND_HOLD)
+                   && !(file == EXPECTED_FILE && kind inside {KIND_SKIP_SEGMENT, KIND_SKIP_BAND, KIND_CUT_BAND,
+                                                               KIND_GAPLESS, KIND_RESULT_STALL})) begin
         fail($sformatf("%s word %0d has kind %0d", file_name(file), index, kind));
       end
     end
@@ -377,12 +388,17 @@ module orcas_epc_tb;
     band_end_total = 0;
     skip_segment = 1'b0;
     any_skip_band = 1'b0;
+    any_cut_band = 1'b0;
+    gapless_segment = 1'b0;
+    case_stall_cycles = 0;
+    case_stall_armed = 1'b0;
     expect_overrun_flag = 1'b0;
     expect_framing_flag = 1'b0;
     expect_background_flag = 1'b0;
     for (int band = 0; band < 256; band++) begin
       band_pending[band] = 0;
       skip_band[band] = 1'b0;
+      cut_band[band] = 1'b0;
       overrun_seen[band] = 1'b0;
     end
     if (segment < segments) begin
@@ -395,6 +411,17 @@ module orcas_epc_tb;
           skip_band[word[7:0]] = 1'b1;
           any_skip_band = 1'b1;
           expect_overrun_flag = 1'b1;
+        end
+        if (word[67:64] == KIND_CUT_BAND) begin
+          cut_band[word[7:0]] = 1'b1;
+          any_cut_band = 1'b1;
+        end
+        if (word[67:64] == KIND_GAPLESS) begin
+          gapless_segment = 1'b1;
+        end
+        if (word[67:64] == KIND_RESULT_STALL) begin
+          case_stall_beat = int'(word[19:0]);
+          case_stall_cycles = int'(word[39:20]);
         end
       end
       for (int index = segment_start[EXPECTED_FILE][segment]; index < segment_stop[EXPECTED_FILE][segment]; index++) begin
@@ -539,22 +566,39 @@ module orcas_epc_tb;
   end
 
   // RESULT SINK
-  task automatic read_band_cycles();
+  task automatic read_band_registers(input logic [7:0] band);
     logic [7:0] value [3];
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] flags;
     int cycles;
+    int peak;
     ring_lock();
     for (int offset = 0; offset < 3; offset++) begin
       ring_read(REG_BAND_CYCLES + 8'(offset), value[offset]);
     end
+    ring_read(REG_FIFO_PEAK, low);
+    ring_read(REG_FIFO_PEAK + 8'd1, high);
+    ring_read(REG_ERROR_FLAGS, flags);
     ring_unlock();
     cycles = {8'h00, value[2], value[1], value[0]};
     if (cycles < DENSE_BAND_PAIRS) begin
-      fail($sformatf("BAND_CYCLES reads %0d, below the %0d pixel pairs of a band", cycles, DENSE_BAND_PAIRS));
+      fail($sformatf("BAND_CYCLES reads %0d after band %0d, below the %0d pixel pairs of a band", cycles, band,
+                     DENSE_BAND_PAIRS));
     end
 
-    // The workload's rows arrive without gaps, so a band must pass the tracer at one pair a cycle
+    // Gapless rows must pass the tracer at one pair a cycle, so the FIFO never holds more than its pipeline depth
     if (cycles > DENSE_BAND_PAIRS) begin
-      fail($sformatf("BAND_CYCLES reads %0d, so a gapless band fell below two pixels per cycle", cycles));
+      fail($sformatf("BAND_CYCLES reads %0d after band %0d, so a gapless band fell below two pixels per cycle",
+                     cycles, band));
+    end
+    peak = {22'd0, high[1:0], low};
+    if (high[7:2] != 0 || peak != PIPELINE_WORDS) begin
+      fail($sformatf("FIFO_PEAK reads %0d words after band %0d, expected the pipeline depth of %0d in a gapless segment",
+                     peak, band, PIPELINE_WORDS));
+    end
+    if (flags[0]) begin
+      fail($sformatf("ERROR_FLAGS reads %h after band %0d, an overrun in a gapless segment", flags, band));
     end
     band_cycles_values.push_back(cycles);
     band_cycles_reads--;
@@ -563,6 +607,7 @@ module orcas_epc_tb;
   task automatic take_record(input logic [63:0] record, input logic last);
     logic [3:0] record_type;
     logic [7:0] band;
+    int earliest;
     record_type = record[63:60];
     band = record[59:52];
     records_received++;
@@ -585,6 +630,9 @@ module orcas_epc_tb;
       end
       return;
     end
+    if (cut_band[band] && (record_type == TYPE_BAND_END || record_type == TYPE_NO_BACKGROUND)) begin
+      return;
+    end
     if (!expected_count.exists(record) || expected_count[record] == 0) begin
       fail($sformatf("unexpected record in segment %0d after %0d of %0d: %s%s", record_segment,
                      expected_total - expected_remaining, expected_total, describe(record),
@@ -597,19 +645,27 @@ module orcas_epc_tb;
     end
     if (record_type == TYPE_BAND_END) begin
       if (band_pending[band] != 0) begin
-        fail($sformatf("BAND_END of band %0d before %0d of its records%s", band, band_pending[band],
+        fail($sformatf("BAND_END of band %0d in segment %0d before %0d of its records%s", band, record_segment, band_pending[band],
                        missing_list(6, int'(band), 1'b1, '1)));
       end
       // The band's last pixel pair reaches the tracer only with beat 127 of the
-      // fourth row after the band, 260 rows of 128 beats after its first beat.
-      if (int'(band) >= band_starts || gray_beats < band_first_beat[band] + 260 * 128) begin
+      // fourth row after the band, 260 rows of 128 beats after its first beat. When
+      // the next band is cut early, the band after that may complete it at its start.
+      if (int'(band) >= band_starts) begin
+        fail($sformatf("BAND_END of band %0d, which has not started", band));
+      end
+      earliest = band_first_beat[band] + 260 * 128;
+      if (int'(band) + 2 < band_starts && cut_band[band + 8'd1] && band_first_beat[band + 2] < earliest) begin
+        earliest = band_first_beat[band + 2];
+      end
+      if (gray_beats < earliest) begin
         fail($sformatf("BAND_END of band %0d after %0d gray beats, before its last pixel pair can reach the tracer",
                        band, gray_beats));
       end
-      if (test_name == "workload") begin
+      if (gapless_segment) begin
         band_cycles_reads++;
         fork
-          read_band_cycles();
+          read_band_registers(band);
         join_none
       end
     end
@@ -629,6 +685,10 @@ module orcas_epc_tb;
         if (!result_tvalid || result_tdata !== held_data || result_tlast !== held_last) begin
           fail($sformatf("result record %s withdrawn or changed before it was taken", describe(held_data)));
         end
+      end
+      if (case_stall_armed && gray_beats >= case_stall_beat) begin
+        case_stall_armed = 1'b0;
+        stall_remaining = case_stall_cycles;
       end
       if (!rst_n) begin
         ready = 1'b0;
@@ -750,11 +810,16 @@ module orcas_epc_tb;
       @(negedge clk);
       if (index >= stop || !rst_n || (stop_streams && !presented)) break;
       if (!presented) begin
+        word = edge_words[index];
+        if (word[71:68] == KIND_HOLD) begin
+          edge_tvalid = 1'b0;
+          if (gray_beats >= int'(word[19:0]) || gray_done) index++;
+          continue;
+        end
         if (gaps != 0 && $urandom_range(0, 3) == 0) begin
           edge_tvalid = 1'b0;
           continue;
         end
-        word = edge_words[index];
         edge_tdata = word[63:0];
         edge_tlast = word[64];
         edge_tvalid = 1'b1;
@@ -1242,6 +1307,7 @@ module orcas_epc_tb;
     gray_done = 1'b0;
     gray_beats = 0;
     band_starts = 0;
+    case_stall_armed = case_stall_cycles > 0;
     background_done = 1'b0;
     edge_done = 1'b0;
     fork
@@ -1316,14 +1382,23 @@ module orcas_epc_tb;
     wait (background_done && edge_done);
   endtask
 
+  // A cut band may give NO_BACKGROUND or not, and may count as done or not.
   task automatic final_checks();
     logic [7:0] value;
     logic [7:0] high;
+    logic [7:0] flags;
+    logic [7:0] mask;
     int peak;
     ring_lock();
     if (!skip_segment) begin
-      ring_check(REG_ERROR_FLAGS, {5'd0, expect_background_flag, expect_framing_flag, expect_overrun_flag}, "error flags of the run");
-      if (!any_skip_band) begin
+      flags = {5'd0, expect_background_flag, expect_framing_flag, expect_overrun_flag};
+      mask = any_cut_band ? 8'hFB : 8'hFF;
+      ring_read(REG_ERROR_FLAGS, value);
+      if (((value ^ flags) & mask) != 0) begin
+        fail($sformatf("register %h reads %h, expected %h%s (error flags of the run)", REG_ERROR_FLAGS, value, flags,
+                       any_cut_band ? " outside bit 2" : ""));
+      end
+      if (!any_skip_band && !any_cut_band) begin
         ring_check(REG_BANDS_DONE, 8'(band_end_total), "bands done");
       end
     end
