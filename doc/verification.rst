@@ -118,8 +118,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - ring resets in each phase of a pending write, and at the minimum length
      - the register holds the old or the new byte, never another; frames after the reset land
    * - ``+test=both_resets``
-     - both resets at their minimum length together, then each alone, with traffic after each
-     - records after each reset; first-cycle access after each
+     - both resets at their minimum length together, then each alone, with traffic after each; then core resets of 16 and of 8 cycles, each stepped in 36 steps of 1.6 ns across a ring read of SCALE (written 0x88 before each step), from just after byte 1 of the read frame to 48 ns after byte 2, and a fetch after each reset
+     - records after each reset; first-cycle access after each; each fetch returns 0x88 (the read finished before the reset) or the reset value 0x80 (the read was carried out after it) with the dropped-write flag clear, 0x80 at the first step and 0x88 at the last
    * - ``+test=commit``
      - a commit in mid-band changing a two-byte coefficient from 0x3FF to 0x400; after the two grids, a grid for band 2 that ends on its first beat and a whole grid for band 3, whose bands are not sent
      - every band matches the model with its own bank; the block holds two grids, so band 3's grid must wait for band 1 to release its buffer and band 1 keeps its own grid

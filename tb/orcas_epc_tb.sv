@@ -65,6 +65,16 @@ module orcas_epc_tb;
   localparam realtime SWEEP_STEP = 2.7ns;
   localparam logic [7:0] SWEEP_ADDRESS = 8'h05;
 
+  // Core resets across a ring read start just after byte 1 of the read frame is sampled
+  // and step to well after the ring node has captured the response. Like the sweeps above,
+  // they never start on an edge of either clock.
+  localparam int READ_SWEEP_STEPS = 36;
+  localparam realtime READ_SWEEP_START = -7.85ns;   // from the sampling of byte 2
+  localparam realtime READ_SWEEP_STEP = 1.6ns;
+  localparam int LONG_RESET_CYCLES = 16;
+  localparam logic [7:0] REG_SCALE = 8'h10;
+  localparam logic [7:0] READ_SWEEP_VALUE = 8'h88;
+
   localparam int STALL_START_BEAT = 2048;
   localparam int STALL_CYCLES = 3000;
   localparam int SLOW_SINK_CYCLES = 16;       // labels run: result_tready high one cycle in this many
@@ -1040,10 +1050,10 @@ module orcas_epc_tb;
     end
   endtask
 
-  task automatic core_reset_pulse();
+  task automatic core_reset_pulse(input int cycles = CORE_RESET_CYCLES);
     rst_n = 1'b0;
     reset_banks();
-    #(CORE_RESET_CYCLES * core_period);
+    #(cycles * core_period);
     rst_n = 1'b1;
     first_cycle_check = 1'b1;
     release_cycle = core_cycle;
@@ -1231,6 +1241,60 @@ module orcas_epc_tb;
     end
     ring_unlock();
     $display("core reset sweep: write landed after reset in %0d steps, cleared in %0d", landed_count, cleared_count);
+  endtask
+
+  // A core reset during a read of SCALE: the fetch returns the written byte if the read
+  // finished first, or the reset value if the read was carried out after the reset.
+  task automatic core_reset_read_sweep(input int cycles);
+    logic [7:0] value;
+    logic [7:0] echo2;
+    logic [7:0] echo3;
+    realtime offset;
+    int launches;
+    int before_count;
+    int after_count;
+    before_count = 0;
+    after_count = 0;
+    ring_lock();
+    for (int step = 0; step < READ_SWEEP_STEPS; step++) begin
+      offset = READ_SWEEP_START + step * READ_SWEEP_STEP;
+      ring_write(REG_SCALE, READ_SWEEP_VALUE, RING_SPACING);
+      bank_write(REG_SCALE, READ_SWEEP_VALUE);
+      launches = frame_launches;
+      fork
+        ring_send({OP_READ, 6'd0}, REG_SCALE, 8'h00, 8'h00, RING_SPACING, echo2, echo3);
+        begin
+          wait (frame_launches != launches);
+          #(RING_PERIOD / 2.0 + 2 * RING_PERIOD + offset);
+          core_reset_pulse(cycles);
+        end
+      join
+      repeat (RING_SPACING) @(posedge ring_clk);
+      ring_fetch(value);
+      last_read_known = 1'b1;
+      last_read_value = value;
+      if (value == READ_SWEEP_VALUE) begin
+        before_count++;
+      end else if (value == reset_value(int'(REG_SCALE))) begin
+        after_count++;
+      end else begin
+        fail($sformatf("fetch after a core reset of %0d cycles %.2f ns after byte 2 of a read of SCALE returned %h, neither the written %h nor the reset value %h",
+                       cycles, offset / 1ns, value, READ_SWEEP_VALUE, reset_value(int'(REG_SCALE))));
+      end
+      if (step == 0 && value != reset_value(int'(REG_SCALE))) begin
+        fail($sformatf("read of SCALE whose request met a core reset of %0d cycles returned %h, not the reset value",
+                       cycles, value));
+      end
+      if (step == READ_SWEEP_STEPS - 1 && value != READ_SWEEP_VALUE) begin
+        fail($sformatf("core reset of %0d cycles after a completed read of SCALE changed the fetched byte to %h",
+                       cycles, value));
+      end
+    end
+    ring_check(REG_SCALE, idle_value(REG_SCALE), "after the read sweep");
+    check_bank_status(1'b1);
+    ring_unlock();
+    $display("core reset read sweep, %0d cycles: read before the reset in %0d steps, after it in %0d",
+             cycles, before_count, after_count);
   endtask
 
   // Two writes back to back: the second arrives inside the first one's handshake.
@@ -1463,6 +1527,8 @@ module orcas_epc_tb;
     final_checks();
     if (test_name == "both_resets") begin
       core_reset_sweep();
+      core_reset_read_sweep(LONG_RESET_CYCLES);
+      core_reset_read_sweep(CORE_RESET_CYCLES);
     end
     repeat (200) @(negedge clk);
 
