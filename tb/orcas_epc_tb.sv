@@ -2,8 +2,8 @@
 module orcas_epc_tb;
 
   // CASE FILES
-  localparam int GRAY_DEPTH = 140000;
-  localparam int BACKGROUND_DEPTH = 64;
+  localparam int GRAY_DEPTH = 200000;
+  localparam int BACKGROUND_DEPTH = 128;
   localparam int EDGE_DEPTH = 2048;
   localparam int RING_DEPTH = 512;
   localparam int EXPECTED_DEPTH = 8192;
@@ -22,6 +22,9 @@ module orcas_epc_tb;
   localparam logic [3:0] KIND_HOLD = 4'd3;
   localparam logic [3:0] KIND_SKIP_SEGMENT = 4'd4;
   localparam logic [3:0] KIND_SKIP_BAND = 4'd5;
+  localparam logic [3:0] KIND_CUT_BAND = 4'd6;
+  localparam logic [3:0] KIND_GAPLESS = 4'd7;
+  localparam logic [3:0] KIND_RESULT_STALL = 4'd8;
 
   // RECORDS
   localparam logic [3:0] TYPE_EDGE = 4'd1;
@@ -62,12 +65,23 @@ module orcas_epc_tb;
   localparam realtime SWEEP_STEP = 2.7ns;
   localparam logic [7:0] SWEEP_ADDRESS = 8'h05;
 
+  // Core resets across a ring read start just after byte 1 of the read frame is sampled
+  // and step to well after the ring node has captured the response. Like the sweeps above,
+  // they never start on an edge of either clock.
+  localparam int READ_SWEEP_STEPS = 36;
+  localparam realtime READ_SWEEP_START = -7.85ns;   // from the sampling of byte 2
+  localparam realtime READ_SWEEP_STEP = 1.6ns;
+  localparam int LONG_RESET_CYCLES = 16;
+  localparam logic [7:0] REG_SCALE = 8'h10;
+  localparam logic [7:0] READ_SWEEP_VALUE = 8'h88;
+
   localparam int STALL_START_BEAT = 2048;
   localparam int STALL_CYCLES = 3000;
   localparam int SLOW_SINK_CYCLES = 16;       // labels run: result_tready high one cycle in this many
   localparam int PROGRESS_LIMIT = 20000;
   localparam int READY_LIMIT = 8;
   localparam int DENSE_BAND_PAIRS = 32768;
+  localparam int PIPELINE_WORDS = 1;          // FIFO fill of a back end that never stalls
 
   // PORTS
   logic clk = 1'b0;
@@ -178,9 +192,15 @@ module orcas_epc_tb;
   int expected_total = 0;
   int band_pending [256];                   // records that must come before the band's BAND_END
   bit skip_band [256];
+  bit cut_band [256];                       // cut by a band start: BAND_END and NO_BACKGROUND not compared
   bit overrun_seen [256];
   bit skip_segment = 1'b0;
   bit any_skip_band = 1'b0;
+  bit any_cut_band = 1'b0;
+  bit gapless_segment = 1'b0;               // BAND_CYCLES and FIFO_PEAK checked at each BAND_END
+  int case_stall_beat = 0;
+  int case_stall_cycles = 0;
+  bit case_stall_armed = 1'b0;
   int band_end_total = 0;
   bit expect_overrun_flag = 1'b0;
   bit expect_framing_flag = 1'b0;
@@ -323,8 +343,9 @@ module orcas_epc_tb;
         ended = (kind == KIND_END);
       end else if (kind == 4'hF) begin
         fail($sformatf("%s ends at word %0d without an end mark", file_name(file), index));
-      end else if (kind != KIND_ITEM && !(file == BACKGROUND_FILE && kind == KIND_HOLD)
-                   && !(file == EXPECTED_FILE && (kind == KIND_SKIP_SEGMENT || kind == KIND_SKIP_BAND))) begin
+      end else if (kind != KIND_ITEM && !((file == BACKGROUND_FILE || file == EDGE_FILE) && kind == KIND_HOLD)
+                   && !(file == EXPECTED_FILE && kind inside {KIND_SKIP_SEGMENT, KIND_SKIP_BAND, KIND_CUT_BAND,
+                                                               KIND_GAPLESS, KIND_RESULT_STALL})) begin
         fail($sformatf("%s word %0d has kind %0d", file_name(file), index, kind));
       end
     end
@@ -377,12 +398,17 @@ module orcas_epc_tb;
     band_end_total = 0;
     skip_segment = 1'b0;
     any_skip_band = 1'b0;
+    any_cut_band = 1'b0;
+    gapless_segment = 1'b0;
+    case_stall_cycles = 0;
+    case_stall_armed = 1'b0;
     expect_overrun_flag = 1'b0;
     expect_framing_flag = 1'b0;
     expect_background_flag = 1'b0;
     for (int band = 0; band < 256; band++) begin
       band_pending[band] = 0;
       skip_band[band] = 1'b0;
+      cut_band[band] = 1'b0;
       overrun_seen[band] = 1'b0;
     end
     if (segment < segments) begin
@@ -395,6 +421,17 @@ module orcas_epc_tb;
           skip_band[word[7:0]] = 1'b1;
           any_skip_band = 1'b1;
           expect_overrun_flag = 1'b1;
+        end
+        if (word[67:64] == KIND_CUT_BAND) begin
+          cut_band[word[7:0]] = 1'b1;
+          any_cut_band = 1'b1;
+        end
+        if (word[67:64] == KIND_GAPLESS) begin
+          gapless_segment = 1'b1;
+        end
+        if (word[67:64] == KIND_RESULT_STALL) begin
+          case_stall_beat = int'(word[19:0]);
+          case_stall_cycles = int'(word[39:20]);
         end
       end
       for (int index = segment_start[EXPECTED_FILE][segment]; index < segment_stop[EXPECTED_FILE][segment]; index++) begin
@@ -539,22 +576,39 @@ module orcas_epc_tb;
   end
 
   // RESULT SINK
-  task automatic read_band_cycles();
+  task automatic read_band_registers(input logic [7:0] band);
     logic [7:0] value [3];
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] flags;
     int cycles;
+    int peak;
     ring_lock();
     for (int offset = 0; offset < 3; offset++) begin
       ring_read(REG_BAND_CYCLES + 8'(offset), value[offset]);
     end
+    ring_read(REG_FIFO_PEAK, low);
+    ring_read(REG_FIFO_PEAK + 8'd1, high);
+    ring_read(REG_ERROR_FLAGS, flags);
     ring_unlock();
     cycles = {8'h00, value[2], value[1], value[0]};
     if (cycles < DENSE_BAND_PAIRS) begin
-      fail($sformatf("BAND_CYCLES reads %0d, below the %0d pixel pairs of a band", cycles, DENSE_BAND_PAIRS));
+      fail($sformatf("BAND_CYCLES reads %0d after band %0d, below the %0d pixel pairs of a band", cycles, band,
+                     DENSE_BAND_PAIRS));
     end
 
-    // The workload's rows arrive without gaps, so a band must pass the tracer at one pair a cycle
+    // Gapless rows must pass the tracer at one pair a cycle, so the FIFO never holds more than its pipeline depth
     if (cycles > DENSE_BAND_PAIRS) begin
-      fail($sformatf("BAND_CYCLES reads %0d, so a gapless band fell below two pixels per cycle", cycles));
+      fail($sformatf("BAND_CYCLES reads %0d after band %0d, so a gapless band fell below two pixels per cycle",
+                     cycles, band));
+    end
+    peak = {22'd0, high[1:0], low};
+    if (high[7:2] != 0 || peak != PIPELINE_WORDS) begin
+      fail($sformatf("FIFO_PEAK reads %0d words after band %0d, expected the pipeline depth of %0d in a gapless segment",
+                     peak, band, PIPELINE_WORDS));
+    end
+    if (flags[0]) begin
+      fail($sformatf("ERROR_FLAGS reads %h after band %0d, an overrun in a gapless segment", flags, band));
     end
     band_cycles_values.push_back(cycles);
     band_cycles_reads--;
@@ -563,6 +617,7 @@ module orcas_epc_tb;
   task automatic take_record(input logic [63:0] record, input logic last);
     logic [3:0] record_type;
     logic [7:0] band;
+    int earliest;
     record_type = record[63:60];
     band = record[59:52];
     records_received++;
@@ -585,6 +640,9 @@ module orcas_epc_tb;
       end
       return;
     end
+    if (cut_band[band] && (record_type == TYPE_BAND_END || record_type == TYPE_NO_BACKGROUND)) begin
+      return;
+    end
     if (!expected_count.exists(record) || expected_count[record] == 0) begin
       fail($sformatf("unexpected record in segment %0d after %0d of %0d: %s%s", record_segment,
                      expected_total - expected_remaining, expected_total, describe(record),
@@ -597,19 +655,27 @@ module orcas_epc_tb;
     end
     if (record_type == TYPE_BAND_END) begin
       if (band_pending[band] != 0) begin
-        fail($sformatf("BAND_END of band %0d before %0d of its records%s", band, band_pending[band],
+        fail($sformatf("BAND_END of band %0d in segment %0d before %0d of its records%s", band, record_segment, band_pending[band],
                        missing_list(6, int'(band), 1'b1, '1)));
       end
       // The band's last pixel pair reaches the tracer only with beat 127 of the
-      // fourth row after the band, 260 rows of 128 beats after its first beat.
-      if (int'(band) >= band_starts || gray_beats < band_first_beat[band] + 260 * 128) begin
+      // fourth row after the band, 260 rows of 128 beats after its first beat. When
+      // the next band is cut early, the band after that may complete it at its start.
+      if (int'(band) >= band_starts) begin
+        fail($sformatf("BAND_END of band %0d, which has not started", band));
+      end
+      earliest = band_first_beat[band] + 260 * 128;
+      if (int'(band) + 2 < band_starts && cut_band[band + 8'd1] && band_first_beat[band + 2] < earliest) begin
+        earliest = band_first_beat[band + 2];
+      end
+      if (gray_beats < earliest) begin
         fail($sformatf("BAND_END of band %0d after %0d gray beats, before its last pixel pair can reach the tracer",
                        band, gray_beats));
       end
-      if (test_name == "workload") begin
+      if (gapless_segment) begin
         band_cycles_reads++;
         fork
-          read_band_cycles();
+          read_band_registers(band);
         join_none
       end
     end
@@ -629,6 +695,10 @@ module orcas_epc_tb;
         if (!result_tvalid || result_tdata !== held_data || result_tlast !== held_last) begin
           fail($sformatf("result record %s withdrawn or changed before it was taken", describe(held_data)));
         end
+      end
+      if (case_stall_armed && gray_beats >= case_stall_beat) begin
+        case_stall_armed = 1'b0;
+        stall_remaining = case_stall_cycles;
       end
       if (!rst_n) begin
         ready = 1'b0;
@@ -750,11 +820,16 @@ module orcas_epc_tb;
       @(negedge clk);
       if (index >= stop || !rst_n || (stop_streams && !presented)) break;
       if (!presented) begin
+        word = edge_words[index];
+        if (word[71:68] == KIND_HOLD) begin
+          edge_tvalid = 1'b0;
+          if (gray_beats >= int'(word[19:0]) || gray_done) index++;
+          continue;
+        end
         if (gaps != 0 && $urandom_range(0, 3) == 0) begin
           edge_tvalid = 1'b0;
           continue;
         end
-        word = edge_words[index];
         edge_tdata = word[63:0];
         edge_tlast = word[64];
         edge_tvalid = 1'b1;
@@ -975,10 +1050,10 @@ module orcas_epc_tb;
     end
   endtask
 
-  task automatic core_reset_pulse();
+  task automatic core_reset_pulse(input int cycles = CORE_RESET_CYCLES);
     rst_n = 1'b0;
     reset_banks();
-    #(CORE_RESET_CYCLES * core_period);
+    #(cycles * core_period);
     rst_n = 1'b1;
     first_cycle_check = 1'b1;
     release_cycle = core_cycle;
@@ -1168,6 +1243,60 @@ module orcas_epc_tb;
     $display("core reset sweep: write landed after reset in %0d steps, cleared in %0d", landed_count, cleared_count);
   endtask
 
+  // A core reset during a read of SCALE: the fetch returns the written byte if the read
+  // finished first, or the reset value if the read was carried out after the reset.
+  task automatic core_reset_read_sweep(input int cycles);
+    logic [7:0] value;
+    logic [7:0] echo2;
+    logic [7:0] echo3;
+    realtime offset;
+    int launches;
+    int before_count;
+    int after_count;
+    before_count = 0;
+    after_count = 0;
+    ring_lock();
+    for (int step = 0; step < READ_SWEEP_STEPS; step++) begin
+      offset = READ_SWEEP_START + step * READ_SWEEP_STEP;
+      ring_write(REG_SCALE, READ_SWEEP_VALUE, RING_SPACING);
+      bank_write(REG_SCALE, READ_SWEEP_VALUE);
+      launches = frame_launches;
+      fork
+        ring_send({OP_READ, 6'd0}, REG_SCALE, 8'h00, 8'h00, RING_SPACING, echo2, echo3);
+        begin
+          wait (frame_launches != launches);
+          #(RING_PERIOD / 2.0 + 2 * RING_PERIOD + offset);
+          core_reset_pulse(cycles);
+        end
+      join
+      repeat (RING_SPACING) @(posedge ring_clk);
+      ring_fetch(value);
+      last_read_known = 1'b1;
+      last_read_value = value;
+      if (value == READ_SWEEP_VALUE) begin
+        before_count++;
+      end else if (value == reset_value(int'(REG_SCALE))) begin
+        after_count++;
+      end else begin
+        fail($sformatf("fetch after a core reset of %0d cycles %.2f ns after byte 2 of a read of SCALE returned %h, neither the written %h nor the reset value %h",
+                       cycles, offset / 1ns, value, READ_SWEEP_VALUE, reset_value(int'(REG_SCALE))));
+      end
+      if (step == 0 && value != reset_value(int'(REG_SCALE))) begin
+        fail($sformatf("read of SCALE whose request met a core reset of %0d cycles returned %h, not the reset value",
+                       cycles, value));
+      end
+      if (step == READ_SWEEP_STEPS - 1 && value != READ_SWEEP_VALUE) begin
+        fail($sformatf("core reset of %0d cycles after a completed read of SCALE changed the fetched byte to %h",
+                       cycles, value));
+      end
+    end
+    ring_check(REG_SCALE, idle_value(REG_SCALE), "after the read sweep");
+    check_bank_status(1'b1);
+    ring_unlock();
+    $display("core reset read sweep, %0d cycles: read before the reset in %0d steps, after it in %0d",
+             cycles, before_count, after_count);
+  endtask
+
   // Two writes back to back: the second arrives inside the first one's handshake.
   task automatic ring_spacing_check();
     logic [7:0] address;
@@ -1242,6 +1371,7 @@ module orcas_epc_tb;
     gray_done = 1'b0;
     gray_beats = 0;
     band_starts = 0;
+    case_stall_armed = case_stall_cycles > 0;
     background_done = 1'b0;
     edge_done = 1'b0;
     fork
@@ -1316,14 +1446,23 @@ module orcas_epc_tb;
     wait (background_done && edge_done);
   endtask
 
+  // A cut band may give NO_BACKGROUND or not, and may count as done or not.
   task automatic final_checks();
     logic [7:0] value;
     logic [7:0] high;
+    logic [7:0] flags;
+    logic [7:0] mask;
     int peak;
     ring_lock();
     if (!skip_segment) begin
-      ring_check(REG_ERROR_FLAGS, {5'd0, expect_background_flag, expect_framing_flag, expect_overrun_flag}, "error flags of the run");
-      if (!any_skip_band) begin
+      flags = {5'd0, expect_background_flag, expect_framing_flag, expect_overrun_flag};
+      mask = any_cut_band ? 8'hFB : 8'hFF;
+      ring_read(REG_ERROR_FLAGS, value);
+      if (((value ^ flags) & mask) != 0) begin
+        fail($sformatf("register %h reads %h, expected %h%s (error flags of the run)", REG_ERROR_FLAGS, value, flags,
+                       any_cut_band ? " outside bit 2" : ""));
+      end
+      if (!any_skip_band && !any_cut_band) begin
         ring_check(REG_BANDS_DONE, 8'(band_end_total), "bands done");
       end
     end
@@ -1388,6 +1527,8 @@ module orcas_epc_tb;
     final_checks();
     if (test_name == "both_resets") begin
       core_reset_sweep();
+      core_reset_read_sweep(LONG_RESET_CYCLES);
+      core_reset_read_sweep(CORE_RESET_CYCLES);
     end
     repeat (200) @(negedge clk);
 
