@@ -32,6 +32,9 @@ module epc_edge_file #(
   input  logic [7:0][EDGE_ENTRIES-1:0]                   read_index,      // port 2i is p, 2i+1 is q of lane i
   output logic [7:0][11:0]                               read_position,
 
+  input  logic [1:0][7:0]                                split_row,       // lanes 2 and 3
+  output logic [1:0][EDGE_ENTRIES-1:0]                   entry_passed,
+
   input  logic [3:0]                                     epe_write,
   input  logic [3:0][EDGE_ENTRIES-1:0]                   epe_write_index,
   input  logic [3:0][11:0]                               epe_write_value,  // sign and 11-bit magnitude
@@ -88,6 +91,18 @@ module epc_edge_file #(
       read_position[port] = '0;
       for (int index = 0; index < ENTRIES; index++) begin
         read_position[port] = read_position[port] | (entry_position[index] & {12{read_index[port][index]}});
+      end
+    end
+  end
+
+  // SPLIT MASKS
+  // An entry lies below a horizontal lane's split when its position is below
+  // 16 times the split row.
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        entry_passed[lane][index] = entry_position[index][11:4] < split_row[lane];
       end
     end
   end

@@ -28,6 +28,11 @@ module epc_epe_lane #(
   input  logic [EDGE_ENTRIES-1:0]              entry_move,
   input  logic                                 entry_move_up,
 
+  output logic [7:0]                           split_row,           // horizontal lanes only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [EDGE_ENTRIES-1:0]              entry_passed,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic [EDGE_ENTRIES-1:0]              read_p_index,
   input  logic [11:0]                          read_p_position,
   output logic [EDGE_ENTRIES-1:0]              read_q_index,
@@ -69,6 +74,19 @@ module epc_epe_lane #(
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] value);
     return value & ~(prefix_up(value) << 1);
+  endfunction
+
+  // Bit i is set when bit i is the second set bit from bit 0.
+  function automatic logic [ENTRIES-1:0] second_lowest(input logic [ENTRIES-1:0] value);
+    logic [ENTRIES-1:0] any;
+    logic [ENTRIES-1:0] multiple;
+    any = value;
+    multiple = '0;
+    for (int distance = 1; distance < ENTRIES; distance = distance * 2) begin
+      multiple = multiple | (multiple << distance) | (any & (any << distance));
+      any = any | (any << distance);
+    end
+    return value & (any << 1) & ~(multiple << 1);
   endfunction
 
   function automatic logic [ENTRIES-1:0] highest(input logic [ENTRIES-1:0] value);
@@ -211,8 +229,12 @@ module epc_epe_lane #(
   logic                 w_load;
   logic [19:0]          w_source;
   logic                 resolve;
-  logic [ENTRIES-1:0]   p_select;
-  logic [ENTRIES-1:0]   q_select;
+  logic                  p_found;
+  logic                  q_found;
+  logic [INDEX_BITS-1:0] p_code;
+  logic [INDEX_BITS-1:0] q_code;
+  logic [11:0]           p_resolved;
+  logic [11:0]           q_resolved;
 
   epc_clock_gate u_w_gate (
     .clk         (clk),
@@ -230,41 +252,90 @@ module epc_epe_lane #(
 
   if (HORIZONTAL == 0) begin : g_vertical
 
-    // Vertical lanes: p and q walk the eligible entries of the row. The entry
-    // after q comes from the registered q and mask, in parallel with the
-    // compare, so the loop is one read, one compare and a select.
+    // Vertical lanes: p and q are the pair around the last crossing, with
+    // their positions held. The p and q ports read r and s, the next two
+    // eligible entries, so a crossing may step the pair by one or two
+    // entries and still resolve in its cycle. The entries after s come from
+    // the registered s and mask, in parallel with the compares.
 
-    logic               token_ready;    // second cycle of a token in the walk stage
     logic [ENTRIES-1:0] p_pointer;
     logic [ENTRIES-1:0] q_pointer;
-    logic [ENTRIES-1:0] after_q;
+    logic [ENTRIES-1:0] r_pointer;
+    logic [ENTRIES-1:0] s_pointer;
+    logic [11:0]        p_position;
+    logic [11:0]        q_position;
+    logic [ENTRIES-1:0] ahead;
+    logic [ENTRIES-1:0] after_s;
+    logic [ENTRIES-1:0] second_after_s;
+    logic               row_open;       // p and q are none, so q counts as passed
     logic               q_reached;
-    logic               walk_step;
+    logic               r_reached;
+    logic               s_reached;
+    logic               crossing;
+    logic               step_one;
+    logic               step_two;
     logic               row_start;
 
     assign take = ~queue_empty & (~w_valid | resolve);
     assign w_load = take;
     assign w_source = head[19:0];
 
-    assign read_p_index = p_pointer;
-    assign read_q_index = q_pointer;
+    assign read_p_index = r_pointer;
+    assign read_q_index = s_pointer;
+    assign split_row = 8'd0;
 
-    assign q_reached = (|q_pointer) & (read_q_position <= w_value);
-    assign walk_step = w_valid & ~w_token & q_reached;
-    assign row_start = w_valid & w_token & token_ready;
-    assign resolve = w_valid & (w_token ? token_ready : ~q_reached);
-    assign after_q = lowest(eligible & (prefix_up(q_pointer) << 1));
+    assign row_open = ~(|p_pointer) & ~(|q_pointer);
+    assign q_reached = row_open | ((|q_pointer) & (q_position <= w_value));
+    assign r_reached = (|r_pointer) & (read_p_position <= w_value);
+    assign s_reached = (|s_pointer) & (read_q_position <= w_value);
 
-    assign p_select = p_pointer;
-    assign q_select = q_pointer;
+    assign crossing = w_valid & ~w_token;
+    assign step_two = crossing & r_reached;
+    assign step_one = crossing & q_reached & ~r_reached;
+    assign row_start = w_valid & w_token;
+    assign resolve = w_valid & (w_token | ~s_reached);
 
+    assign ahead = eligible & (prefix_up(s_pointer) << 1);
+    assign after_s = lowest(ahead);
+    assign second_after_s = second_lowest(ahead);
+
+    // Resolved pair
+    always_comb begin
+      if (step_two) begin
+        p_found = |r_pointer;
+        q_found = |s_pointer;
+        p_code = encode(follow_mask(r_pointer, move_source, move_touched, entry_move_up));
+        q_code = encode(follow_mask(s_pointer, move_source, move_touched, entry_move_up));
+        p_resolved = read_p_position;
+        q_resolved = read_q_position;
+      end else if (step_one) begin
+        p_found = |q_pointer;
+        q_found = |r_pointer;
+        p_code = encode(follow_mask(q_pointer, move_source, move_touched, entry_move_up));
+        q_code = encode(follow_mask(r_pointer, move_source, move_touched, entry_move_up));
+        p_resolved = q_position;
+        q_resolved = read_p_position;
+      end else begin
+        p_found = |p_pointer;
+        q_found = |q_pointer;
+        p_code = encode(follow_mask(p_pointer, move_source, move_touched, entry_move_up));
+        q_code = encode(follow_mask(q_pointer, move_source, move_touched, entry_move_up));
+        p_resolved = p_position;
+        q_resolved = q_position;
+      end
+    end
+
+    // A token resolves in its own cycle: the first two entries of the new
+    // row come from the unregistered mask, since the row moved on with the
+    // token.
     always_ff @(posedge clk) begin
       if (reset) begin
         w_valid <= 1'b0;
-        token_ready <= 1'b0;
         row <= 8'd0;
         p_pointer <= '0;
         q_pointer <= '0;
+        r_pointer <= '0;
+        s_pointer <= '0;
       end else begin
         if (take) begin
           w_valid <= 1'b1;
@@ -272,55 +343,64 @@ module epc_epe_lane #(
           w_valid <= 1'b0;
         end
 
-        // The mask of the new row is ready one cycle after the token arrives.
-        token_ready <= w_valid & w_token & ~resolve;
         if (take && head[19]) begin
           row <= head[7:0] + 8'd1;
         end
 
         if (row_start) begin
           p_pointer <= '0;
-          q_pointer <= follow_mask(lowest(eligible), move_source, move_touched, entry_move_up);
-        end else if (walk_step) begin
+          q_pointer <= '0;
+          r_pointer <= follow_mask(lowest(eligible_now), move_source, move_touched, entry_move_up);
+          s_pointer <= follow_mask(second_lowest(eligible_now), move_source, move_touched, entry_move_up);
+        end else if (step_two) begin
+          p_pointer <= follow_mask(r_pointer, move_source, move_touched, entry_move_up);
+          q_pointer <= follow_mask(s_pointer, move_source, move_touched, entry_move_up);
+          r_pointer <= follow_mask(after_s, move_source, move_touched, entry_move_up);
+          s_pointer <= follow_mask(second_after_s, move_source, move_touched, entry_move_up);
+        end else if (step_one) begin
           p_pointer <= follow_mask(q_pointer, move_source, move_touched, entry_move_up);
-          q_pointer <= follow_mask(after_q, move_source, move_touched, entry_move_up);
+          q_pointer <= follow_mask(r_pointer, move_source, move_touched, entry_move_up);
+          r_pointer <= follow_mask(s_pointer, move_source, move_touched, entry_move_up);
+          s_pointer <= follow_mask(after_s, move_source, move_touched, entry_move_up);
         end else begin
           p_pointer <= follow_mask(p_pointer, move_source, move_touched, entry_move_up);
           q_pointer <= follow_mask(q_pointer, move_source, move_touched, entry_move_up);
+          r_pointer <= follow_mask(r_pointer, move_source, move_touched, entry_move_up);
+          s_pointer <= follow_mask(s_pointer, move_source, move_touched, entry_move_up);
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (step_two) begin
+        p_position <= read_p_position;
+        q_position <= read_q_position;
+      end else if (step_one) begin
+        p_position <= q_position;
+        q_position <= read_p_position;
       end
     end
 
   end else begin : g_horizontal
 
-    // Horizontal lanes: entries below the split (y < 16 (r - 1)) are marked
-    // passed. The split walks forward one entry per cycle after each row
-    // token or load, and a crossing waits until it has settled. p and q are
-    // then the eligible entries either side of the split that cover the
-    // crossing's column. The walk reads through the p port: the split pointer
-    // is cleared once the walk settles and the crossing's selects are masked
-    // until then, so the loop needs no port select.
+    // Horizontal lanes: the split of row r lies at 16 (r - 1), and the edge
+    // file marks the entries below it as passed. p and q are the eligible
+    // entries either side of the split that cover the crossing's column, so
+    // every crossing resolves in one cycle.
 
     logic                 c_valid;
     logic [WORD_BITS-1:0] c_word;
     logic                 c_clk;
-    logic                 c_to_w;
     logic [ENTRIES-1:0]   cover_now;
     logic [ENTRIES-1:0]   column_cover;
     logic [ENTRIES-1:0]   passed;
-    logic [ENTRIES-1:0]   split_pointer;
-    logic [ENTRIES-1:0]   candidate;
     logic [ENTRIES-1:0]   eligible_cover;
-    logic                 settled;
-    logic                 settled_next;
-    logic                 split_below;
-    logic                 token_enter;
-    logic [7:0]           row_above;
+    logic [ENTRIES-1:0]   p_select;
+    logic [ENTRIES-1:0]   q_select;
 
     // Column stage
-    assign c_to_w = c_valid & (~w_valid | resolve);
-    assign take = ~queue_empty & (~c_valid | c_to_w);
-    assign w_load = c_to_w;
+    assign take = ~queue_empty;
+    assign w_load = c_valid;
     assign w_source = c_word[19:0];
 
     epc_clock_gate u_c_gate (
@@ -340,67 +420,47 @@ module epc_epe_lane #(
       end
     end
 
-    // Split walk
-    assign token_enter = c_to_w & c_word[19];
-    assign candidate = entry_valid & entry_horizontal & ~passed;
-    assign row_above = row - 8'd1;
-    assign split_below = (|split_pointer) & (row != 8'd0) & (read_p_position[11:4] < row_above);
-    assign settled_next = ~(token_enter | entry_load) & (settled | ~split_below);
-
     // Crossing stage
-    assign eligible_cover = eligible & column_cover & {ENTRIES{settled}};
+    assign eligible_cover = eligible & column_cover;
     assign p_select = highest(eligible_cover & passed);
     assign q_select = lowest(eligible_cover & ~passed);
-    assign resolve = w_valid & (w_token | settled);
+    assign resolve = w_valid;
 
-    assign read_p_index = p_select | split_pointer;
+    assign read_p_index = p_select;
     assign read_q_index = q_select;
+
+    assign p_found = |p_select;
+    assign q_found = |q_select;
+    assign p_code = encode(follow_mask(p_select, move_source, move_touched, entry_move_up));
+    assign q_code = encode(follow_mask(q_select, move_source, move_touched, entry_move_up));
+    assign p_resolved = read_p_position;
+    assign q_resolved = read_q_position;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         c_valid <= 1'b0;
         w_valid <= 1'b0;
         row <= 8'd0;
+        split_row <= 8'd0;
         passed <= '0;
-        split_pointer <= '0;
-        settled <= 1'b0;
         column_cover <= '0;
       end else begin
-        if (take) begin
-          c_valid <= 1'b1;
-        end else if (c_to_w) begin
-          c_valid <= 1'b0;
-        end
+        c_valid <= take;
+        w_valid <= c_valid;
 
-        if (c_to_w) begin
-          w_valid <= 1'b1;
-        end else if (resolve) begin
-          w_valid <= 1'b0;
-        end
-
-        if (c_to_w) begin
+        if (c_valid) begin
           column_cover <= follow_mask(cover_now, move_source, move_touched, entry_move_up);
         end else begin
           column_cover <= follow_mask(column_cover, move_source, move_touched, entry_move_up);
         end
 
-        if (token_enter) begin
+        // The token of row r - 1 moves the split to 16 (r - 1).
+        if (c_valid && c_word[19]) begin
           row <= c_word[7:0] + 8'd1;
+          split_row <= c_word[7:0];
         end
 
-        // A load clears the passed bit of its slot, so a band's entries start unpassed.
-        passed <= follow_mask(passed | (split_pointer & {ENTRIES{split_below}}), move_source, move_touched, entry_move_up);
-
-        if (split_below) begin
-          split_pointer <= follow_mask(lowest(candidate & ~split_pointer), move_source, move_touched, entry_move_up)
-                           & {ENTRIES{~settled_next}};
-        end else begin
-          split_pointer <= follow_mask(lowest(candidate), move_source, move_touched, entry_move_up)
-                           & {ENTRIES{~settled_next}};
-        end
-
-        // A late load may insert an entry ahead of the split, so the walk restarts.
-        settled <= settled_next;
+        passed <= follow_mask(entry_passed, move_source, move_touched, entry_move_up);
       end
     end
 
@@ -441,12 +501,12 @@ module epc_epe_lane #(
     m1_value <= w_value;
     m1_labelled <= w_labelled;
     m1_label <= w_label;
-    m1_p_position <= read_p_position;
-    m1_q_position <= read_q_position;
-    m1_p_found <= |p_select;
-    m1_q_found <= |q_select;
-    m1_p_index <= encode(follow_mask(p_select, move_source, move_touched, entry_move_up));
-    m1_q_index <= encode(follow_mask(q_select, move_source, move_touched, entry_move_up));
+    m1_p_position <= p_resolved;
+    m1_q_position <= q_resolved;
+    m1_p_found <= p_found;
+    m1_q_found <= q_found;
+    m1_p_index <= p_code;
+    m1_q_index <= q_code;
   end
 
   logic        p_negative;

@@ -540,6 +540,10 @@ module orcas_epc #(
   logic                              entry_move_up;
   logic [7:0][EDGE_ENTRIES-1:0]      read_index;
   logic [7:0][11:0]                  read_position;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][7:0]                   split_row;           // lanes 2 and 3 only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][EDGE_ENTRIES-1:0]      entry_passed;
   logic [3:0]                        epe_write;
   logic [3:0][EDGE_ENTRIES-1:0]      epe_write_index;
   logic [3:0][11:0]                  epe_write_value;
@@ -575,6 +579,8 @@ module orcas_epc #(
     .entry_move_up          (entry_move_up),
     .read_index             (read_index),
     .read_position          (read_position),
+    .split_row              (split_row[3:2]),
+    .entry_passed           (entry_passed),
     .epe_write              (epe_write),
     .epe_write_index        (epe_write_index),
     .epe_write_value        (epe_write_value),
@@ -613,6 +619,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[0]),
+    .entry_passed        ('0),
     .read_p_index        (read_index[0]),
     .read_p_position     (read_position[0]),
     .read_q_index        (read_index[1]),
@@ -647,6 +655,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[1]),
+    .entry_passed        ('0),
     .read_p_index        (read_index[2]),
     .read_p_position     (read_position[2]),
     .read_q_index        (read_index[3]),
@@ -681,6 +691,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[2]),
+    .entry_passed        (entry_passed[0]),
     .read_p_index        (read_index[4]),
     .read_p_position     (read_position[4]),
     .read_q_index        (read_index[5]),
@@ -715,6 +727,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[3]),
+    .entry_passed        (entry_passed[1]),
     .read_p_index        (read_index[6]),
     .read_p_position     (read_position[6]),
     .read_q_index        (read_index[7]),
