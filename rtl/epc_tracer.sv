@@ -336,7 +336,9 @@ module epc_tracer (
   // LOWEST FREE LABELS
 
   // Closed labels whose record is still pending count as free, as at the
-  // row end. Taking one of them stalls until its record is out (hold below).
+  // row end. Taking one of them waits for its record (hold below). The
+  // pending flags are those of the next cycle, in which the labels are used.
+  logic [63:0] pending_next;
   logic [63:0] free_vector;
   logic [63:0] free_any;
   logic [63:0] free_multiple;
@@ -354,8 +356,8 @@ module epc_tracer (
     free_second <= encode(free_second_onehot);
     free_first_valid <= free_any[63];
     free_second_valid <= free_multiple[63];
-    free_first_pending <= |(free_first_onehot & pending);
-    free_second_pending <= |(free_second_onehot & pending);
+    free_first_pending <= |(free_first_onehot & pending_next);
+    free_second_pending <= |(free_second_onehot & pending_next);
   end
 
   // LANE MATCHES
@@ -541,13 +543,16 @@ module epc_tracer (
 
   // Pairs of the next row wait at column 4 until the closure and the
   // free-label search have settled. A pair that may start a feature waits
-  // while the lowest free label still has its record pending.
+  // while the lowest free label still has its record pending, unless that
+  // record leaves in this cycle. The new label's flags change a cycle later
+  // and its first pixel two cycles later, after the record has read them.
   logic active_beat;
   logic may_allocate;
+  logic new_leaving;
 
   assign active_beat = (pair_beat >= 7'd2) & (pair_beat <= 7'd125);
   assign may_allocate = (pair_foreground[0] & ~pair_upper_labelled[0]) | (pair_foreground[1] & ~pair_upper_labelled[1] & ~pair_foreground[0]);
-  assign tracer_hold = pair_valid & ((active_beat & (row_end_pending | settle)) | (may_allocate & new_pending));
+  assign tracer_hold = pair_valid & ((active_beat & (row_end_pending | settle)) | (may_allocate & new_pending & ~new_leaving));
 
   // LABEL VECTORS
 
@@ -575,11 +580,13 @@ module epc_tracer (
     .gated_clk   (pending_clk)
   );
 
+  assign pending_next = (pending & ~record_clear) | (fire ? need_record : 64'd0);
+
   always_ff @(posedge pending_clk) begin
     if (reset) begin
       pending <= 64'd0;
     end else begin
-      pending <= (pending & ~record_clear) | (fire ? need_record : 64'd0);
+      pending <= pending_next;
     end
   end
 
@@ -882,6 +889,7 @@ module epc_tracer (
   assign take_pending = record_free & ~table_full_pending & pending_ready;
   assign take_band_end = record_free & band_end_ready;
   assign record_clear = take_pending ? record_select : 64'd0;
+  assign new_leaving = take_pending & (record_label == new_label);
 
   always_ff @(posedge clk) begin
     if (reset) begin
