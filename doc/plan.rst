@@ -219,7 +219,13 @@ again one row after their merge, so 64 labels serve 64 open features.
 
 Labels freed at the end of a row are free for the next row. The model follows
 the same rule, so label numbers, TABLE_FULL and the order of EXTRA and OPEN
-records agree exactly.
+records agree exactly. A freed label whose EXTRA or OPEN record is still
+pending counts as free. A pair that takes it waits until the record leaves,
+which may be in the same cycle, because the new feature writes the label's
+flags one cycle and its first pixel two cycles later. Records leave in label
+order, one per cycle while the result output takes them, and labels are taken
+in the same order at most one per cycle, so in ordinary operation no pair
+waits.
 
 Edge file
 ---------
@@ -258,26 +264,41 @@ EPE lanes
 ---------
 
 A lane takes one crossing per cycle from its eight-deep queue, and a row-end
-token from the crossing unit after each row.
+token from the crossing unit after each row. A token takes one cycle.
 
 An entry is eligible for a crossing of row r when it is valid, has the lane's
 orientation, and S <= r <= E. A horizontal entry must also cover the crossing's
 column c (first <= c <= last).
 
-Vertical lanes (0 and 1) walk the eligible entries of the current row with two
-pointers, p and q = the next eligible entry after p. At a new row the lane sets
-p to none and q to the first eligible entry. For a crossing at x it advances
-p to q, and q to the next eligible entry, while q exists and its position is at
-or below x, one step per cycle. It then compares x with both.
+Vertical lanes (0 and 1) walk the eligible entries of the current row. For a
+crossing at x, p is the last eligible entry at or below x and q the next
+eligible entry after p, either of them none where no such entry exists. The
+lane keeps p and q of its last crossing with their positions, and reads the
+next two eligible entries, r and s, through its two ports. At a new row p and
+q are none, and r and s are the row's first two eligible entries.
 
-Horizontal lanes (2 and 3) keep a split pointer s at the first horizontal entry
-with y >= 16 (r - 1), walked forward one step per cycle when the row changes and
-reset at the band's start. For each crossing, p is the last eligible entry
-below s and q the first eligible entry at or above s.
+For a crossing at x the lane compares x with q, r and s in one cycle. If q lies
+above x, p and q stay. If q lies at or below x (or p and q are none at the
+start of a row) and r above it, the four pointers advance by one entry. If r
+lies at or below x, they advance by two. The crossing then resolves in the same
+cycle, unless s also lies at or below x, in which case it stays for another
+cycle. So a crossing that passes k eligible entries takes one cycle for k up to
+2, and 1 + ceil((k - 2) / 2) cycles beyond. With edges two pixels apart and
+at most one crossing a pair in a lane, such a crossing comes at least k - 1
+pairs after the lane's previous one, and the lane keeps up with its crossings.
+A row's crossings (at most 124 in a lane), its steps and its token therefore
+fit in the row's 128 cycles.
 
-The walk loop (entry read, position compare, pointer advance) closes in one
-cycle, with no multicycle or false path. The eight read ports are p and q of
-the four lanes.
+Horizontal lanes (2 and 3) split the horizontal entries at y = 16 (r - 1). The
+edge file compares every entry's position with each horizontal lane's split,
+and the lane registers the entries below it as passed. For each crossing, p is
+the last eligible entry below the split and q the first eligible entry at or
+above it, so every crossing takes one cycle.
+
+The vertical lanes' loop (entry read, position compare with the crossing,
+pointer advance) closes in one cycle, with no multicycle or false path. The
+eight read ports are r and s of the vertical lanes and p and q of the
+horizontal lanes.
 
 Match. With dp = |key - pos(p)| and dq = |key - pos(q)|, where key is x or y,
 the nearer entry wins and p wins a tie. The crossing matches that entry if the
