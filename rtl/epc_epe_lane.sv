@@ -220,15 +220,15 @@ module epc_epe_lane #(
 
   // WALK STAGE
 
-  logic                 w_valid;
-  logic                 w_token;
-  logic [11:0]          w_value;
-  logic                 w_labelled;
-  logic [5:0]           w_label;
-  logic                 w_clk;
-  logic                 w_load;
-  logic [19:0]          w_source;
-  logic                 resolve;
+  logic                  w_valid;
+  logic                  w_token;
+  logic [11:0]           w_value;
+  logic                  w_labelled;
+  logic [5:0]            w_label;
+  logic                  w_clk;
+  logic                  w_load;
+  logic [19:0]           w_source;
+  logic                  resolve;
   logic                  p_found;
   logic                  q_found;
   logic [INDEX_BITS-1:0] p_code;
