@@ -134,6 +134,12 @@ the first beat with ``gray_tuser[0]`` high. A ``gray_tlast`` or
 band, and the count is kept. A ``gray_tuser[0]`` in the middle of a band starts
 a new band at once, and the rest of the old band is lost.
 
+A band that has lost its rest, by such a cut or by an overrun, still ends as a
+band. Its features close and are reported, its loaded target edges retire and
+its BAND_END follows, but the lost rest makes no crossing. Its edges that have
+not been loaded by then are dropped with a BAND_MISMATCH record (stream bit 1)
+once the back end has moved on.
+
 Bands are numbered from 0 after each core reset, modulo 256.
 
 Background stream

@@ -306,9 +306,34 @@ bit 0, so each macro sees one write and one read every nine cycles. The 512
 words hold 4,608 pixels, 18 rows.
 
 When a word must be written and the FIFO is full, the writer drops it and every
-later word of that band, and writes one OVERRUN record. The reader completes
-the band with zero pixels when it meets the next band's start, so later bands
-are unaffected. Records of an overrun band are not defined.
+later word of that band, and writes one OVERRUN record. Records of an overrun
+band are not defined.
+
+The reader skips the rest of a band that has lost it to a cut or an overrun.
+When it meets the next band's start inside a band, or finds the FIFO empty while
+the writer drops, it sends empty pairs at those of beats 124 to 127 of the
+current row that are still to come and at beats 124 to 127 of rows 252 to 255,
+and nothing for the positions between. Each pair carries its row and beat. The
+crossing unit takes an empty pair as lying outside the inner window, so the
+lost rest adds no pixel, crossing or feature. The tracer ends each of these
+rows as usual, so every feature of the band closes and is reported, and
+BAND_END follows at row 255. A row needs four empty pairs. The tracer holds
+the first pair of the next row until the lanes have finished the row before
+the current one, and the row-end token of that row leaves the crossing unit
+only when the pair five places behind it reaches the tracer.
+
+The jump to row 252 is sent to the edge file ahead of the row-end token of the
+last row before it, and the edge file counts that token as row 251. Every entry
+then retires, and no further edge of the band is loaded. Its edges still in the
+queue are dropped with a BAND_MISMATCH record once the back end has moved on.
+The edge file holds the jump until that token is done, and the reader makes no
+further jump in the meantime.
+
+A skip takes the reader about 50 cycles, so the bands that follow keep the
+input rate and the FIFO's fill stays near its pipeline depth. Compared with a
+rest of zero pixels, the records differ in two ways: the band's last pixels
+make no crossing against the lost rest, and an edge that had not been loaded
+gives BAND_MISMATCH instead of MISSING.
 
 Configuration banks
 -------------------

@@ -105,8 +105,16 @@ Front end to back end
 
 ``epc_row_fifo`` delivers pixel pairs to ``epc_crossing``:
 ``backend_valid``, ``backend_ready``, ``backend_pixels`` (28), ``backend_band_start``
-(with the first pair of a band), ``backend_bank``. It delivers exactly 32,768
-pairs per band, in raster order.
+(with the first pair of a band), ``backend_bank``, and the pair's position
+``backend_row`` (8) and ``backend_beat`` (7). A whole band comes as 32,768 pairs
+in raster order. A band that has lost its rest ends with pairs that have
+``backend_empty`` set, at beats 124 to 127 of its current row and of rows 252
+to 255 (plan, Blurred-row FIFO).
+
+When those pairs jump from row r below 251 to row 252, ``epc_row_fifo`` pulses
+``row_skip`` with ``row_skip_row`` (8) set to r. ``epc_edge_file`` then counts
+the row-end token of row r as row 251, and keeps ``row_skip_pending`` high until
+that token is done. The FIFO makes no jump while it is high.
 
 Crossing unit to lanes
 ----------------------
@@ -147,7 +155,8 @@ Lanes back to the tracer
 
 ``match_valid[i]``, ``match_label[i]`` (6): lane i matched a labelled crossing.
 ``lanes_row_done`` (pulse) with ``lanes_done_row`` (8): all four lanes have
-finished every crossing of that row; rows come in order, one pulse per row.
+finished every crossing of that row. Rows come in order, one pulse per row-end
+token, and the token before a skip counts as row 251.
 ``epc_edge_file`` computes it.
 
 Records

@@ -9,6 +9,9 @@ module epc_crossing (
   input  logic [27:0]      backend_pixels,
   input  logic             backend_band_start,
   input  logic             backend_bank,
+  input  logic [7:0]       backend_row,
+  input  logic [6:0]       backend_beat,
+  input  logic             backend_empty,
 
   output logic             tracer_bank,
   input  logic [13:0]      tracer_threshold,
@@ -43,17 +46,19 @@ module epc_crossing (
   // INPUT SKID
 
   logic        skid_valid;
-  logic [29:0] skid_data;
+  logic [45:0] skid_data;
   logic        skid_clk;
   logic        input_ready;
   logic        input_taken;
   logic        input_valid;
-  logic [29:0] input_data;
+  logic [45:0] input_data;
+  logic [45:0] backend_data;
 
   assign backend_ready = input_ready;
   assign input_taken = backend_valid & input_ready;
   assign input_valid = skid_valid | input_taken;
-  assign input_data = skid_valid ? skid_data : {backend_band_start, backend_bank, backend_pixels};
+  assign backend_data = {backend_empty, backend_row, backend_beat, backend_band_start, backend_bank, backend_pixels};
+  assign input_data = skid_valid ? skid_data : backend_data;
 
   // The ready output is a flop, so a pair that arrives in a stalled cycle waits in the skid.
   always_ff @(posedge clk) begin
@@ -74,7 +79,7 @@ module epc_crossing (
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= {backend_band_start, backend_bank, backend_pixels};
+    skid_data <= backend_data;
   end
 
   // STAGE A: POSITION, THRESHOLD, PREVIOUS-ROW READ
@@ -85,10 +90,10 @@ module epc_crossing (
   logic [6:0]  a_beat;
   logic        a_band_start;
   logic        a_bank;
+  logic        a_empty;
   logic        a_clk;
   logic        band_bank;
-  logic [7:0]  next_row;
-  logic [6:0]  next_beat;
+  logic [6:0]  input_beat;
   logic        a_window;
   logic        a_upper_window;
   logic [1:0]  a_foreground;
@@ -100,8 +105,7 @@ module epc_crossing (
   logic [63:0] previous_write_data;
   logic [6:0]  previous_write_address;
 
-  assign next_beat = input_data[29] ? 7'd0 : a_beat + 7'd1;
-  assign next_row = input_data[29] ? 8'd0 : a_row + {7'd0, &a_beat};
+  assign input_beat = input_data[36:30];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -126,13 +130,15 @@ module epc_crossing (
     a_pixels <= input_data[27:0];
     a_band_start <= input_data[29];
     a_bank <= input_data[28];
-    a_row <= next_row;
-    a_beat <= next_beat;
+    a_beat <= input_beat;
+    a_row <= input_data[44:37];
+    a_empty <= input_data[45];
   end
 
   assign tracer_bank = band_bank;
 
-  assign a_window = (a_row >= 8'd4) & (a_row <= 8'd251) & (a_beat >= 7'd2) & (a_beat <= 7'd125);
+  // An empty pair stands for a skipped position, so it takes part in no crossing.
+  assign a_window = ~a_empty & (a_row >= 8'd4) & (a_row <= 8'd251) & (a_beat >= 7'd2) & (a_beat <= 7'd125);
   assign a_upper_window = a_window & (a_row >= 8'd5);
   assign a_foreground[0] = a_window & (a_pixels[13:0] >= tracer_threshold);
   assign a_foreground[1] = a_window & (a_pixels[27:14] >= tracer_threshold);
@@ -143,7 +149,7 @@ module epc_crossing (
   epc_sram_2p_128x64 u_previous_row (
     .clk           (clk),
     .read_enable   (previous_read),
-    .read_address  (next_beat),
+    .read_address  (input_beat),
     .read_data     (previous_word),
     .write_enable  (previous_write),
     .write_address (previous_write_address),

@@ -42,6 +42,9 @@ module epc_edge_file #(
   output logic [7:0]                                     lanes_done_row,
   output logic [7:0]                                     backend_band,
   output logic                                           backend_row_valid,
+  input  logic                                           row_skip,
+  input  logic [7:0]                                     row_skip_row,
+  output logic                                           row_skip_pending,
   output logic                                           edge_bank,
 
   output logic                                           edge_file_record_valid,
@@ -99,6 +102,25 @@ module epc_edge_file #(
   logic            row_fire;
   logic [7:0]      next_row;
   logic [7:0]      done_band;
+  logic [7:0]      skip_row;
+  logic            skip_match;
+  logic            skip_loads;
+  logic            skip_clk;
+
+  // A band whose rest was skipped sends the token of row skip_row and then those of rows 252 to 255.
+  // That token counts as row 251, so every entry retires, and the band loads no more edges.
+  assign skip_match = row_skip_pending & (next_row == skip_row);
+
+  epc_clock_gate u_skip_gate (
+    .clk         (clk),
+    .enable      (row_skip),
+    .test_enable (test_enable),
+    .gated_clk   (skip_clk)
+  );
+
+  always_ff @(posedge skip_clk) begin
+    skip_row <= row_skip_row;
+  end
 
   always_comb begin
     row_fire = 1'b1;
@@ -118,6 +140,8 @@ module epc_edge_file #(
       done_band <= 8'd0;
       backend_band <= 8'd0;
       backend_row_valid <= 1'b0;
+      row_skip_pending <= 1'b0;
+      skip_loads <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         pending_tokens[lane] <= pending_tokens[lane] + {3'd0, token_done[lane]} - {3'd0, row_fire};
@@ -131,12 +155,19 @@ module epc_edge_file #(
         edge_bank <= lane_bank[0];
       end
 
+      if (row_skip) begin
+        row_skip_pending <= 1'b1;
+      end else if (row_fire & skip_match) begin
+        row_skip_pending <= 1'b0;
+      end
+
       lanes_row_done <= row_fire;
       if (row_fire) begin
-        lanes_done_row <= next_row;
+        lanes_done_row <= skip_match ? 8'd251 : next_row;
         done_band <= backend_band;
-        next_row <= next_row + 8'd1;
-        backend_row_valid <= next_row != 8'd255;
+        next_row <= skip_match ? 8'd252 : next_row + 8'd1;
+        backend_row_valid <= (next_row != 8'd255) & ~skip_match & ~skip_loads;
+        skip_loads <= skip_match | (skip_loads & (next_row != 8'd255));
         if (next_row == 8'd255) begin
           backend_band <= backend_band + 8'd1;
         end

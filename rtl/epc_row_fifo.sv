@@ -14,6 +14,12 @@ module epc_row_fifo (
   output logic [27:0] backend_pixels,
   output logic        backend_band_start,
   output logic        backend_bank,
+  output logic [7:0]  backend_row,
+  output logic [6:0]  backend_beat,
+  output logic        backend_empty,
+  output logic        row_skip,
+  output logic [7:0]  row_skip_row,
+  input  logic        row_skip_pending,
   output logic [9:0]  fifo_peak,
   output logic        overrun_seen,
   output logic        row_fifo_record_valid,
@@ -278,21 +284,31 @@ module epc_row_fifo (
   logic         head_valid;
   logic         next_valid;
   logic         nothing_coming;
-  logic [14:0]  pair_count;
+  logic [14:0]  pair_count;        // row and beat of the next pair
+  logic [14:0]  count_next;
+  logic [6:0]   skip_beat;
+  logic [6:0]   start_beat;
   logic [3:0]   offset;
-  logic         zero_fill;
+  logic         skipping;
+  logic         skip_after;
+  logic         skip_wait;
+  logic         row_jump;
+  logic         jump_next;
+  logic         jump_held;
   logic         band_bank;
   logic         band_begin;
   logic         band_finish;
   logic         available;
   logic         uses_head;
   logic         step_pop;
-  logic         enter_zero;
+  logic         enter_skip;
+  logic         start_skip;
   logic [13:0]  first_pixel;
   logic [13:0]  second_pixel;
   logic         load_output;
   logic         emit;
   logic         output_clk;
+  logic         jump_clk;
 
   assign head_word = head ? slot_word[1] : slot_word[0];
   assign next_start = head ? slot_word[0][126] : slot_word[1][126];
@@ -302,23 +318,29 @@ module epc_row_fifo (
   assign band_begin = pair_count == 15'd0;
   assign band_finish = &pair_count;
 
-  // With the writer dropping and nothing left to read, the rest of the band is zero.
+  // With the writer dropping and nothing left to read, the rest of the band is lost.
   assign nothing_coming = (fill == 10'd0) & ~read_pending & dropping;
 
-  // A word with the band-start bit met inside a band means that the band lost its tail to an
-  // overrun, so the band is completed with zero pixels and the word waits for the next band.
+  // A word with the band-start bit met inside a band means that the band lost its tail to a cut or
+  // an overrun, and the word waits for the next band. The lost rest is skipped: empty pairs close
+  // the current row at beats 124 to 127 and then rows 252 to 255. A row jump waits while the edge
+  // file still holds the last one.
+  assign jump_next = (&pair_count[6:0]) & (pair_count[14:7] < 8'd251);
+  assign jump_held = jump_next & skip_wait;
+
   always_comb begin
     available = 1'b0;
     uses_head = 1'b0;
     step_pop = 1'b0;
-    enter_zero = 1'b0;
+    enter_skip = 1'b0;
+    start_skip = 1'b0;
     first_pixel = word_pixel(head_word, offset);
     second_pixel = word_pixel(head_word, offset + 4'd1);
     if (band_begin) begin
       available = head_valid;
       uses_head = 1'b1;
-    end else if (zero_fill) begin
-      available = 1'b1;
+    end else if (skipping) begin
+      available = ~jump_held;
       first_pixel = '0;
       second_pixel = '0;
     end else if (offset == 4'd8) begin
@@ -328,20 +350,17 @@ module epc_row_fifo (
         uses_head = 1'b1;
         step_pop = 1'b1;
       end else if (next_valid | nothing_coming) begin
-        available = 1'b1;
+        available = ~jump_held;
         uses_head = 1'b1;
         step_pop = 1'b1;
-        enter_zero = 1'b1;
+        enter_skip = 1'b1;
         second_pixel = '0;
       end
     end else if ((offset == 4'd0) & head_valid & ~head_word[126]) begin
       available = 1'b1;
       uses_head = 1'b1;
     end else if (offset == 4'd0) begin
-      available = (head_valid & head_word[126]) | nothing_coming;
-      enter_zero = 1'b1;
-      first_pixel = '0;
-      second_pixel = '0;
+      start_skip = (head_valid & head_word[126]) | nothing_coming;
     end else begin
       available = head_valid;
       uses_head = 1'b1;
@@ -353,29 +372,54 @@ module epc_row_fifo (
   assign emit = available & load_output;
   assign pop = emit & uses_head & (step_pop | band_finish);
 
+  // Skipped positions move to beat 124 of their row, and past row 251 to row 252.
+  assign skip_after = (skipping | (enter_skip & emit) | start_skip) & ~(emit & band_finish);
+  assign row_jump = emit & skip_after & jump_next;
+  assign count_next = pair_count + 15'd1;
+  assign skip_beat = (&count_next[6:2]) ? count_next[6:0] : 7'd124;
+  assign start_beat = (&pair_count[6:2]) ? pair_count[6:0] : 7'd124;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       backend_valid <= 1'b0;
       pair_count <= '0;
       offset <= '0;
-      zero_fill <= 1'b0;
+      skipping <= 1'b0;
       band_bank <= 1'b0;
+      row_skip <= 1'b0;
+      skip_wait <= 1'b0;
     end else begin
       backend_valid <= available | (backend_valid & ~backend_ready);
+      skipping <= skip_after;
+      row_skip <= row_jump;
+      skip_wait <= row_skip | row_skip_pending;
+      if (row_jump) begin
+        pair_count <= {8'd252, 7'd124};
+      end else if (emit & skip_after) begin
+        pair_count <= {count_next[14:7], skip_beat};
+      end else if (emit) begin
+        pair_count <= count_next;
+      end else if (start_skip) begin
+        pair_count <= {pair_count[14:7], start_beat};
+      end
       if (emit) begin
-        pair_count <= pair_count + 15'd1;
-        if (band_finish) begin
-          offset <= 4'd0;
-          zero_fill <= 1'b0;
-        end else begin
-          offset <= (offset >= 4'd7) ? offset - 4'd7 : offset + 4'd2;
-          zero_fill <= zero_fill | enter_zero;
-        end
+        offset <= band_finish ? 4'd0 : (offset >= 4'd7) ? offset - 4'd7 : offset + 4'd2;
         if (band_begin) begin
           band_bank <= head_word[127];
         end
       end
     end
+  end
+
+  epc_clock_gate u_jump_gate (
+    .clk         (clk),
+    .enable      (row_jump),
+    .test_enable (test_enable),
+    .gated_clk   (jump_clk)
+  );
+
+  always_ff @(posedge jump_clk) begin
+    row_skip_row <= pair_count[14:7];
   end
 
   epc_clock_gate u_output_gate (
@@ -389,6 +433,9 @@ module epc_row_fifo (
     backend_pixels <= {second_pixel, first_pixel};
     backend_band_start <= band_begin;
     backend_bank <= band_begin ? head_word[127] : band_bank;
+    backend_row <= pair_count[14:7];
+    backend_beat <= pair_count[6:0];
+    backend_empty <= skipping;
   end
 
   // OVERRUN RECORDS

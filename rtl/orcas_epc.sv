@@ -384,6 +384,12 @@ module orcas_epc #(
   logic [27:0] backend_pixels;
   logic        backend_band_start;
   logic        backend_bank;
+  logic [7:0]  backend_row;
+  logic [6:0]  backend_beat;
+  logic        backend_empty;
+  logic        row_skip;
+  logic [7:0]  row_skip_row;
+  logic        row_skip_pending;
 
   epc_row_fifo u_row_fifo (
     .clk                   (clk),
@@ -400,6 +406,12 @@ module orcas_epc #(
     .backend_pixels        (backend_pixels),
     .backend_band_start    (backend_band_start),
     .backend_bank          (backend_bank),
+    .backend_row           (backend_row),
+    .backend_beat          (backend_beat),
+    .backend_empty         (backend_empty),
+    .row_skip              (row_skip),
+    .row_skip_row          (row_skip_row),
+    .row_skip_pending      (row_skip_pending),
     .fifo_peak             (fifo_peak),
     .overrun_seen          (overrun_seen),
     .row_fifo_record_valid (row_fifo_record_valid),
@@ -433,6 +445,9 @@ module orcas_epc #(
     .backend_pixels      (backend_pixels),
     .backend_band_start  (backend_band_start),
     .backend_bank        (backend_bank),
+    .backend_row         (backend_row),
+    .backend_beat        (backend_beat),
+    .backend_empty       (backend_empty),
     .tracer_bank         (tracer_bank),
     .tracer_threshold    (tracer_threshold),
     .lane_write          (lane_write),
@@ -584,6 +599,9 @@ module orcas_epc #(
     .lanes_done_row         (lanes_done_row),
     .backend_band           (backend_band),
     .backend_row_valid      (backend_row_valid),
+    .row_skip               (row_skip),
+    .row_skip_row           (row_skip_row),
+    .row_skip_pending       (row_skip_pending),
     .edge_bank              (edge_bank),
     .edge_file_record_valid (edge_file_record_valid),
     .edge_file_record_data  (edge_file_record_data),
