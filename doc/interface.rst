@@ -138,7 +138,9 @@ A band that has lost its rest, by such a cut or by an overrun, still ends as a
 band. Its features close and are reported, its loaded target edges retire and
 its BAND_END follows, but the lost rest makes no crossing. Its edges that have
 not been loaded by then are dropped with a BAND_MISMATCH record (stream bit 1)
-once the back end has moved on.
+once the back end has moved on. A band cut before its row 4 reaches its first
+blurred row at the cut, so it takes its grid, or gives NO_BACKGROUND, and its
+band number like any other band.
 
 Bands are numbered from 0 after each core reset, modulo 256.
 

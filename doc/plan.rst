@@ -134,6 +134,13 @@ or while the four flush rows arrive. After a core reset and after flush rows no
 earlier band exists, and the first four input rows of the next band produce no
 output.
 
+A band start that does not follow row 255 of a band cuts that band short, and
+the rest of it, its last four blurred rows included, is never produced. A band
+that is cut before its row 4 has produced nothing of its own. In the cycle of
+the cut, which produces nothing either, the dose line buffer sends one beat of
+zero dose as that band's row 0, so that the band still reaches the backscatter
+and the back end with its grid and its band number.
+
 Backscatter
 -----------
 

@@ -100,21 +100,45 @@ module epc_dose_line_buffer (
   logic tail_live;
   logic early_row;
   logic produce;
+  logic opening;
+  logic [7:0] opening_band;
+  logic opening_bank;
+  logic opening_clock;
+  logic open_beat;
 
   assign band_end = ~current_flush & (current_row == 8'd255) & (current_beat == 7'd127);
   assign band_first = ~current_flush & (current_row == 8'd0) & (current_beat == 7'd0);
   assign tail_live = tail_valid & ~(band_first & ~after_band_end);
   assign early_row = current_row[7:2] == 6'd0;
-  assign produce = current_valid & (early_row ? tail_live : ~current_flush);
+  assign produce = current_valid & ((early_row ? tail_live : ~current_flush) | open_beat);
+
+  // A band cut before its row 4 has given no output. In the cycle of the cut, which gives none
+  // either, it sends one beat of zero dose as its row 0, so that its grid and its band number still
+  // reach the later units.
+  assign open_beat = band_first & opening;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tail_valid <= 1'b0;
       after_band_end <= 1'b0;
+      opening <= 1'b0;
     end else if (current_valid) begin
       tail_valid <= band_end | tail_live;
       after_band_end <= band_end;
+      opening <= band_first | (opening & early_row & ~current_flush);
     end
+  end
+
+  epc_clock_gate u_opening_gate (
+    .clk         (clk),
+    .enable      (current_valid & band_first),
+    .test_enable (test_enable),
+    .gated_clk   (opening_clock)
+  );
+
+  always_ff @(posedge opening_clock) begin
+    opening_band <= current_band;
+    opening_bank <= current_bank;
   end
 
   epc_clock_gate u_tail_gate (
@@ -143,7 +167,7 @@ module epc_dose_line_buffer (
   assign taps[8:5] = older_rows;
 
   assign up_to_row = ~(9'h1FE << current_row[2:0]);
-  assign keep = early_row ? ~up_to_row : (up_to_row | {9{current_row[7:3] != 5'd0}});
+  assign keep = open_beat ? 9'd0 : early_row ? ~up_to_row : (up_to_row | {9{current_row[7:3] != 5'd0}});
 
   for (genvar tap = 0; tap < 9; tap++) begin : g_tap
     assign masked_doses[16 * (8 - tap) +: 16] = keep[tap] ? taps[tap] : 16'd0;
@@ -170,10 +194,10 @@ module epc_dose_line_buffer (
 
   always_ff @(posedge window_clock) begin
     window_doses <= masked_doses;
-    window_row <= early_row ? {6'b111111, current_row[1:0]} : current_row - 8'd4;
+    window_row <= open_beat ? 8'd0 : early_row ? {6'b111111, current_row[1:0]} : current_row - 8'd4;
     window_beat <= current_beat;
-    window_band <= early_row ? tail_band : current_band;
-    window_bank <= early_row ? tail_bank : current_bank;
+    window_band <= open_beat ? opening_band : early_row ? tail_band : current_band;
+    window_bank <= open_beat ? opening_bank : early_row ? tail_bank : current_bank;
   end
 
 endmodule
