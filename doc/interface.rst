@@ -137,6 +137,14 @@ belongs to the old band and carries the row and beat that the count expected.
 Inside a flush row a ``gray_tlast`` or ``gray_tuser[0]`` that disagrees with
 the count is ignored, with no record and no error flag.
 
+A band that has lost its rest, by such a cut or by an overrun, still ends as a
+band. Its features close and are reported, its loaded target edges retire and
+its BAND_END follows, but the lost rest makes no crossing. Its edges that have
+not been loaded by then are dropped with a BAND_MISMATCH record (stream bit 1)
+once the back end has moved on. A band cut before its row 4 reaches its first
+blurred row at the cut, so it takes its grid, or gives NO_BACKGROUND, and its
+band number like any other band.
+
 Bands are numbered from 0 after each core reset, modulo 256.
 
 Background stream
@@ -273,7 +281,7 @@ payload in bits 51:0 whose unused bits are 0.
    * - 15
      - BAND_END
      - 0
-     - once the band's last pixel pair has reached the tracer, after all EDGE, MISSING, EXTRA, OPEN and TABLE_FULL records of the band; ``result_tlast`` high
+     - once the band's last pixel pair has reached the tracer and the lanes have finished its row 255, after all EDGE, MISSING, EXTRA, OPEN and TABLE_FULL records of the band; ``result_tlast`` high
 
 The first row and column of a feature are those of its first pixel in raster
 order. A feature that touches the inner window's border is reported OPEN and
@@ -286,8 +294,11 @@ order). While the result stream stalls, the retirements of consecutive rows may
 merge into one, also in the file's order. EXTRA and OPEN come by label, which
 is free for the host to ignore. Records from different sources may interleave in any
 order. BAND_END of band b follows every EDGE, MISSING, EXTRA, OPEN and
-TABLE_FULL record of band b. The test bench compares each band's records as a
-set, and checks the BAND_END order.
+TABLE_FULL record of band b. That includes the record of an edge of band b
+that loads after the row-251 retirement, whether its S is 255 or it reached
+the queue's head late, since such an edge retires when the lanes finish row
+255 at the latest. The test bench compares each band's records as a set, and
+checks the BAND_END order.
 
 When ``result_tready`` is low the records wait in a 16-entry output FIFO, then
 in the back end, then in the 18-row blurred-row FIFO, which covers 2,304 cycles
@@ -471,12 +482,12 @@ clock, asserting at once and releasing after two clock edges.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - every core-domain register: pipelines, FIFOs, queues, edge file,
-       feature table, counters, both register banks (to their reset values),
-       the core side of the ring handshake
-     - the ring domain; a ring write or read that the core had not taken when
-       the reset began is carried out after the core leaves reset, a write
-       taken before the reset is cleared with the banks, and a read across the
-       reset returns the byte read before it or the value after it
+       feature table, counters, both register banks (to their reset values)
+     - the ring domain, and the core's side of a ring request that it has
+       carried out, which finishes with the byte that a read returned; a ring
+       write or read that the core had not taken when the reset began is
+       carried out after the core leaves reset, and a write taken before the
+       reset is cleared with the banks
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring stage, the request bit, the read data and the dropped-write flag

@@ -134,6 +134,13 @@ or while the four flush rows arrive. After a core reset and after flush rows no
 earlier band exists, and the first four input rows of the next band produce no
 output.
 
+A band start that does not follow row 255 of a band cuts that band short, and
+the rest of it, its last four blurred rows included, is never produced. A band
+that is cut before its row 4 has produced nothing of its own. In the cycle of
+the cut, which produces nothing either, the dose line buffer sends one beat of
+zero dose as that band's row 0, so that the band still reaches the backscatter
+and the back end with its grid and its band number.
+
 Backscatter
 -----------
 
@@ -208,8 +215,9 @@ closes: it is reported OPEN if its boundary flag is set, else EXTRA if its
 matched flag is clear, else not at all. Its label is freed once its record is
 written. Rows 252 and 253 hold no foreground, so every feature of a band has
 closed at the end of row 253. BAND_END follows their records once the band's
-last pixel pair has reached the tracer, and the tracer then reports the band as
-done to the configuration's status.
+last pixel pair has reached the tracer, the lanes have finished row 255 and the
+edge file has written the records of its last retirement. The tracer then
+reports the band as done to the configuration's status.
 
 Merged labels. A label merged during row r is freed at the end of row r + 1.
 Pixels of row r stored before the merge still carry it, and row r + 1 reads
@@ -222,7 +230,13 @@ in row 41 give it).
 
 Labels freed at the end of a row are free for the next row. The model follows
 the same rule, so label numbers, TABLE_FULL and the order of EXTRA and OPEN
-records agree exactly.
+records agree exactly. A freed label whose EXTRA or OPEN record is still
+pending counts as free. A pair that takes it waits until the record leaves,
+which may be in the same cycle, because the new feature writes the label's
+flags one cycle and its first pixel two cycles later. Records leave in label
+order, one per cycle while the result output takes them, and labels are taken
+in the same order at most one per cycle, so in ordinary operation no pair
+waits.
 
 Edge file
 ---------
@@ -248,11 +262,13 @@ k - 1. A full file drops the edge with a FILE_FULL record. The loader takes at
 most one edge per cycle.
 
 Retire. When the lanes have finished row r, every entry with E <= r retires,
-and at row 251 every entry does. Retiring entries write their EDGE or MISSING
-records in index order, one per cycle, and free their slots as they go. The
-next band's edges load only once its row 0 has been finished by the lanes, so
-entries of two bands never share the file, and a dense band needs at most 16
-entries.
+and at row 251 every entry does. An edge that loads after that, because its S
+is 255 or because it reached the queue's head late, retires at the first later
+row with E <= r, at the latest row 255. Retiring entries write their EDGE or
+MISSING records in index order, one per cycle, and free their slots as they
+go. The next band's edges load only once its row 0 has been finished by the
+lanes, so entries of two bands never share the file, and a dense band needs at
+most 16 entries.
 
 Timing rule for the model. After the lanes finish row r: first retire, then
 load every queued edge of the current band with max(S, 4) - 4 <= r, in order.
@@ -261,26 +277,41 @@ EPE lanes
 ---------
 
 A lane takes one crossing per cycle from its eight-deep queue, and a row-end
-token from the crossing unit after each row.
+token from the crossing unit after each row. A token takes one cycle.
 
 An entry is eligible for a crossing of row r when it is valid, has the lane's
 orientation, and S <= r <= E. A horizontal entry must also cover the crossing's
 column c (first <= c <= last).
 
-Vertical lanes (0 and 1) walk the eligible entries of the current row with two
-pointers, p and q = the next eligible entry after p. At a new row the lane sets
-p to none and q to the first eligible entry. For a crossing at x it advances
-p to q, and q to the next eligible entry, while q exists and its position is at
-or below x, one step per cycle. It then compares x with both.
+Vertical lanes (0 and 1) walk the eligible entries of the current row. For a
+crossing at x, p is the last eligible entry at or below x and q the next
+eligible entry after p, either of them none where no such entry exists. The
+lane keeps p and q of its last crossing with their positions, and reads the
+next two eligible entries, r and s, through its two ports. At a new row p and
+q are none, and r and s are the row's first two eligible entries.
 
-Horizontal lanes (2 and 3) keep a split pointer s at the first horizontal entry
-with y >= 16 (r - 1), walked forward one step per cycle when the row changes and
-reset at the band's start. For each crossing, p is the last eligible entry
-below s and q the first eligible entry at or above s.
+For a crossing at x the lane compares x with q, r and s in one cycle. If q lies
+above x, p and q stay. If q lies at or below x (or p and q are none at the
+start of a row) and r above it, the four pointers advance by one entry. If r
+lies at or below x, they advance by two. The crossing then resolves in the same
+cycle, unless s also lies at or below x, in which case it stays for another
+cycle. So a crossing that passes k eligible entries takes one cycle for k up to
+2, and 1 + ceil((k - 2) / 2) cycles beyond. With edges two pixels apart and
+at most one crossing a pair in a lane, such a crossing comes at least k - 1
+pairs after the lane's previous one, and the lane keeps up with its crossings.
+A row's crossings (at most 124 in a lane), its steps and its token therefore
+fit in the row's 128 cycles.
 
-The walk loop (entry read, position compare, pointer advance) closes in one
-cycle, with no multicycle or false path. The eight read ports are p and q of
-the four lanes.
+Horizontal lanes (2 and 3) split the horizontal entries at y = 16 (r - 1). The
+edge file compares every entry's position with each horizontal lane's split,
+and the lane registers the entries below it as passed. For each crossing, p is
+the last eligible entry below the split and q the first eligible entry at or
+above it, so every crossing takes one cycle.
+
+The vertical lanes' loop (entry read, position compare with the crossing,
+pointer advance) closes in one cycle, with no multicycle or false path. The
+eight read ports are r and s of the vertical lanes and p and q of the
+horizontal lanes.
 
 Match. With dp = |key - pos(p)| and dq = |key - pos(q)|, where key is x or y,
 the nearer entry wins and p wins a tie. The crossing matches that entry if the
@@ -309,9 +340,34 @@ bit 0, so each macro sees one write and one read every nine cycles. The 512
 words hold 4,608 pixels, 18 rows.
 
 When a word must be written and the FIFO is full, the writer drops it and every
-later word of that band, and writes one OVERRUN record. The reader completes
-the band with zero pixels when it meets the next band's start, so later bands
-are unaffected. Records of an overrun band are not defined.
+later word of that band, and writes one OVERRUN record. Records of an overrun
+band are not defined.
+
+The reader skips the rest of a band that has lost it to a cut or an overrun.
+When it meets the next band's start inside a band, or finds the FIFO empty while
+the writer drops, it sends empty pairs at those of beats 124 to 127 of the
+current row that are still to come and at beats 124 to 127 of rows 252 to 255,
+and nothing for the positions between. Each pair carries its row and beat. The
+crossing unit takes an empty pair as lying outside the inner window, so the
+lost rest adds no pixel, crossing or feature. The tracer ends each of these
+rows as usual, so every feature of the band closes and is reported, and
+BAND_END follows at row 255. A row needs four empty pairs. The tracer holds
+the first pair of the next row until the lanes have finished the row before
+the current one, and the row-end token of that row leaves the crossing unit
+only when the pair five places behind it reaches the tracer.
+
+The jump to row 252 is sent to the edge file ahead of the row-end token of the
+last row before it, and the edge file counts that token as row 251. Every entry
+then retires, and no further edge of the band is loaded. Its edges still in the
+queue are dropped with a BAND_MISMATCH record once the back end has moved on.
+The edge file holds the jump until that token is done, and the reader makes no
+further jump in the meantime.
+
+A skip takes the reader about 50 cycles, so the bands that follow keep the
+input rate and the FIFO's fill stays near its pipeline depth. Compared with a
+rest of zero pixels, the records differ in two ways: the band's last pixels
+make no crossing against the lost rest, and an edge that had not been loaded
+gives BAND_MISMATCH instead of MISSING.
 
 Configuration banks
 -------------------
@@ -333,6 +389,11 @@ takes about two ring cycles and six core cycles, under the eight-cycle spacing.
 A read returns its byte in a core-domain register that is held until the
 acknowledge falls, and the ring node captures it when the synchronized
 acknowledge rises.
+
+The core reset leaves the request synchronizer and the read byte alone, and
+lets the acknowledge fall but never rise. A request that the core carried out
+before the reset therefore finishes its handshake with the byte that it read,
+and a request still pending is carried out after the reset.
 
 Clocks, resets and modes
 ------------------------

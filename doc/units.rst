@@ -98,15 +98,25 @@ Ring handshake between ``epc_ring_node`` (ring domain) and ``epc_config``
 ``request_address`` (8), ``request_data`` (8), all held from before
 ``request`` rises until ``acknowledge`` falls; ``acknowledge`` (core flop);
 ``response_data`` (8, core flops, held while ``acknowledge`` is high). Each
-side synchronizes the other's bit with ``epc_synchronizer``.
+side synchronizes the other's bit with ``epc_synchronizer``, which neither
+side's reset clears. In a core reset ``acknowledge`` follows ``request`` down
+but does not rise, and ``response_data`` has no reset.
 
 Front end to back end
 ---------------------
 
 ``epc_row_fifo`` delivers pixel pairs to ``epc_crossing``:
 ``backend_valid``, ``backend_ready``, ``backend_pixels`` (28), ``backend_band_start``
-(with the first pair of a band), ``backend_bank``. It delivers exactly 32,768
-pairs per band, in raster order.
+(with the first pair of a band), ``backend_bank``, and the pair's position
+``backend_row`` (8) and ``backend_beat`` (7). A whole band comes as 32,768 pairs
+in raster order. A band that has lost its rest ends with pairs that have
+``backend_empty`` set, at beats 124 to 127 of its current row and of rows 252
+to 255 (plan, Blurred-row FIFO).
+
+When those pairs jump from row r below 251 to row 252, ``epc_row_fifo`` pulses
+``row_skip`` with ``row_skip_row`` (8) set to r. ``epc_edge_file`` then counts
+the row-end token of row r as row 251, and keeps ``row_skip_pending`` high until
+that token is done. The FIFO makes no jump while it is high.
 
 Crossing unit to lanes
 ----------------------
@@ -140,15 +150,22 @@ A row-end token of row r goes to all four lanes in one cycle, after every
 crossing of row r, for every row of every band. The first two pairs of a row
 hold no crossing, so the token never shares a cycle with a crossing.
 Each lane reports ``lane_space[i]`` (4), its free queue slots, from a
-register; the crossing unit must never write a full queue.
+register; the crossing unit must never write a full queue. A lane takes a
+crossing or a token from its queue every cycle. Only a crossing of a vertical
+lane that passes k > 2 eligible entries takes longer, 1 + ceil((k - 2) / 2)
+cycles.
 
 Lanes back to the tracer
 ------------------------
 
 ``match_valid[i]``, ``match_label[i]`` (6): lane i matched a labelled crossing.
 ``lanes_row_done`` (pulse) with ``lanes_done_row`` (8): all four lanes have
-finished every crossing of that row; rows come in order, one pulse per row.
+finished every crossing of that row. Rows come in order, one pulse per row-end
+token, and the token before a skip counts as row 251.
 ``epc_edge_file`` computes it.
+
+``retire_active`` (``epc_edge_file``, registered): in the cycle before, a row
+count was firing or an entry was retiring.
 
 Records
 -------
@@ -181,12 +198,13 @@ Records
      - FRAMING
      - 7
 
-Fixed priority keeps every EDGE and MISSING record of a band ahead of its
-BAND_END.
+The tracer holds BAND_END until the lanes have finished row 255 and
+``retire_active`` is low. Fixed priority then keeps the band's last EDGE or
+MISSING record, if it still waits in the edge file, ahead of BAND_END.
 
 Ports inside a pair of units that one engineer owns are not listed here:
 ``epc_crossing`` and ``epc_tracer`` (pair, label and hold signals),
 ``epc_background_input`` and ``epc_backscatter`` (grid handshake), and
 ``epc_edge_queue``, ``epc_edge_file`` and the lanes (load port, entry fields,
-one-hot read and worst-EPE indices, token completions, moves). Their files give
-them.
+one-hot read and worst-EPE indices, token completions, moves, the horizontal
+lanes' split rows and passed masks). Their files give them.

@@ -21,6 +21,7 @@ module epc_tracer (
   input  logic [3:0][5:0] match_label,
   input  logic            lanes_row_done,
   input  logic [7:0]      lanes_done_row,
+  input  logic            retire_active,
 
   output logic            tracer_record_valid,
   output logic [63:0]     tracer_record_data,
@@ -336,7 +337,9 @@ module epc_tracer (
   // LOWEST FREE LABELS
 
   // Closed labels whose record is still pending count as free, as at the
-  // row end. Taking one of them stalls until its record is out (hold below).
+  // row end. Taking one of them waits for its record (hold below). The
+  // pending flags are those of the next cycle, in which the labels are used.
+  logic [63:0] pending_next;
   logic [63:0] free_vector;
   logic [63:0] free_any;
   logic [63:0] free_multiple;
@@ -354,8 +357,8 @@ module epc_tracer (
     free_second <= encode(free_second_onehot);
     free_first_valid <= free_any[63];
     free_second_valid <= free_multiple[63];
-    free_first_pending <= |(free_first_onehot & pending);
-    free_second_pending <= |(free_second_onehot & pending);
+    free_first_pending <= |(free_first_onehot & pending_next);
+    free_second_pending <= |(free_second_onehot & pending_next);
   end
 
   // LANE MATCHES
@@ -541,13 +544,16 @@ module epc_tracer (
 
   // Pairs of the next row wait at column 4 until the closure and the
   // free-label search have settled. A pair that may start a feature waits
-  // while the lowest free label still has its record pending.
+  // while the lowest free label still has its record pending, unless that
+  // record leaves in this cycle. The new label's flags change a cycle later
+  // and its first pixel two cycles later, after the record has read them.
   logic active_beat;
   logic may_allocate;
+  logic new_leaving;
 
   assign active_beat = (pair_beat >= 7'd2) & (pair_beat <= 7'd125);
   assign may_allocate = (pair_foreground[0] & ~pair_upper_labelled[0]) | (pair_foreground[1] & ~pair_upper_labelled[1] & ~pair_foreground[0]);
-  assign tracer_hold = pair_valid & ((active_beat & (row_end_pending | settle)) | (may_allocate & new_pending));
+  assign tracer_hold = pair_valid & ((active_beat & (row_end_pending | settle)) | (may_allocate & new_pending & ~new_leaving));
 
   // LABEL VECTORS
 
@@ -575,11 +581,13 @@ module epc_tracer (
     .gated_clk   (pending_clk)
   );
 
+  assign pending_next = (pending & ~record_clear) | (fire ? need_record : 64'd0);
+
   always_ff @(posedge pending_clk) begin
     if (reset) begin
       pending <= 64'd0;
     end else begin
-      pending <= (pending & ~record_clear) | (fire ? need_record : 64'd0);
+      pending <= pending_next;
     end
   end
 
@@ -786,7 +794,7 @@ module epc_tracer (
   // BAND COUNT AND CYCLES
 
   logic        band_last;
-  logic        last_pair_done;
+  logic        last_row_done;
   logic [23:0] band_cycle_count;
   logic        band_cycles_clk;
   logic        take_band_end;
@@ -798,7 +806,7 @@ module epc_tracer (
       band_number <= 8'd255;
       band_cycle_count <= 24'd0;
       band_cycles_valid <= 1'b0;
-      last_pair_done <= 1'b0;
+      last_row_done <= 1'b0;
       band_closed <= 1'b0;
     end else begin
       if (pair_taken && pair_band_start) begin
@@ -808,10 +816,10 @@ module epc_tracer (
         band_cycle_count <= band_cycle_count + 24'd1;
       end
       band_cycles_valid <= band_last;
-      if (band_last) begin
-        last_pair_done <= 1'b1;
+      if (lanes_done_1 && lanes_done_row_1 == 8'd255) begin
+        last_row_done <= 1'b1;
       end else if (take_band_end) begin
-        last_pair_done <= 1'b0;
+        last_row_done <= 1'b0;
       end
       if (fire && row_end_row == 8'd255) begin
         band_closed <= 1'b1;
@@ -875,13 +883,17 @@ module epc_tracer (
   assign pending_first = first_high;
   assign pending_open = |(record_select & boundary);
 
-  // BAND_END leaves after the band's last pair and after every record of the band.
+  // BAND_END leaves after every record of the band. An edge loaded after the
+  // row-251 retirement retires only when the lanes finish row 255, so BAND_END
+  // waits for that row, which follows the band's last pair, and for the
+  // retirement after it.
   assign pending_ready = record_label_valid & ~update_merge;
-  assign band_end_ready = band_closed & last_pair_done & ~pending_any & ~table_full_pending;
+  assign band_end_ready = band_closed & last_row_done & ~retire_active & ~pending_any & ~table_full_pending;
   assign take_table_full = record_free & table_full_pending;
   assign take_pending = record_free & ~table_full_pending & pending_ready;
   assign take_band_end = record_free & band_end_ready;
   assign record_clear = take_pending ? record_select : 64'd0;
+  assign new_leaving = take_pending & (record_label == new_label);
 
   always_ff @(posedge clk) begin
     if (reset) begin

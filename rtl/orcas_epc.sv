@@ -384,6 +384,12 @@ module orcas_epc #(
   logic [27:0] backend_pixels;
   logic        backend_band_start;
   logic        backend_bank;
+  logic [7:0]  backend_row;
+  logic [6:0]  backend_beat;
+  logic        backend_empty;
+  logic        row_skip;
+  logic [7:0]  row_skip_row;
+  logic        row_skip_pending;
 
   epc_row_fifo u_row_fifo (
     .clk                   (clk),
@@ -400,6 +406,12 @@ module orcas_epc #(
     .backend_pixels        (backend_pixels),
     .backend_band_start    (backend_band_start),
     .backend_bank          (backend_bank),
+    .backend_row           (backend_row),
+    .backend_beat          (backend_beat),
+    .backend_empty         (backend_empty),
+    .row_skip              (row_skip),
+    .row_skip_row          (row_skip_row),
+    .row_skip_pending      (row_skip_pending),
     .fifo_peak             (fifo_peak),
     .overrun_seen          (overrun_seen),
     .row_fifo_record_valid (row_fifo_record_valid),
@@ -433,6 +445,9 @@ module orcas_epc #(
     .backend_pixels      (backend_pixels),
     .backend_band_start  (backend_band_start),
     .backend_bank        (backend_bank),
+    .backend_row         (backend_row),
+    .backend_beat        (backend_beat),
+    .backend_empty       (backend_empty),
     .tracer_bank         (tracer_bank),
     .tracer_threshold    (tracer_threshold),
     .lane_write          (lane_write),
@@ -456,6 +471,7 @@ module orcas_epc #(
   logic [3:0][5:0] match_label;
   logic            lanes_row_done;
   logic [7:0]      lanes_done_row;
+  logic            retire_active;
 
   epc_tracer u_tracer (
     .clk                 (clk),
@@ -477,6 +493,7 @@ module orcas_epc #(
     .match_label         (match_label),
     .lanes_row_done      (lanes_row_done),
     .lanes_done_row      (lanes_done_row),
+    .retire_active       (retire_active),
     .tracer_record_valid (tracer_record_valid),
     .tracer_record_data  (tracer_record_data),
     .tracer_record_ready (tracer_record_ready),
@@ -540,6 +557,10 @@ module orcas_epc #(
   logic                              entry_move_up;
   logic [7:0][EDGE_ENTRIES-1:0]      read_index;
   logic [7:0][11:0]                  read_position;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0][7:0]                   split_row;           // lanes 2 and 3 only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][EDGE_ENTRIES-1:0]      entry_passed;
   logic [3:0]                        epe_write;
   logic [3:0][EDGE_ENTRIES-1:0]      epe_write_index;
   logic [3:0][11:0]                  epe_write_value;
@@ -575,6 +596,8 @@ module orcas_epc #(
     .entry_move_up          (entry_move_up),
     .read_index             (read_index),
     .read_position          (read_position),
+    .split_row              (split_row[3:2]),
+    .entry_passed           (entry_passed),
     .epe_write              (epe_write),
     .epe_write_index        (epe_write_index),
     .epe_write_value        (epe_write_value),
@@ -584,7 +607,11 @@ module orcas_epc #(
     .lanes_done_row         (lanes_done_row),
     .backend_band           (backend_band),
     .backend_row_valid      (backend_row_valid),
+    .row_skip               (row_skip),
+    .row_skip_row           (row_skip_row),
+    .row_skip_pending       (row_skip_pending),
     .edge_bank              (edge_bank),
+    .retire_active          (retire_active),
     .edge_file_record_valid (edge_file_record_valid),
     .edge_file_record_data  (edge_file_record_data),
     .edge_file_record_ready (edge_file_record_ready)
@@ -613,6 +640,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[0]),
+    .entry_passed        ('0),
     .read_p_index        (read_index[0]),
     .read_p_position     (read_position[0]),
     .read_q_index        (read_index[1]),
@@ -647,6 +676,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[1]),
+    .entry_passed        ('0),
     .read_p_index        (read_index[2]),
     .read_p_position     (read_position[2]),
     .read_q_index        (read_index[3]),
@@ -681,6 +712,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[2]),
+    .entry_passed        (entry_passed[0]),
     .read_p_index        (read_index[4]),
     .read_p_position     (read_position[4]),
     .read_q_index        (read_index[5]),
@@ -715,6 +748,8 @@ module orcas_epc #(
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
     .entry_move_up       (entry_move_up),
+    .split_row           (split_row[3]),
+    .entry_passed        (entry_passed[1]),
     .read_p_index        (read_index[6]),
     .read_p_position     (read_position[6]),
     .read_q_index        (read_index[7]),
