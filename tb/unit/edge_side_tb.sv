@@ -65,6 +65,8 @@ module edge_side_tb #(
 
   logic [7:0][ENTRIES-1:0]      read_index;
   logic [7:0][11:0]             read_position;
+  logic [3:0][7:0]              split_row;
+  logic [1:0][ENTRIES-1:0]      entry_passed;
   logic [3:0]                   epe_write;
   logic [3:0][ENTRIES-1:0]      epe_write_index;
   logic [3:0][11:0]             epe_write_value;
@@ -75,6 +77,8 @@ module edge_side_tb #(
   logic [3:0]                   lane_write;
   logic [3:0][39:0]             lane_entry;
   logic [3:0][3:0]              lane_space;
+  logic                         row_skip_pending;
+  logic                         retire_active;
 
   logic        file_record_valid;
   logic [63:0] file_record_data;
@@ -141,6 +145,8 @@ module edge_side_tb #(
     .entry_move_up          (entry_move_up),
     .read_index             (read_index),
     .read_position          (read_position),
+    .split_row              (split_row[3:2]),
+    .entry_passed           (entry_passed),
     .epe_write              (epe_write),
     .epe_write_index        (epe_write_index),
     .epe_write_value        (epe_write_value),
@@ -150,7 +156,11 @@ module edge_side_tb #(
     .lanes_done_row         (lanes_done_row),
     .backend_band           (backend_band),
     .backend_row_valid      (backend_row_valid),
+    .row_skip               (1'b0),             // bands arrive whole
+    .row_skip_row           (8'd0),
+    .row_skip_pending       (row_skip_pending),
     .edge_bank              (edge_bank),
+    .retire_active          (retire_active),
     .edge_file_record_valid (file_record_valid),
     .edge_file_record_data  (file_record_data),
     .edge_file_record_ready (file_record_ready)
@@ -175,6 +185,8 @@ module edge_side_tb #(
       .entry_load_slot     (entry_load_slot),
       .entry_move          (entry_move),
       .entry_move_up       (entry_move_up),
+      .split_row           (split_row[lane]),
+      .entry_passed        ((lane >= 2) ? entry_passed[lane % 2] : '0),
       .read_p_index        (read_index[2 * lane]),
       .read_p_position     (read_position[2 * lane]),
       .read_q_index        (read_index[2 * lane + 1]),
@@ -344,6 +356,16 @@ module edge_side_tb #(
 
   // COVERAGE
 
+  // q of the pair that a vertical lane resolves with after stepping by none, one or two entries
+  logic [1:0][ENTRIES-1:0] resolving_q;
+
+  assign resolving_q[0] = g_lane[0].u_lane.g_vertical.step_two ? g_lane[0].u_lane.g_vertical.s_pointer
+                          : g_lane[0].u_lane.g_vertical.step_one ? g_lane[0].u_lane.g_vertical.r_pointer
+                          : g_lane[0].u_lane.g_vertical.q_pointer;
+  assign resolving_q[1] = g_lane[1].u_lane.g_vertical.step_two ? g_lane[1].u_lane.g_vertical.s_pointer
+                          : g_lane[1].u_lane.g_vertical.step_one ? g_lane[1].u_lane.g_vertical.r_pointer
+                          : g_lane[1].u_lane.g_vertical.q_pointer;
+
   int loads;
   int loads_full;
   int loads_moving_up;
@@ -419,8 +441,8 @@ module edge_side_tb #(
         if (pointed) begin
           loads_under_pointer <= loads_under_pointer + 1;
         end
-        if ((g_lane[0].u_lane.resolve && (g_lane[0].u_lane.q_select & entry_move) != '0)
-            || (g_lane[1].u_lane.resolve && (g_lane[1].u_lane.q_select & entry_move) != '0)) begin
+        if ((g_lane[0].u_lane.resolve && (resolving_q[0] & entry_move) != '0)
+            || (g_lane[1].u_lane.resolve && (resolving_q[1] & entry_move) != '0)) begin
           loads_under_resolve <= loads_under_resolve + 1;
         end
       end
