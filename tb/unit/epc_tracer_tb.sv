@@ -20,6 +20,8 @@ module epc_tracer_tb;
   logic [27:0]      backend_pixels;
   logic             backend_band_start;
   logic             backend_bank;
+  logic [7:0]       backend_row;
+  logic [6:0]       backend_beat;
   logic             tracer_bank;
   logic [13:0]      tracer_threshold;
   logic [3:0]       lane_write;
@@ -41,6 +43,7 @@ module epc_tracer_tb;
   logic [3:0][5:0]  match_label;
   logic             lanes_row_done;
   logic [7:0]       lanes_done_row;
+  logic             retire_active;
   logic             tracer_record_valid;
   logic [63:0]      tracer_record_data;
   logic             tracer_record_ready;
@@ -57,6 +60,9 @@ module epc_tracer_tb;
     .backend_pixels      (backend_pixels),
     .backend_band_start  (backend_band_start),
     .backend_bank        (backend_bank),
+    .backend_row         (backend_row),
+    .backend_beat        (backend_beat),
+    .backend_empty       (1'b0),             // bands arrive whole
     .tracer_bank         (tracer_bank),
     .tracer_threshold    (tracer_threshold),
     .lane_write          (lane_write),
@@ -96,6 +102,7 @@ module epc_tracer_tb;
     .match_label         (match_label),
     .lanes_row_done      (lanes_row_done),
     .lanes_done_row      (lanes_done_row),
+    .retire_active       (retire_active),
     .tracer_record_valid (tracer_record_valid),
     .tracer_record_data  (tracer_record_data),
     .tracer_record_ready (tracer_record_ready),
@@ -196,6 +203,8 @@ module epc_tracer_tb;
         backend_band_start <= pairs[pair_index][29];
         backend_bank <= pairs[pair_index][28];
         backend_pixels <= pairs[pair_index][27:0];
+        backend_row <= 8'(pair_index / 128);
+        backend_beat <= 7'(pair_index);
         pair_index <= pair_index + 1;
       end else begin
         backend_valid <= 1'b0;
@@ -275,6 +284,7 @@ module epc_tracer_tb;
     if (reset) begin
       match_valid <= 4'd0;
       lanes_row_done <= 1'b0;
+      retire_active <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         match_valid[lane] <= 1'b0;
@@ -334,10 +344,13 @@ module epc_tracer_tb;
         end
         done_times.push_back(finish_time + done_delay);
       end
+      // With no edge-file entries to retire, retire_active follows the row count alone, for two cycles.
       lanes_row_done <= 1'b0;
+      retire_active <= lanes_row_done;
       if (done_times.size() > 0 && done_times[0] <= cycle) begin
         void'(done_times.pop_front());
         lanes_row_done <= 1'b1;
+        retire_active <= 1'b1;
         lanes_done_row <= 8'(rows_reported);
         rows_reported <= rows_reported + 1;
       end
