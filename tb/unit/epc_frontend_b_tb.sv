@@ -64,6 +64,12 @@ module epc_frontend_b_tb;
   logic [27:0]  backend_pixels;
   logic         backend_band_start;
   logic         backend_bank;
+  logic [7:0]   backend_row;
+  logic [6:0]   backend_beat;
+  logic         backend_empty;
+  logic         row_skip;
+  logic [7:0]   row_skip_row;
+  logic         row_skip_pending;
   logic [9:0]   fifo_peak;
   logic         overrun_seen;
   logic         background_missing_seen;
@@ -158,6 +164,12 @@ module epc_frontend_b_tb;
     .backend_pixels        (backend_pixels),
     .backend_band_start    (backend_band_start),
     .backend_bank          (backend_bank),
+    .backend_row           (backend_row),
+    .backend_beat          (backend_beat),
+    .backend_empty         (backend_empty),
+    .row_skip              (row_skip),
+    .row_skip_row          (row_skip_row),
+    .row_skip_pending      (row_skip_pending),
     .fifo_peak             (fifo_peak),
     .overrun_seen          (overrun_seen),
     .row_fifo_record_valid (record_valid[2]),
@@ -433,6 +445,39 @@ module epc_frontend_b_tb;
         end
       end else begin
         start_errors <= start_errors + 1;
+      end
+    end
+  end
+
+  // ROW COUNT
+  // The edge file counts a row once the lanes have finished its row-end token, which follows the
+  // pair at beat 127, and holds row_skip_pending from a skip until it counts the skipped row.
+
+  localparam int TOKEN_CYCLES = 15;          // least seen in the top level
+
+  int         token_row [$];
+  int         token_due [$];
+  logic [7:0] skip_row;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      row_skip_pending <= 1'b0;
+      token_row.delete();
+      token_due.delete();
+    end else begin
+      if (backend_valid && backend_ready && backend_beat == 7'd127) begin
+        token_row.push_back(int'(backend_row));
+        token_due.push_back(cycle + TOKEN_CYCLES);
+      end
+      if (row_skip) begin
+        skip_row <= row_skip_row;
+        row_skip_pending <= 1'b1;
+      end else if (token_due.size() != 0 && token_due[0] <= cycle && token_row[0] == int'(skip_row)) begin
+        row_skip_pending <= 1'b0;
+      end
+      if (token_due.size() != 0 && token_due[0] <= cycle) begin
+        void'(token_row.pop_front());
+        void'(token_due.pop_front());
       end
     end
   end
