@@ -11,6 +11,7 @@ help:
 	@echo "make signoff     the flow to GDS, the whole sign-off and the own checks"
 	@echo "make release     make signoff under the release bars, then make views"
 	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make unit        build and run the unit benches of tb/unit/"
 
 # TEST CASES
 
@@ -35,6 +36,72 @@ check-model-cases:
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME tb/lint.vlt $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") tb/models/*.v --top-module orcas_epc
+
+# UNIT BENCHES
+# Each bench in tb/unit/ is built by Verilator into build/unit/NAME/ and runs on
+# fresh cases from its generator. A run passes on exit status 0 and its own
+# pass line, since a failed run of the front-end bench still ends in $finish.
+# An unconnected port fails the build.
+
+UNIT_BENCHES = unit-edge-side unit-tracer unit-frontend-b unit-vertical-path unit-result-output unit-ring-config
+UNIT_WORK = $(CURDIR)/build/unit
+UNIT_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") tb/models/*.v
+UNIT_EDGE_ENTRIES = 16
+comma := ,
+
+.PHONY: unit $(UNIT_BENCHES)
+
+# Arguments: bench, Verilator options.
+unit_build = mkdir -p $(UNIT_WORK)/$(1) && \
+	verilator --binary --timing -j 4 -Wno-lint -Wno-style -Wwarn-PINMISSING --timescale 1ns/1ps \
+	  --top-module $(1) $(2) -Mdir $(UNIT_WORK)/$(1)/obj -o $(1) $(UNIT_RTL) tb/unit/$(1).sv \
+	  > $(UNIT_WORK)/$(1)/build.log 2>&1 \
+	|| { echo "unit $(1): FAILED to build, $(UNIT_WORK)/$(1)/build.log"; grep -m 10 "^%" $(UNIT_WORK)/$(1)/build.log || tail -5 $(UNIT_WORK)/$(1)/build.log; exit 1; }
+
+# Arguments: bench, run name, start of the pass line, plusargs.
+unit_run = $(UNIT_WORK)/$(1)/obj/$(1) $(4) > $(UNIT_WORK)/$(1)/$(2).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^$(3)" $(UNIT_WORK)/$(1)/$(2).log; then echo "unit $(2): passed"; \
+	else echo "unit $(2): FAILED (exit $$status), $(UNIT_WORK)/$(1)/$(2).log"; \
+	  grep -m 10 -E "ERROR|FAIL|Error|Fatal" $(UNIT_WORK)/$(1)/$(2).log || tail -5 $(UNIT_WORK)/$(1)/$(2).log; exit 1; fi
+
+unit:
+	@passed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if $(MAKE) --no-print-directory $$bench; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+unit-edge-side:
+	@$(call unit_build,edge_side_tb,-GENTRIES=$(UNIT_EDGE_ENTRIES))
+	@python3 tb/unit/edge_side_cases.py $(UNIT_WORK)/edge_side_tb/cases --entries $(UNIT_EDGE_ENTRIES) > /dev/null
+	@$(call unit_run,edge_side_tb,edge_side,PASS edge_side_tb,+cases=$(UNIT_WORK)/edge_side_tb/cases)
+
+unit-tracer:
+	@$(call unit_build,epc_tracer_tb,)
+	@for run in random dense blocked forward; do \
+	  python3 tb/unit/epc_tracer_cases.py $(UNIT_WORK)/epc_tracer_tb/$$run --run $$run > /dev/null || exit 1; done
+	@$(call unit_run,epc_tracer_tb,tracer_random,PASS,+case=$(UNIT_WORK)/epc_tracer_tb/random +gap=10 +ready=10 +drain=80 +seed=3)
+	@$(call unit_run,epc_tracer_tb,tracer_dense,PASS,+case=$(UNIT_WORK)/epc_tracer_tb/dense +dense)
+	@$(call unit_run,epc_tracer_tb,tracer_blocked,PASS,+case=$(UNIT_WORK)/epc_tracer_tb/blocked +drain=35 +ready=20 +gap=5)
+	@$(call unit_run,epc_tracer_tb,tracer_forward,PASS,+case=$(UNIT_WORK)/epc_tracer_tb/forward)
+
+unit-frontend-b:
+	@$(call unit_build,epc_frontend_b_tb,)
+	@$(call unit_run,epc_frontend_b_tb,frontend_b,PASS frontend_b:,)
+
+unit-vertical-path:
+	@$(call unit_build,vertical_path_tb,)
+	@python3 tb/unit/vertical_path_model.py $(UNIT_WORK)/vertical_path_tb/cases > /dev/null
+	@$(call unit_run,vertical_path_tb,vertical_path,1 passed$(comma) 0 failed,+case=$(UNIT_WORK)/vertical_path_tb/cases)
+
+unit-result-output:
+	@$(call unit_build,epc_result_output_tb,)
+	@$(call unit_run,epc_result_output_tb,result_output,epc_result_output_tb PASSED,)
+
+unit-ring-config:
+	@$(call unit_build,epc_ring_config_tb,)
+	@$(call unit_run,epc_ring_config_tb,ring_config,epc_ring_config_tb PASSED,)
 
 include flow/flow.mk
 include scripts/checks.mk
