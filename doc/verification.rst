@@ -8,6 +8,13 @@ records into tests/cases/, and the self-checking top-level test bench
 record with the model's. The bench runs under Verilator through ``signoff``,
 and the same cases run on the synthesized and routed netlists.
 
+``make unit`` builds each unit bench of tb/unit/ under Verilator and runs it,
+on fresh cases where the bench has a case script. The benches cover the edge
+queue, edge file and lanes, the crossing unit and tracer, the front end from
+the gray input to the blurred-row FIFO, the result output and the
+configuration ring, and the target, which CI does not run, fails if any of
+them fails.
+
 Case files
 ----------
 
