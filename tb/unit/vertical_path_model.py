@@ -122,6 +122,7 @@ def expected_results(cycles, config):
 
         first = cycle["user"] & 1
         flush = (cycle["user"] >> 1) & 1
+        cut_early = first and gray_input.mode == "band" and (gray_input.row, gray_input.beat) <= (4, 0)
         taken = gray_input.take(cycle["last"], bool(first), bool(flush), cycle["bank"])
         if taken is None:
             continue
@@ -131,6 +132,9 @@ def expected_results(cycles, config):
             records.append(("record", beat_framings[0]))
 
         if kind == "band":
+            if cut_early:
+                # a band cut before its row 4 still sends a zero-dose beat as its row 0
+                outputs.append(("item", serial, 0, 0, "zero"))
             if start:
                 band_starts += 1
                 serial += 1
@@ -156,12 +160,18 @@ def expected_results(cycles, config):
             after_band_end = False
 
         # blur at once, while the band's rows are at hand
-        if outputs and outputs[-1][0] == "item" and len(outputs[-1]) == 4:
-            _, owner, out_row, out_beat = outputs[-1]
+        for index in range(len(outputs) - 1, -1, -1):
+            item = outputs[index]
+            if item[0] != "item" or len(item) == 6:
+                break
+            owner, out_row, out_beat = item[1:4]
             owner_band, owner_bank = band_of_serial[owner]
-            columns = images[owner]["columns"]
-            pixels = [vertical(columns[2 * out_beat + pixel], out_row, coeffs[owner_bank]) for pixel in range(2)]
-            outputs[-1] = ("item", owner_band, owner_bank, out_row, out_beat, pixels[0] | (pixels[1] << 12))
+            if len(item) == 5:
+                pixels = [vertical({}, out_row, coeffs[owner_bank]) for pixel in range(2)]
+            else:
+                columns = images[owner]["columns"]
+                pixels = [vertical(columns[2 * out_beat + pixel], out_row, coeffs[owner_bank]) for pixel in range(2)]
+            outputs[index] = ("item", owner_band, owner_bank, out_row, out_beat, pixels[0] | (pixels[1] << 12))
 
     return outputs, records, band_starts, framings
 
@@ -268,6 +278,12 @@ def build_stimulus(rng):
     # last mark on the first beat of band 2 loses its record to band 1
     stimulus.rows(3, gap_probability=0.1, events={(1, 60): "toggle_bank", (2, 10): "stop"})
     stimulus.rows(ROWS, gap_probability=0.02, events={(0, 0): "flip_last", (30, 30): "flip_last"})
+
+    # band 3 cut just before its row 4 still gives a zero-dose row 0, and
+    # band 4 cut one beat into its row 4 has given its own row 0 beat
+    stimulus.rows(4, gap_probability=0.1)
+    stimulus.rows(5, gap_probability=0.1, events={(4, 1): "stop"})
+    stimulus.rows(ROWS, gap_probability=0.02)
     stimulus.rows(4, flush=True, gap_probability=0.1)
     stimulus.idle(40)
     return stimulus.cycles
