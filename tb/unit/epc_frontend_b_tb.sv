@@ -188,8 +188,8 @@ module epc_frontend_b_tb;
   // JOBS
 
   // Each job is one band. Job 2 has no grid, jobs 3, 5 and 6 overrun, job 8 is cut by a core reset.
-  // An overrun band still reaches the back end in full, so the stall stays as a lag behind a
-  // back-to-back input. Idle input after jobs 3 and 6 lets the next band start clean.
+  // The stall that overruns job 5 near its end lasts into job 6, which overruns at its first word.
+  // Idle input after jobs 3 and 6 lets the next band start clean.
   int          job_band [JOBS];
   logic        job_bank [JOBS];
   int          job_gap_percent [JOBS];
@@ -415,8 +415,12 @@ module epc_frontend_b_tb;
   // BACK END SINK
 
   logic [27:0] received [JOBS][PAIRS];
+  logic [14:0] received_place [JOBS][PAIRS];
+  logic        received_empty [JOBS][PAIRS];
   int          received_count [JOBS];
   logic        received_bank [JOBS];
+  logic [14:0] last_place [JOBS];
+  int          row_end_cycle [JOBS][256];
   int          sink_job = -1;
   int          start_errors = 0;
 
@@ -432,14 +436,26 @@ module epc_frontend_b_tb;
       if (backend_band_start) begin
         sink_job <= sink_job + 1;
         received[sink_job + 1][0] <= backend_pixels;
+        received_place[sink_job + 1][0] <= {backend_row, backend_beat};
+        received_empty[sink_job + 1][0] <= backend_empty;
         received_count[sink_job + 1] <= 1;
         received_bank[sink_job + 1] <= backend_bank;
-        if (sink_job >= 0 && sink_job != RESET_JOB && received_count[sink_job] != PAIRS) begin
+        last_place[sink_job + 1] <= {backend_row, backend_beat};
+        if (backend_beat == 7'd127) begin
+          row_end_cycle[sink_job + 1][backend_row] <= cycle;
+        end
+        if (sink_job >= 0 && sink_job != RESET_JOB && last_place[sink_job] != 15'h7fff) begin
           start_errors <= start_errors + 1;
         end
       end else if (sink_job >= 0 && received_count[sink_job] < PAIRS) begin
         received[sink_job][received_count[sink_job]] <= backend_pixels;
+        received_place[sink_job][received_count[sink_job]] <= {backend_row, backend_beat};
+        received_empty[sink_job][received_count[sink_job]] <= backend_empty;
         received_count[sink_job] <= received_count[sink_job] + 1;
+        last_place[sink_job] <= {backend_row, backend_beat};
+        if (backend_beat == 7'd127) begin
+          row_end_cycle[sink_job][backend_row] <= cycle;
+        end
         if (backend_bank != received_bank[sink_job]) begin
           start_errors <= start_errors + 1;
         end
@@ -478,6 +494,34 @@ module epc_frontend_b_tb;
       if (token_due.size() != 0 && token_due[0] <= cycle) begin
         void'(token_row.pop_front());
         void'(token_due.pop_front());
+      end
+    end
+  end
+
+  // ROW SKIPS
+
+  int skip_count [JOBS];
+  int skip_row_seen [JOBS];
+  int skip_cycle [JOBS];
+  int skips_while_pending = 0;
+
+  initial begin
+    for (int job = 0; job < JOBS; job++) begin
+      skip_count[job] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && row_skip) begin
+      if (sink_job < 0) begin
+        skips_while_pending <= skips_while_pending + 1;
+      end else begin
+        skip_count[sink_job] <= skip_count[sink_job] + 1;
+        skip_row_seen[sink_job] <= int'(row_skip_row);
+        skip_cycle[sink_job] <= cycle;
+      end
+      if (row_skip_pending) begin
+        skips_while_pending <= skips_while_pending + 1;
       end
     end
   end
@@ -526,9 +570,9 @@ module epc_frontend_b_tb;
     int mismatches;
     mismatches = 0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      if (received[job][pair] != {expected[job][2 * pair + 1], expected[job][2 * pair]}) begin
+      if (received[job][pair] != {expected[job][2 * pair + 1], expected[job][2 * pair]} || received_place[job][pair] != 15'(pair) || received_empty[job][pair]) begin
         if (mismatches < 4) begin
-          $display("job %0d pair %0d (row %0d beat %0d): got %h %h, expected %h %h", job, pair, pair / 128, pair % 128, received[job][pair][27:14], received[job][pair][13:0], expected[job][2 * pair + 1], expected[job][2 * pair]);
+          $display("job %0d pair %0d (row %0d beat %0d): got %h %h at row %0d beat %0d empty %0d, expected %h %h", job, pair, pair / 128, pair % 128, received[job][pair][27:14], received[job][pair][13:0], received_place[job][pair][14:7], received_place[job][pair][6:0], received_empty[job][pair], expected[job][2 * pair + 1], expected[job][2 * pair]);
         end
         mismatches++;
       end
@@ -537,30 +581,85 @@ module epc_frontend_b_tb;
       $display("FAIL job %0d: %0d of %0d pairs differ", job, mismatches, PAIRS);
       errors++;
     end
+    if (skip_count[job] != 0) begin
+      $display("FAIL job %0d: %0d row skips in a whole band", job, skip_count[job]);
+      errors++;
+    end
   endtask
 
-  // An overrun band must match up to a word border and be zero from there on.
+  // An overrun band delivers whole pairs up to the first dropped word, which starts at pixel border.
+  // The lost rest then comes as empty pairs at beats 124 to 127 of the current row and of the rows
+  // up to 255 from 252 on, and a jump from below row 251 to row 252 is signalled on row_skip.
   task automatic check_overrun(input int job, output int border);
-    int          mismatches;
-    int          last_nonzero;
-    logic [13:0] pixel;
-    last_nonzero = -1;
-    for (int index = 0; index < 65536; index++) begin
-      pixel = received[job][index / 2][(index % 2) * 14 +: 14];
-      if (pixel != 14'd0) begin
-        last_nonzero = index;
-      end
+    int real_pairs;
+    int mismatches;
+    int skip_pairs;
+    int row;
+    int pair;
+    int jump_row;
+    real_pairs = 0;
+    while (real_pairs < received_count[job] && !received_empty[job][real_pairs]) begin
+      real_pairs++;
     end
-    border = (last_nonzero / 9 + 1) * 9;
+
+    // word border of the real pairs
+    border = -1;
+    if ((2 * real_pairs) % 9 == 0) begin
+      border = 2 * real_pairs;
+    end else if ((2 * real_pairs + 1) % 9 == 0) begin
+      border = 2 * real_pairs + 1;
+    end else if ((2 * real_pairs - 1) % 9 == 0) begin
+      border = 2 * real_pairs - 1;
+      $display("FAIL job %0d: pair %0d (row %0d beat %0d) is not empty but holds pixel %0d of the first dropped word", job, real_pairs - 1, (real_pairs - 1) / 128, (real_pairs - 1) % 128, border);
+      errors++;
+    end
+
+    // real pairs, the lost pixel of a pair across the border aside
     mismatches = 0;
-    for (int index = 0; index < border && index < 65536; index++) begin
-      pixel = received[job][index / 2][(index % 2) * 14 +: 14];
-      if (pixel != expected[job][index]) begin
+    for (pair = 0; pair < real_pairs; pair++) begin
+      if (received_place[job][pair] != 15'(pair) || received[job][pair][13:0] != expected[job][2 * pair] || (2 * pair + 1 < border && received[job][pair][27:14] != expected[job][2 * pair + 1])) begin
+        if (mismatches < 4) begin
+          $display("job %0d pair %0d (row %0d beat %0d): got %h %h at row %0d beat %0d, expected %h %h", job, pair, pair / 128, pair % 128, received[job][pair][27:14], received[job][pair][13:0], received_place[job][pair][14:7], received_place[job][pair][6:0], expected[job][2 * pair + 1], expected[job][2 * pair]);
+        end
         mismatches++;
       end
     end
-    if (mismatches != 0 || border > 65529) begin
-      $display("FAIL job %0d: overrun band is not a clean prefix (border %0d, %0d pixels wrong)", job, border, mismatches);
+    if (border < 0 || border > 65529 || mismatches != 0) begin
+      $display("FAIL job %0d: overrun band is not a clean prefix of whole words (%0d pairs, border %0d, %0d pairs wrong)", job, real_pairs, border, mismatches);
+      errors++;
+    end
+
+    // empty pairs of the lost rest
+    mismatches = 0;
+    pair = real_pairs;
+    row = real_pairs / 128;
+    for (int beat = (real_pairs % 128 < 124) ? 124 : real_pairs % 128; beat < 128; beat++) begin
+      if (pair >= received_count[job] || received_place[job][pair] != {8'(row), 7'(beat)} || !received_empty[job][pair]) begin
+        mismatches++;
+      end
+      pair++;
+    end
+    for (int later_row = (row + 1 > 252) ? row + 1 : 252; later_row < 256; later_row++) begin
+      for (int beat = 124; beat < 128; beat++) begin
+        if (pair >= received_count[job] || received_place[job][pair] != {8'(later_row), 7'(beat)} || !received_empty[job][pair]) begin
+          mismatches++;
+        end
+        pair++;
+      end
+    end
+    skip_pairs = pair - real_pairs;
+    if (mismatches != 0 || received_count[job] != pair) begin
+      $display("FAIL job %0d: %0d pairs after %0d real ones, expected %0d empty pairs from row %0d, %0d out of place", job, received_count[job] - real_pairs, real_pairs, skip_pairs, row, mismatches);
+      errors++;
+    end
+
+    // row jump
+    jump_row = (row < 251) ? row : -1;
+    if (jump_row < 0 && skip_count[job] != 0) begin
+      $display("FAIL job %0d: %0d row skips after row %0d", job, skip_count[job], row);
+      errors++;
+    end else if (jump_row >= 0 && (skip_count[job] != 1 || skip_row_seen[job] != jump_row || skip_cycle[job] > row_end_cycle[job][jump_row])) begin
+      $display("FAIL job %0d: %0d row skips, row %0d at cycle %0d, expected one for row %0d by cycle %0d", job, skip_count[job], skip_row_seen[job], skip_cycle[job], jump_row, row_end_cycle[job][jump_row]);
       errors++;
     end
   endtask
@@ -605,22 +704,26 @@ module epc_frontend_b_tb;
           $display("FAIL job %0d delivered nothing before the reset", job);
           errors++;
         end
-      end else if (received_count[job] != PAIRS) begin
-        $display("FAIL job %0d: %0d pairs", job, received_count[job]);
-        errors++;
       end else if (received_bank[job] != job_bank[job]) begin
         $display("FAIL job %0d: bank %0d", job, received_bank[job]);
         errors++;
       end else if (job_overrun[job]) begin
         check_overrun(job, border);
         overrun_rows[job] = (border + 8) >> 8;
-        $display("job %0d overran: pixels from %0d zero (row %0d)", job, border, overrun_rows[job]);
+        $display("job %0d overran: pixels from %0d lost (row %0d)", job, border, overrun_rows[job]);
+      end else if (received_count[job] != PAIRS) begin
+        $display("FAIL job %0d: %0d pairs", job, received_count[job]);
+        errors++;
       end else begin
         check_clean(job);
       end
     end
     if (start_errors != 0) begin
       $display("FAIL %0d band-start, bank or count errors at the back end", start_errors);
+      errors++;
+    end
+    if (skips_while_pending != 0) begin
+      $display("FAIL %0d row skips while the last one was pending or before the first band", skips_while_pending);
       errors++;
     end
 
@@ -653,10 +756,10 @@ module epc_frontend_b_tb;
 
     if (errors == 0) begin
       $display("PASS frontend_b: %0d bands, %0d cycles", JOBS, cycle);
+      $finish;
     end else begin
-      $display("FAIL frontend_b: %0d errors", errors);
+      $fatal(1, "FAIL frontend_b: %0d errors", errors);
     end
-    $finish;
   end
 
 endmodule
