@@ -40,8 +40,7 @@ lint:
 # UNIT BENCHES
 # Each bench in tb/unit/ is built by Verilator into build/unit/NAME/ and runs on
 # fresh cases from its generator. A run passes on exit status 0 and its own
-# pass line, since a failed run of the front-end bench still ends in $finish.
-# An unconnected port fails the build.
+# pass line. An unconnected port fails the build.
 
 UNIT_BENCHES = unit-edge-side unit-tracer unit-frontend-b unit-vertical-path unit-result-output unit-ring-config
 UNIT_WORK = $(CURDIR)/build/unit

@@ -4,7 +4,8 @@ Orcas-EPC design review
 Each row gives a failing case that the review of the plan against the
 requirements found, its severity, the fix that the plan took, and the test or
 run that covers it. Rows R1 to R17 come from the first review, rows S1 to S6
-from a second reading of the plan. All bench runs named here pass, and runs/
+from a second reading of the plan, and rows P1 to P6 from tests at the ports
+against the plan after release 1.1, whose fixes changed the plan. All bench runs named here pass, and runs/
 holds the flow runs. On the routed design of route_de831db (runs/10) the
 insertion and skew script (R17) reads 296.3 ps and 53.2 ps, and the sign-off
 ir check (R8), fed at the bump points, reads 2.54%; both pass.
@@ -31,7 +32,7 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
    * - R3
      - Unmatched entries and the other lane's entries cost stall cycles, more than the stall budget.
      - serious
-     - The lanes walk only eligible entries, one step a cycle, behind an eight-deep queue. Only a full queue stalls.
+     - The lanes walk only eligible entries behind an eight-deep queue. Only a full queue stalls. A vertical crossing that passes up to two entries resolves in its own cycle (P1).
      - ``test=workload`` with alternating edge parity and unprinted lines
    * - R4
      - Host-assigned slots run out on a diagonal of contacts with four entries valid.
@@ -133,3 +134,33 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
      - serious
      - A merged label is freed at the end of the row after its merge, once no stored pixel or queued crossing carries it.
      - ``test=labels``, combs
+   * - P1
+     - Lines at a 4-pixel pitch give lane 1 122 crossings a row. Each entry that a crossing passed cost the lane a cycle and a row-end token two, so with 16 edges the lane queue blocked the crossing unit for 2,157 cycles a band and the band overran at row 214. The tracer also held a pair while a freed label's EXTRA or OPEN record was pending, 61 cycles a band on 2x2 squares.
+     - serious
+     - Vertical lanes keep p and q and read the next two eligible entries, so a crossing that passes up to two entries resolves in its cycle, and a token takes one cycle. The edge file compares every entry with the horizontal lanes' split row. The tracer takes a freed label in the cycle that its record leaves.
+     - ``test=one_band``: gapless bands of squares and of lines with 16 edges, BAND_CYCLES 32,768 and FIFO_PEAK 1 word after each
+   * - P2
+     - After an overrun or a band start in mid-band, the reader sent the lost rest of the band as zero pairs at one a cycle while the writer took the next band at the input rate, so every later band overran at row 18.
+     - serious
+     - The reader skips the lost rest in about 50 cycles, with empty pairs at the row ends of the current row and rows 252 to 255, so the tracer and the lanes still close the band.
+     - ``test=overrun``: a 5,000-cycle stall, and a band cut in rows 60 to 63, each followed by an exact band
+   * - P3
+     - A band cut before input row 4 made no blurred row, so the next band took its number and its grid, and its BAND_END never came.
+     - serious
+     - The cut sends one zero beat as the cut band's row 0, which numbers the band and takes its grid.
+     - ``test=core_reset``: bands cut after 511 and 44 beats between whole bands
+   * - P4
+     - An edge with S = 255 loads after the row-251 retirement and retired after BAND_END.
+     - serious
+     - BAND_END waits until the lanes have finished row 255 and the edge file's last retirement has left.
+     - ``test=edges``: edges on row 255, at y = 4,095 and loaded in the flush rows
+   * - P5
+     - A ring read overlapped by a core reset returned 0x00, because the reset cleared the response byte while the ring node still saw the old acknowledge.
+     - minor
+     - The response byte and the request synchronizer are outside the core reset, and in reset the acknowledge may fall but not rise.
+     - ``test=both_resets``: 16- and 8-cycle resets stepped across a read of SCALE
+   * - P6
+     - Skew was counted over the registers alone. With the SRAM clock pins, route_dfe5623 has at least 86.8 ps against 80.
+     - serious
+     - Skew counts every sink. Each SRAM is clocked beside the nearest leaf of either tree, from a short net.
+     - scripts/clock_report.tcl (fails at 80.7 ps on the tree stage of the earlier flow, runs/18)
