@@ -139,7 +139,8 @@ the count is ignored, with no record and no error flag.
 
 A band that has lost its rest, by such a cut or by an overrun, still ends as a
 band. Its features close and are reported, its loaded target edges retire and
-its BAND_END follows, but the lost rest makes no crossing. Its edges that have
+its BAND_END follows, but the lost rest makes no crossing, except that an
+overrun between the two pixels of a pair sends the lost one as 0. Its edges that have
 not been loaded by then are dropped with a BAND_MISMATCH record (stream bit 1)
 once the back end has moved on. A band cut before its row 4 reaches its first
 blurred row at the cut, so it takes its grid, or gives NO_BACKGROUND, and its

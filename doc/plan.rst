@@ -212,8 +212,8 @@ crossing label's root.
 Closure. At the end of row r + 1 the tracer waits until all four lanes have
 finished row r. Every root that has no pixel in row r or row r + 1 then
 closes: it is reported OPEN if its boundary flag is set, else EXTRA if its
-matched flag is clear, else not at all. Its label is freed once its record is
-written. Rows 252 and 253 hold no foreground, so every feature of a band has
+matched flag is clear, else not at all. Its label is free at once, and a pair
+that takes it before the record has left waits for the record (Labels below). Rows 252 and 253 hold no foreground, so every feature of a band has
 closed at the end of row 253. BAND_END follows their records once the band's
 last pixel pair has reached the tracer, the lanes have finished row 255 and the
 edge file has written the records of its last retirement. The tracer then
@@ -296,7 +296,8 @@ start of a row) and r above it, the four pointers advance by one entry. If r
 lies at or below x, they advance by two. The crossing then resolves in the same
 cycle, unless s also lies at or below x, in which case it stays for another
 cycle. So a crossing that passes k eligible entries takes one cycle for k up to
-2, and 1 + ceil((k - 2) / 2) cycles beyond. With edges two pixels apart and
+2, and 1 + ceil((k - 2) / 2) cycles beyond. The first crossing of a row starts
+from p and q at none, so it takes two cycles when it passes two entries. With edges two pixels apart and
 at most one crossing a pair in a lane, such a crossing comes at least k - 1
 pairs after the lane's previous one, and the lane keeps up with its crossings.
 A row's crossings (at most 124 in a lane), its steps and its token therefore
@@ -349,7 +350,10 @@ the writer drops, it sends empty pairs at those of beats 124 to 127 of the
 current row that are still to come and at beats 124 to 127 of rows 252 to 255,
 and nothing for the positions between. Each pair carries its row and beat. The
 crossing unit takes an empty pair as lying outside the inner window, so the
-lost rest adds no pixel, crossing or feature. The tracer ends each of these
+lost rest adds no pixel, crossing or feature. The one exception is a pair
+split by an overrun between its two pixels: it goes on as a whole pair with
+the lost pixel at 0, which can make a crossing against the last written
+pixel. The tracer ends each of these
 rows as usual, so every feature of the band closes and is reported, and
 BAND_END follows at row 255. A row needs four empty pairs. The tracer holds
 the first pair of the next row until the lanes have finished the row before
