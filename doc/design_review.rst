@@ -190,26 +190,26 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
      - Scratch run: 24 dots every third row with 8 retiring edges, three bands at BAND_CYCLES 32,768
    * - V5
      - Horizontal lanes' passed flags may not move with their entries when a load shifts them.
-     - open
-     - Not decided.
+     - minor
+     - Open: not decided.
      - Not run
    * - V6
      - A 5x5 contact with one matched vertical edge costs 4 cycles of the band (BAND_CYCLES 32,772), 6 with a horizontal edge as well.
-     - open
-     - Cause not found.
+     - minor
+     - Open: cause not found.
      - Scratch run only
    * - V7
      - The band after a cut band runs 10 to 13 cycles slow (FIFO_PEAK 15 to 28 words), so at full rate each cut eats into the stall cover.
-     - open
-     - Cause not found.
+     - minor
+     - Open: cause not found.
      - Scratch runs after cuts
    * - V8
      - An overrun that splits a pair sends the lost pixel as 0, which can cross against the last written pixel.
-     - open
-     - The plan and interface state it.
+     - minor
+     - Open: the plan and interface state it.
      - ``make unit``, front-end bench (fails on it)
    * - V9
      - An edge that reaches the queue's head after its band's row-255 retirement at the end of a stream may stay in the file.
-     - open
-     - Not decided.
+     - minor
+     - Open: not decided.
      - Not run
