@@ -74,6 +74,64 @@ dict for {macro pins} $macro_pins {
   puts [format "%s clocked by %s, beside %s" [$macro getName] $name [$nearest getName]]
 }
 
+# LEAF SPANS
+# The builder's register clusters of 50 um reached a half-perimeter of 72 um,
+# and after routing the far flops of that leaf saw 85.3 ps of clock slew at
+# TT against the limit of 60 ps (route_4770c42, runs/18). A register leaf
+# whose flops span more than leaf_span um is split by location, and each
+# further group hangs on a sibling of the leaf buffer at its centre, so that
+# its arrival stays with the leaf's. The leaf buffer moves to the centre of
+# the group that it keeps.
+set leaf_span 40.0
+set split_leaves 0
+set leaf_buffers 0
+foreach net $leaves {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
+      lappend sinks $pin
+    }
+  }
+  if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $leaf_span} continue
+  set count 2
+  set groups [split_by_location $sinks $count]
+  while {[tcl::mathfunc::max {*}[lmap group $groups {half_perimeter $group}]] > $leaf_span && $count < [llength $sinks]} {
+    incr count
+    set groups [split_by_location $sinks $count]
+  }
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $group])}]
+      set y [expr {$y + $pin_y / double([llength $group])}]
+    }
+    lassign [clear_of_macros [expr {round($x)}] [expr {round($y)}]] x y
+    set buffer $driver
+    if {$index > 0} {
+      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$index"]
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      set group_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      $group_net setSigType CLOCK
+      [$buffer findITerm Y] connect $group_net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $group_net
+      }
+      incr leaf_buffers
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  incr split_leaves
+}
+puts "Leaf spans: $split_leaves register leaves over $leaf_span um split, $leaf_buffers buffers added"
+
 # UNGATED REGISTERS
 # The builder balances the ungated registers against the clock pins of the
 # gates, so they arrive about one gate delay ahead of the gated registers,

@@ -33,9 +33,14 @@ set total_area [expr {$cell_area + $scan_area + $macro_area}]
 # Height in steps of 2.16 um, which holds whole rows (0.27 um) and whole M4
 # tracks (0.048 um), so a macro flush with the north edge has its pins on
 # track. The width follows at exactly 3:2.
+# The outline is the one that the netlist of the RTL freeze (227063d) gave,
+# 63 steps high. RTL changes since then keep it, as the die goal of the
+# locked limits does, and run at the utilization that they give; the mends
+# after release 1.1 would have rounded to 64 steps (30,177 um2 of die).
 set step 2.16
 set ideal_height [expr {sqrt($total_area / $utilization / $aspect)}]
-set height [expr {round($ideal_height / $step) * $step}]
+set frozen_steps 63
+set height [expr {$frozen_steps * $step}]
 set width [expr {$aspect * $height}]
 
 puts "Core outline from the synthesized netlist"
@@ -44,7 +49,7 @@ puts [format "  scan swap of %5d flops %10.1f um2" $flops $scan_area]
 puts [format "  macros                  %10.1f um2" $macro_area]
 puts [format "  total                   %10.1f um2" $total_area]
 puts [format "  at %.0f%% and %.1f:1        %10.1f x %.1f um" [expr {100 * $utilization}] $aspect [expr {$aspect * $ideal_height}] $ideal_height]
-puts [format "  on the 2.16 um grid      %10.2f x %.2f um, utilization %.1f%%" $width $height [expr {100 * $total_area / ($width * $height)}]]
+puts [format "  frozen outline           %10.2f x %.2f um, utilization %.1f%%" $width $height [expr {100 * $total_area / ($width * $height)}]]
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
