@@ -513,6 +513,10 @@ The die outline is therefore 29,265 um2 (die_area_um2) and the core 27,777
 um2. The 2.16 um step holds whole rows (0.27 um) and whole M4 tracks
 (0.048 um), so a macro flush with the north edge has its pins on track.
 
+The outline stays fixed after the RTL freeze. The mends after release 1.1 grew
+the netlist to 14,697.9 um2, which would round to 64 steps and a die of
+30,177 um2. The flow keeps 63 steps, and that netlist starts at 52.9%.
+
 * Data flows west to east along the middle of the block. The dose macros
   stand flush with the west edge near mid-height, mirrored so that their pins
   face east toward the vertical blur. The gray and background input registers
@@ -560,7 +564,10 @@ ungated registers against the gates' clock pins, so they arrive about one gate
 delay early. Buffers in front of the root of their tree close that gap. Each
 SRAM's clock pins hang on a buffer of their own beside the nearest leaf buffer
 of either tree, so the macro is clocked with that leaf's sinks from a short
-net. Skew counts every sink, registers and SRAM clock pins alike.
+net. After the tree is built, a register leaf whose flops span more than
+40 um is split by location onto sibling buffers, since the routed wire of a
+72 um leaf gave its far flops 85 ps of clock slew at TT. Skew counts every
+sink, registers and SRAM clock pins alike.
 
 The tree and trunk route on M4 to M7, the trunk and the tree's inner nets with
 double width and spacing. runs/04_clock_tree_structure.rst has the trials
