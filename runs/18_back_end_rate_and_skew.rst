@@ -134,3 +134,9 @@ Fixes
 * flow/scripts/floorplan.tcl keeps the outline of the RTL freeze (63 steps,
   core 204.12 x 136.08 um) and reports the utilization that the netlist
   gives on it: 52.9% for the mended RTL, against 52.6% for the frozen one.
+
+The last own check of route_4770c42, ``make check-spare-check``, failed
+because the next build was started in the same build folder while it ran:
+its bad copy was made, but the spare check on it stopped on a missing
+scan_chains.tsv, which the new build's stamp had removed. The spare check
+itself had passed on the final database.

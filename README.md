@@ -202,44 +202,64 @@ keeps every target of 1.0 and both power goals of 1.1:
 
 ## Known weaknesses
 
-- Two mutants survive the bench, and doc/verification.rst (Surviving
-  mutants) shows both equivalent: the band-edge masking of the dose line
-  buffer and the tracer's band-end condition.
+- Directed runs at the ports after the review of the mends (doc/design_review.rst,
+  V6 and V7; scratch runs of a copy of the bench, not kept in tests/cases)
+  found two rate losses that the bench does not reach: a 5 x 5 contact with one
+  matched vertical edge costs 4 cycles of its band (BAND_CYCLES 32,772), and
+  the band after a cut band runs 10 to 13 cycles slow (FIFO_PEAK 15 to 28
+  words), so at full rate each cut eats into the stall cover. Their causes
+  are not found.
+- An overrun that splits a pixel pair sends the lost pixel as 0, which can
+  make a crossing against the last written pixel (V8). The interface states
+  it, and `make unit` fails on it in the front-end unit bench
+  (tb/unit/epc_frontend_b_tb.sv, 5 of 6 unit benches pass). `make unit` is
+  not part of CI.
+- Not yet decided: whether the horizontal lanes' passed flags move with
+  their entries when a load shifts them (V5), and whether an edge that
+  reaches the queue's head after its band's row-255 retirement at the end of
+  a stream stays in the file (V9).
+- The top-level bench checks the new rate, recovery and numbering rules at
+  `EDGE_ENTRIES` = 16 only, since it sets no parameter. A band cut by the
+  next band's start is blank in every case, and the bench ignores that band's
+  BAND_END, NO_BACKGROUND and error flag bit 2; the band before a band cut in
+  its first rows may end once the band after the cut has started. The gapless
+  checks hold FIFO_PEAK to one word, the fill of a back end that never
+  stalls.
 - Sign-off's DRC reads 63 of the die's 315 windows a run. On the release 1.1
   database, 21 more draws (seeds 2 to 22, runs/16) passed without a judged
   marker, and together with the release run they read about 241 windows.
   Of the 74 never drawn, 42 lie mostly over the SRAM macros, and 32 at the
   die's corners, beside the macros and three in the core; those 32 have not
-  been checked by the deck. The release 1.2 attempt route_dfe5623, which adds
-  spare clusters in every region, has had only its release run's own draw.
+  been checked by the deck. The layouts since then have had only their own
+  sign-off's draw.
 - Global-route and placement parasitics give every load its driver's slew,
   so the flow cannot see the slew that a net's routed wire adds. The flow
-  splits signal nets of more than 64 loads after the tree stage, a limit
-  read off one database (route_80e58c1, runs/17); a routed ECO for slew was
-  tried and stopped in the router (DRT-1231), so none stands in the flow.
+  splits signal nets of more than 64 loads and register clock leaves wider
+  than 40 um after the tree stage, limits read off one database each
+  (route_80e58c1, runs/17; route_4770c42, runs/18).
 - The spare flops are not dont_touch, since a dont_touch flop stops the tree
   builder; they have no timing path and no load, and the spare check holds
   their kind, place and connections on the final database.
-- In route_dfe5623 hold at FF is +0.3 ps at sign-off, port skew 45.9 ps (at
-  most 50) and clock skew 72.4 ps (at most 80), all closer to their limits
-  than in release 1.1 (+5.4, 17.6 and 38.9 ps).
 - The IR figure assumes 20 um bump pads on the two 50 um arrays
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (1,037 of 4,368 in route_87c5439, 1,214 of 4,636 in route_20f3902, runs/16; not counted for route_dfe5623): the tree stage splits a gate by
-  location after the chains are stitched.
+  (1,037 of 4,368 in route_87c5439, runs/16; not counted since): the tree
+  stage splits a gate by location after the chains are stitched.
 - The switch of `scan_en` is timed only by the project's own script on the
   views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
-  1.10 ns, more than the 1 ns period, so the tester must switch it while
-  `clk` runs at the shift period or is stopped (doc/integration.rst, Scan).
+  more than the 1 ns period, so the tester must switch it while `clk` runs at
+  the shift period or is stopped (doc/integration.rst, Scan).
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
 - The locked limits give `cells = 102000`, twice the requirement's 51,000
   placed cells, and no port budgets for the ready outputs, result_tready, the
   shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
   tightening only.
-- The cell count is about 49% above the plan (see Targets); route_dfe5623, with 1,360 spares, is 52% above it.
+- The cell count is about 52% above the plan with the spares (see Targets).
+  The mended RTL starts at 52.9% utilization on the outline of the RTL
+  freeze, which the locked die goal holds; rounded from its own netlist it
+  would have taken a die of 30,177 um2.
 - The hand-off constraints have been read by OpenSTA alone. Their shift files
   hold the scan flops' SE pins at 1 instead of the `scan_en` port, because
   OpenSTA with the kit's clock-gate model stops the clock at a gate whose SE
@@ -293,7 +313,7 @@ output drives a net). scripts/ci.sh runs these steps, prints
 `ci step NAME: passed` or `FAILED` for each, ends on the line
 `N passed, N failed`, and exits non-zero if any step failed.
 
-Other targets: `make cases` regenerates tests/cases, `make lint`, `make synth`,
+Other targets: `make cases` regenerates tests/cases, `make lint`, `make unit` (the unit benches of tb/unit, outside CI), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route` (14
 threads), `make finish`, `make views` (GDS, netlist, SPEF, abstract LEF, and for each
 corner the stand-alone mode constraints and a Liberty model in build/views,
