@@ -152,53 +152,12 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
 Surviving mutants
 -----------------
 
-Two mutants of the sign-off's draw survive every run, and neither can change
-any port. The README lists them. A third, in the background input, survived
-until the bench checked ``background_tready`` inside a grid, and is now caught.
-
-Band-edge masking in the dose line buffer. For each beat the line buffer
-forms the nine vertical taps of one output row and sets to zero every tap that
-belongs to another band. For output rows 0 to 3 these are the taps above row 0,
-and for rows 252 to 255, which leave with the first four rows after the band,
-the taps below row 255. Output rows 4 to 251 keep all nine taps. A band restarted
-in mid-row reads one word before its write lands, and its taps from that word
-are masked in the same rows. The mutant gives a masked tap the value 4 instead
-of 0, so it changes the vertical blur's output in rows 0 to 3 and 252 to 255
-only. The horizontal blur and the backscatter work within a row, so only the
-printed values of those rows change. The crossing unit forms foreground only
-in the inner window (rows and columns 4 to 251). A row crossing joins two
-pixels of one row inside it, and a column crossing joins a row of 5 or more to
-the row above. No crossing, foreground bit, label, match or record therefore
-reads a printed value outside the window, and no count, valid, FIFO fill or
-register depends on a pixel value. The same holds for the horizontal blur's
-column masking, which changes columns 0 to 3 and 252 to 255 only. Both are
-equivalent for every setting and every stream.
-
-Band end in the tracer. BAND_END may leave once the closure of row 255 is done,
-the band's last pair (row 255, beat 127) has been taken and no record of the
-band waits. The mutant drops the second condition, which matters only if the
-closure can finish before that pair is taken. Closure of a row starts when the
-pair at beat 125 (column 251, the last that can be foreground) is taken. The
-row-end flag is set a cycle later and the closure arms a cycle after that, so
-row 255 closes no earlier than three cycles after beat 125 is taken. Pair 127
-is taken two cycles after pair 125, and both flags are then set in the same
-cycle, because the crossing pipeline can neither stop nor starve between the
-two:
-
-* The tracer holds a pair only at beats 2 to 125, or when the pair can start a
-  feature, and row 255 has no foreground.
-* A lane stall comes from the pair in the last stage, four pairs behind the
-  tracer. For row 255 that pair holds no crossing (the row is outside the
-  window) and no row-end token, which rides on pair 127.
-* Pairs 124 to 127 of row 255 take pixels 65,528 to 65,535 of the band, and
-  pairs 125 to 127 all come from the band's last FIFO word (nine pixels a word).
-  Once pair 124 has left, the other three are ready. The crossing unit's input
-  ready is the inverse of its skid flag, so a waiting pair is taken in the
-  first cycle that the pipeline moves, and the FIFO reloads its output
-  register in that cycle.
-
-Both flags are cleared together when BAND_END is taken. A monitor in the
-tracer during all twelve runs saw both set in the same cycle in every band.
+The sign-off's draw of the mended RTL is caught whole: 30 of 30 mutants and
+20 of 20 in control logic. Two survivors of earlier draws, in the dose line
+buffer's band-edge masking and the tracer's band-end condition, were shown
+equivalent on the RTL of release 1.1; the band-end condition has since been
+rewritten, and neither is in the current draw. A third, in the background
+input, survived until the bench checked ``background_tready`` inside a grid.
 
 Dropped grid in the background input. A grid whose first beat carries another
 band number is dropped to its ``background_tlast``. The mutant holds
