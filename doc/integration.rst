@@ -15,13 +15,12 @@ the outline, the pins and the power grid of releases 1.0 and 1.0.1
 (route_20f3902, runs/14 and runs/15); figures of those releases are named as
 such.
 
-Release 1.2, which adds spare cells (Spare cells below) and keeps the
-outline, the pins, the power grid and the constraints of release 1.1, is
-not yet declared: its run route_dfe5623 (runs/17) passed sign-off, but its
-views failed the hand-off constraints check on the spare flops' tied clock
-pins; the mended check passes on those views, and the release run has to
-be repeated with it. The Spare cells section describes route_dfe5623; every other figure
-here is of release 1.1.
+Release 1.2 is not yet declared. It adds spare cells (Spare cells below),
+the mends of runs/18 and skew counted over every clock sink, and keeps the
+outline, the pins, the power grid and the constraints of release 1.1. Its
+layout is route_a7cb0a3 (runs/18); the release run and its views are still to
+come. The Spare cells section describes route_dfe5623 (runs/17); every other
+figure here is of release 1.1.
 
 Hand-off views
 --------------
@@ -141,8 +140,10 @@ its own spine adds to the figures below.
      - 159.8 to 217.0 ps
 
 At SS the latest register sees the clock 301.9 ps after the pin and the
-latest SRAM 322.3 ps, with 38.9 ps of skew over the registers, against the
-targets of 350 ps and 80 ps (scripts/clock_report.tcl). The port registers lie
+latest SRAM 322.3 ps, against the target of 350 ps (scripts/clock_report.tcl).
+The earliest register sees it at 263.0 ps, so the skew over every sink,
+registers and SRAM clock pins, is 59.3 ps against the target of 80 ps (38.9 ps
+over the registers alone). The port registers lie
 within 17.6 ps of the mean arrival (sign-off's port skew). Release 1.0 had
 260.4, 205.9 and 176.4 ps of mean arrival and 30.8 ps of skew
 (route_20f3902).
