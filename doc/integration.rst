@@ -142,8 +142,9 @@ its own spine adds to the figures below.
 At SS the latest register sees the clock 301.9 ps after the pin and the
 latest SRAM 322.3 ps, against the target of 350 ps (scripts/clock_report.tcl).
 The earliest register sees it at 263.0 ps, so the skew over every sink,
-registers and SRAM clock pins, is 59.3 ps against the target of 80 ps (38.9 ps
-over the registers alone). The port registers lie
+registers and SRAM clock pins, is at least 59.3 ps against the target of
+80 ps (38.9 ps over the registers alone). That run's report gave only the
+latest SRAM arrival, so an earlier SRAM would add to the figure. The port registers lie
 within 17.6 ps of the mean arrival (sign-off's port skew). Release 1.0 had
 260.4, 205.9 and 176.4 ps of mean arrival and 30.8 ps of skew
 (route_20f3902).
