@@ -190,9 +190,9 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
      - Scratch run: 24 dots every third row with 8 retiring edges, three bands at BAND_CYCLES 32,768
    * - V5
      - Horizontal lanes' passed flags may not move with their entries when a load shifts them.
-     - minor
-     - Open: not decided.
-     - Not run
+     - note
+     - None needed: the edge file recomputes the passed mask every cycle and the lane's registered copy follows each move. A horizontal entry never moves up, since a later-sorted horizontal entry never retires earlier.
+     - Scratch runs: 28 bands with loads that move two to seven entries, crossings at every offset from -4 to +6 cycles of the move
    * - V6
      - A 5x5 contact with one matched vertical edge costs 4 cycles of the band (BAND_CYCLES 32,772), 6 with a horizontal edge as well.
      - minor
@@ -211,5 +211,5 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
    * - V9
      - An edge that reaches the queue's head after its band's row-255 retirement at the end of a stream may stay in the file.
      - minor
-     - Open: not decided.
-     - Not run
+     - None needed in the RTL: such an edge loads and gives MISSING before BAND_END, or is dropped with BAND_MISMATCH once the back end has moved on. Open in the reference model, which loads it after the row-255 retirement and can report it after BAND_END; no committed case reaches that window.
+     - Scratch runs: a late edge held to beats from flush row 4 to 1,000 beats after the stream, with and without a next stream or a core reset

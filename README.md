@@ -214,10 +214,12 @@ keeps every target of 1.0 and both power goals of 1.1:
   it, and `make unit` fails on it in the front-end unit bench
   (tb/unit/epc_frontend_b_tb.sv, 5 of 6 unit benches pass). `make unit` is
   not part of CI.
-- Not yet decided: whether the horizontal lanes' passed flags move with
-  their entries when a load shifts them (V5), and whether an edge that
-  reaches the queue's head after its band's row-255 retirement at the end of
-  a stream stays in the file (V9).
+- The reference model loads an edge that reaches the queue's head in the
+  last flush row after its band's row-255 retirement, and can then report
+  it after BAND_END, where the RTL gives MISSING before BAND_END (V9). No
+  committed case reaches that window. The bench's register reads after a
+  gapless band's BAND_END can also land after a core reset that follows at
+  once, which no committed case does.
 - The top-level bench checks the new rate, recovery and numbering rules at
   `EDGE_ENTRIES` = 16 only, since it sets no parameter. A band cut by the
   next band's start is blank in every case, and the bench ignores that band's
