@@ -196,13 +196,13 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
    * - V6
      - A 5x5 contact with one matched vertical edge costs 4 cycles of the band (BAND_CYCLES 32,772), 6 with a horizontal edge as well.
      - minor
-     - Open: cause not found.
-     - Scratch run only
+     - Open. Cause: a matched crossing whose label was merged in its own row reaches the tracer near beat 125, and the row's closure waits for its late resolution, which holds beat 2 of the next row for 2 or 3 cycles. Only labels merged in the previous row are freed at the closure, so the closure need wait only for late work on those.
+     - Scratch runs only; a 5 x 5 block at rows 15 to 19, columns 230 to 234, with one vertical edge reads BAND_CYCLES 32,770
    * - V7
      - The band after a cut band runs 10 to 13 cycles slow (FIFO_PEAK 15 to 28 words), so at full rate each cut eats into the stall cover.
      - minor
-     - Open: cause not found.
-     - Scratch runs after cuts
+     - Open. Causes: the closures of rows 253 to 255 wait for the lanes to finish the row before, which the skip's short rows cannot hide, and row 255's closure holds the next band's first row for 10 cycles. The reader starts the skip only when the next band's first word arrives, about 512 cycles after the cut, so the skip is not hidden in that gap and the fill it leaves never drains at the input rate. It also sends 4 or 5 stale pixels of the partial staging word past the cut.
+     - Scratch runs after cuts; three blank bands with band 1 cut after 100 rows and 50 beats read BAND_CYCLES 32,778 and FIFO_PEAK 16 in band 2
    * - V8
      - An overrun that splits a pair sends the lost pixel as 0, which can cross against the last written pixel.
      - minor

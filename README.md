@@ -208,7 +208,9 @@ keeps every target of 1.0 and both power goals of 1.1:
   matched vertical edge costs 4 cycles of its band (BAND_CYCLES 32,772), and
   the band after a cut band runs 10 to 13 cycles slow (FIFO_PEAK 15 to 28
   words), so at full rate each cut eats into the stall cover. Their causes
-  are not found.
+  were traced in scratch runs and are given in doc/design_review.rst; after a
+  cut the reader also sends 4 or 5 stale pixels of its partial staging word.
+  None is mended in the RTL of this layout.
 - An overrun that splits a pixel pair sends the lost pixel as 0, which can
   make a crossing against the last written pixel (V8). The interface states
   it, and `make unit` fails on it in the front-end unit bench
