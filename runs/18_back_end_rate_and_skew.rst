@@ -140,3 +140,64 @@ because the next build was started in the same build folder while it ran:
 its bad copy was made, but the spare check on it stopped on a missing
 scan_chains.tsv, which the new build's stamp had removed. The spare check
 itself had passed on the final database.
+
+Second layout: route_a7cb0a3
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at a7cb0a3 in the build folder of
+route_4770c42, so synthesis was kept and the flow ran again from the
+floorplan (FLOW_THREADS = 8, 14 threads for detailed routing, 99 minutes in
+all). The core kept the outline of the RTL freeze at 52.9%. The tree stage
+split 13 register leaves with 29 buffers and inserted 2,037 hold buffers;
+global routing had no overflow and -0.9 ps of setup, and the router ended
+with no violation.
+
+Sign-off::
+
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.052884 ns (at most 0.05), u_result_output.read_pointer[2]$_SDFFE_PN0P_/CLK
+                 at 0.2967, mean 0.2438; 4 of 573 port registers over
+            fail port_skew/func/TT/clk: 0.056855 ns (at most 0.05), ...
+            fail port_skew/func/FF/clk: 0.060675 ns (at most 0.05), ...
+    SIGNOFF FAIL orcas_epc (not signed off): 27 passed; failed: clocks
+
+and the own clock report on the routed database::
+
+    PASS clock_report insertion: 324.7 ps (registers 324.7, SRAMs 282.6), limit 350 ps
+    FAIL clock_report skew: 100.1 ps over 10949 sinks (10943 registers, 6 SRAM clock pins;
+         earliest 224.5, latest 324.7), limit 80 ps
+
+Every other check passed: setup +3.2 ps (SS) and hold +7.3 ps (FF) in
+``func``, shift setup +2383.4 ps, clock slew 50.7 ps, the die at 29,265 um2,
+IR drop 2.65%, 51.29 mW with 8.20 mW in the clock network, DRC and LVS
+clean, the bench, gate-level simulation, equivalence, coverage (99.47% and
+98.78%) and mutants (30 of 30, 20 of 20). The four-state run, the scan shift
+of 16 chains of 686 to 687 flops and the spare check with its two failure
+cases passed.
+
+The four late port registers of the result output sit near the north-west
+corner. Their clock comes from ``clkbuf_leaf_3_clk_root_out_regs_split_1``,
+one of the new sibling buffers, which hangs on ``net10123``: a BUFx16f
+that the builder's wire repair added drives 22 loads over a half-perimeter
+of 158.9 um there, and the sibling placed at its group's centre lengthened
+that net further. The arrival at the flops was 320.0 ps by the routed SPEF
+against a mean of 243.8 ps at the port registers. The tree stage had shown
+it already: its estimate read 349.4 ps of insertion and 95.7 ps of skew over
+every sink, which no step of the flow checks before routing.
+
+A trial on the same placement with the siblings left beside the leaf buffer
+instead of at their groups' centres read 362.3 ps of insertion and 94.9 ps
+of skew at the tree stage, so the placement of the siblings is not the whole
+cause. The trial of route_4770c42's placement (42.9 ps) had a die of 30,177
+um2; with the frozen outline the tree builder made a different register
+tree, with the long repair net above. The next layout needs the register
+tree's balance mended on this outline, and a check of the tree-stage
+estimate before routing.
+
+The floorplan picture of route_a7cb0a3 with the spare clusters marked is
+runs/route_a7cb0a3_floorplan.png, and the sign-off summary with the own
+checks is runs/route_a7cb0a3_signoff.txt. runs/signoff.csv was recorded from
+this run (``--record``, SIGNOFF FAIL on clocks alone): cell area 11,137.2
+um2, power 51.29 mW, setup +3.2 ps, hold +7.3 ps, 47,378 timed endpoints,
+wire length 518,699 um, 72,197 synthesized cells.
+

@@ -228,3 +228,36 @@ cells without taps.
      - 77,287 (1,360 spares)
      - 55.7% of the core
      - 17_spare_cells.rst
+   * - tree trials on the placement of the flow of dfe5623 (rebuilt at b35eb9d)
+     - 227063d (freeze), flow of b35eb9d
+     - tree stage: skew over every sink 80.7 ps (fails); SRAMs beside the nearest leaf of either tree 54.2 ps; with register clusters of 12 within 30 um 107.8 ps
+     - -0.08 / +0.08 / not read
+     - not read
+     - +8.30 / +9.50 / not read
+     - not routed
+     - not routed
+     - 75,045 / 74,364 / 74,794
+     - 55.1% / 54.9% / 55.1% of the core
+     - 18_back_end_rate_and_skew.rst
+   * - route_4770c42
+     - 4770c42 (the mends), flow of 4770c42
+     - make signoff with --record: SIGNOFF FAIL on clock slew at TT (85.3 ps on a 72 um register leaf) and the die goal (30,177 um2)
+     - +12.1 at sign-off
+     - 0
+     - +4.5 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 77,407 (1,504 spares on the larger die)
+     - 54.4% of the core
+     - 18_back_end_rate_and_skew.rst
+   * - route_a7cb0a3
+     - 4770c42 (the mends), flow of a7cb0a3
+     - make signoff with --record: frozen outline, wide register leaves split; SIGNOFF FAIL on port skew (52.9 ps at SS, 60.7 ps at FF, four result-output registers); own clock report 100.1 ps of skew over every sink
+     - +3.2 at sign-off
+     - 0
+     - +7.3 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 77,745 (1,360 spares)
+     - 56.1% of the core
+     - 18_back_end_rate_and_skew.rst

@@ -12,15 +12,19 @@ SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Floorplan of orcas_epc, route_87c5439 (release 1.1, the floorplan of release 1.0): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_87c5439_floorplan.png)
 
-Release 1.2 (spare cells in the base layers) is **not yet declared**: its
-run, `make release` at dfe5623 (route_dfe5623, runs/17), ended in
-**SIGNOFF PASS orcas_epc** (29 passed) with the release bars, every target
-and both power goals held (setup +3.6 ps, hold +0.3 ps, insertion 328.8 ps,
-skew 72.4 ps, 50.87 mW, 7.80 mW in the clock network) and the own checks and
-the spare check passing, but `make views` then failed: the hand-off
-constraints check counted the 170 spare flops, whose clock pins are tied, as
-unclocked registers. The check is mended and passes on those views; the
-release run has to be repeated at a commit with it (Release below).
+Release 1.2 is **not yet declared**. It is to carry the spare cells of
+runs/17, the mends of five defects that tests at the ports found after
+release 1.1 (the back end's rate on dense bands, recovery after an overrun or
+a cut band, band numbering after a band cut in its first rows, BAND_END after
+every retirement, and ring reads across a core reset), each with a bench test
+that failed before its mend, and clock skew counted over every sink, SRAM
+clock pins included (runs/18). Its latest layout, route_a7cb0a3
+(`make signoff` at a7cb0a3), ends in **SIGNOFF FAIL**: port skew at four
+result-output registers is 52.9 ps at SS, 56.9 ps at TT and 60.7 ps at FF
+against 50 ps, and the own clock report reads 100.1 ps of skew over every
+sink against 80 ps. Every other sign-off check and own check passed on it
+(runs/route_a7cb0a3_signoff.txt). The register tree has to be balanced again
+on the frozen outline before a release run.
 
 The block is **signed off** at its targets and **released as 1.1** at
 commit aa34975 (Release below). Its database is route_87c5439, which
@@ -47,7 +51,7 @@ Liberty and are estimates.
 | core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +5.5 ps (SS), hold +5.4 ps (FF), +13.6 ps (SS) | route_87c5439 sign-off |
 | ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2381.8 ps; crossings, sdc, constrained and exceptions pass in both modes | route_87c5439 sign-off |
 | port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 17.6 ps | route_87c5439 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | 322.3 ps (registers 301.9, SRAMs 322.3); skew 38.9 ps; clock slew at the registers 42.0 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_87c5439 |
+| insertion delay, skew | 350 ps, 80 ps | 322.3 ps (registers 301.9, SRAMs 322.3); skew over every sink at least 59.3 ps (earliest register 263.0 ps; 38.9 ps over the registers alone; the run's report gave only the latest SRAM arrival); clock slew at the registers 42.0 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_87c5439 |
 | SLVT share | at most 25% of cells | 7.3% | scripts/clock_report.tcl on route_87c5439 |
 | scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, ordered by clock gate group, the ring flops behind one lockup latch; 388 clock gates in the RTL, 1,022 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_87c5439 |
 | floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, 52.6% at floorplan; die 29,265 um2 (locked goal 29,265) | route_20f3902 |
@@ -88,7 +92,9 @@ The RTL is frozen at commit 227063d. From here on an RTL change needs a reason
 from a report, a review or a failing test. doc/plan.rst (Floorplan, RTL
 freeze) derives the outline at 52% utilization from the frozen netlist: core
 204.12 x 136.08 um (27,777 um2), die 208.44 x 140.40 um, **die_area_um2 =
-29,265**.
+29,265**. The mends of runs/18 change the RTL after the freeze for tests
+that failed at the ports; the outline stays that of the freeze, and their
+netlist starts at 52.9% on it.
 
 ## Status
 
@@ -178,27 +184,29 @@ period or with `clk` stopped. That figure comes from the views of the
 release run, timed after the release commit by the same script that
 `make views` now runs.
 
-Release 1.2 is not declared. Its best attempt is commit dfe5623, on the
-database route_dfe5623 (runs/17). It adds spare cells to the base layers and
-keeps every target of 1.0 and both power goals of 1.1:
+Release 1.2 is not declared. Its attempts:
 
-- flow/scripts/spares.tcl makes 85 clusters of 16 cells at the tap stage,
-  FIXED: 170 NAND2x1, 170 NOR2x1, 170 INVx1, 85 BUFx2, 85 AOI22x1, 85
-  OAI22x1, 85 AO22x1, 85 XOR2x2, 85 XNOR2x2 and 170 SDFHx1, all LVT, with
-  two TIELOx1 a cluster; 1,360 cells and 176.0 um2, 1.6% of the standard
-  cells (doc/plan.rst, Spare cells);
-- scripts/spare_check.tcl, run by `make signoff` and by CI on the placed
-  design, reads the final database: every spare of the planned kind, FIXED, its inputs on tie nets and its outputs open, no spare flop on a chain or a clock net, and a spare of each kind within 17.74 um of every standard cell (limit 20 um); it failed, as `make check-spare-check` requires, on the floorplan before the spares and on a copy of the final database in which a spare drives a net;
-- the spare flops are on no chain and are no clock sink; the 16 chains of
-  677 flops are unchanged;
-- the first attempt, route_80e58c1, failed slew at TT and FF on one 97-load
-  net and the clock report's insertion (351.8 ps); the flow now splits
-  signal nets of more than 64 loads after the tree stage and clusters the
-  register tree as in 1.1 with a buffer every 60 um (runs/17);
-- runs/signoff.csv was recorded from the route_80e58c1 database, since the
-  spares move cell area by 2.2% and wire length by 2.5%;
-- `make release` ran as one command from a clean checkout of dfe5623 with an
-  empty build/: SIGNOFF PASS with the release bars (29 passed, the record within 2% of runs/signoff.csv), setup +3.6 ps and hold +0.3 ps, insertion 328.8 ps and skew 72.4 ps, 50.87 mW and 7.80 mW in the clock network, and the own checks and the spare check passing. `make views` then stopped: scripts/handoff_check.py fails on any finding of `check_setup`, and the 170 spare flops, whose clock pins are tied low, are unclocked registers to it (684 findings over the two modes and two corners). The check now leaves out the clock pins that its own `sta` session finds on a tie cell, and still fails unless check_setup's count of unclocked pins is exactly theirs: on the views of route_dfe5623 it passed in all four sessions (170 tied pins each, every group's slack equal to the sign-off's), and it failed on a copy whose netlist clocks one spare flop from a logic net; `views_check.py`, the text check and `make scan-en-window` passed on the same views (runs/route_dfe5623_views.txt). `make release` has not yet run as one command at a commit with that check, so 1.2 is not declared, and release 1.1 (aa34975) stays the release.
+- route_dfe5623 (`make release` at dfe5623, runs/17) added the spare cells:
+  flow/scripts/spares.tcl makes 85 clusters of 16 LVT cells at the tap
+  stage (1,360 cells, 176.0 um2, doc/plan.rst, Spare cells), and
+  scripts/spare_check.tcl, run by `make signoff` and by CI, holds their
+  kind, place and connections and fails on its two bad cases. It passed
+  sign-off with the release bars, but `make views` failed its constraints
+  check on the spare flops' tied clocks; the check is mended and passed on
+  those views (runs/route_dfe5623_views.txt). Counted over every sink, its
+  skew is at least 86.8 ps, against 72.4 ps over the registers alone.
+- route_4770c42 (`make signoff` at 4770c42, runs/18) carried the mends of
+  the five defects and clocks each SRAM beside the nearest leaf of either
+  tree (tree-stage skew over every sink from 80.7 to 54.2 ps on the earlier
+  placement). It failed clock slew at TT on one 72 um register leaf (85.3 ps
+  against 60 ps) and the die goal: the mended netlist rounded to a die of
+  30,177 um2.
+- route_a7cb0a3 (`make signoff` at a7cb0a3, runs/18) keeps the outline of
+  the RTL freeze (52.9% at floorplan) and splits register leaves wider than
+  40 um. It failed port skew and the own skew over every sink, as above;
+  runs/signoff.csv was recorded from it.
+
+Release 1.1 (aa34975) stays the release.
 
 ## Known weaknesses
 
