@@ -201,3 +201,30 @@ this run (``--record``, SIGNOFF FAIL on clocks alone): cell area 11,137.2
 um2, power 51.29 mW, setup +3.2 ps, hold +7.3 ps, 47,378 timed endpoints,
 wire length 518,699 um, 72,197 synthesized cells.
 
+
+Tree-stage trials on the placement of route_a7cb0a3, each from its 3_place
+database with one change (scripts/clock_report.tcl on the tree-stage
+database, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - register tree
+     - insertion (ps)
+     - skew over every sink (ps)
+   * - route_a7cb0a3: leaves over 40 um split, siblings at their groups' centres
+     - 349.4
+     - 95.7
+   * - siblings beside the leaf buffer
+     - 362.3
+     - 94.9
+   * - no split
+     - 338.4
+     - 70.9
+   * - no split, clusters within 40 um
+     - 347.8
+     - 78.0
+
+Without the split the tree stage passes, but its widest register leaves span
+73.7 um with 30 flops, as wide as the leaf that failed clock slew in
+route_4770c42. None of these trials was routed.
