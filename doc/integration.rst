@@ -18,8 +18,8 @@ such.
 Release 1.2 is not yet declared. It adds spare cells (Spare cells below),
 the mends of runs/18 and skew counted over every clock sink, and keeps the
 outline, the pins, the power grid and the constraints of release 1.1. Its
-layout is route_a7cb0a3 (runs/18); the release run and its views are still to
-come. The Spare cells section describes route_dfe5623 (runs/17); every other
+latest layout, route_a7cb0a3 (runs/18), fails sign-off on port skew and the
+own check of skew over every sink, so no views of it are handed off. The Spare cells section describes route_dfe5623 (runs/17); every other
 figure here is of release 1.1.
 
 Hand-off views
