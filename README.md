@@ -210,6 +210,13 @@ Release 1.1 (aa34975) stays the release.
 
 ## Known weaknesses
 
+- Release 1.1, the released layout, has the five defects that the tests of
+  runs/18 found (doc/design_review.rst, P1 to P5): a dense band at full rate
+  can fall behind and overrun, bands after an overrun or a cut can overrun, a
+  band cut in its first rows shifts the band numbers, an edge loaded after
+  the row-251 retirement can give its record after BAND_END, and a ring read
+  across a core reset can return 0x00. No layout that signs off carries the
+  mends yet.
 - Directed runs at the ports after the review of the mends (doc/design_review.rst,
   V6 and V7; scratch runs of a copy of the bench, not kept in tests/cases)
   found two rate losses that the bench does not reach: a 5 x 5 contact with one
