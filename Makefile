@@ -144,7 +144,13 @@ ci:
 SIGNOFF_FLOW_THREADS ?= 8
 SIGNOFF_FLAGS ?=
 
+# The clock report on the tree stage's database, with placement parasitics,
+# stops the run before routing when the tree misses its insertion or skew
+# limit: route_a7cb0a3 was routed with 95.7 ps of skew at the tree stage and
+# failed sign-off on it (runs/18).
 signoff:
+	$(MAKE) cts FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CHECKS_WORK=$(CURDIR)/build/checks/tree
 	$(MAKE) grt FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)
 	$(MAKE) route
 	$(MAKE) finish FLOW_THREADS=$(SIGNOFF_FLOW_THREADS)

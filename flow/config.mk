@@ -83,14 +83,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock_trunk.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
-# The register tree's sinks are clustered in groups of 30 within 50 um, the
-# builder's own choice for release 1.1, and its branches carry a buffer at
+# The builder's sinks are clustered in groups of 30 within 50 um, its own
+# choice for release 1.1, and its branches carry a buffer at
 # least every 60 um. On the placement with spares the builder's search chose
 # groups of 20 and fed the west registers and the dose macros from buffers
 # 102 to 123 um away, which put the dose macros' clock at 351.8 ps after
 # routing (route_80e58c1, runs/17). At the tree stage the estimate of
 # insertion fell from 381.5 ps to 362.8 ps with the clustering and to
 # 349.8 ps with the buffer distance as well (343.2 ps for release 1.1).
+# The POST_CTS hook then rebuilds the tree of the ungated registers, which
+# these settings left with branch nets of up to 144 um (runs/19).
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 60

@@ -1,5 +1,136 @@
 set block [ord::get_db_block]
 
+# REGISTER TREE
+# The builder gave the ungated registers a tree of two levels whose branch
+# nets ran 110 to 144 um, one through a wire repair buffer: at the tree stage
+# of route_a7cb0a3's placement their arrivals spread from 271 to 338 ps, and
+# its leaves reached 73.7 um with 30 flops, whose far end failed clock slew
+# after routing in route_4770c42 (runs/18). Splitting those leaves onto
+# siblings lengthened the long branch nets further (route_a7cb0a3). The tree
+# below the builder's root buffer for these registers is rebuilt here. The
+# flops are halved by location, cutting the longer side of their box at the
+# median, until each leaf has at most regs_leaf_sinks flops within
+# regs_leaf_span um, the span of the gate copies (flow/scripts/clock_trunk.tcl).
+# The leaf buffers are then quartered the same way for the levels above, so
+# that each of the regs_depth - 1 levels drives four groups of equal count,
+# each buffer from the centre of its loads.
+set regs_depth 3
+set ::regs_leaf_sinks 16
+set ::regs_leaf_span 40.0
+set regs_net [$block findNet clk_root_out_regs]
+if {$regs_net eq "NULL"} {
+  error "register tree: no net clk_root_out_regs"
+}
+set regs_root [[$regs_net getFirstOutput] getInst]
+set register_sinks {}
+set old_buffers {}
+set old_nets {}
+set nets [list $regs_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+        lappend old_nets $output
+      }
+    } else {
+      lappend register_sinks $pin
+    }
+  }
+}
+set buffer_master [[lindex $old_buffers 0] getMaster]
+foreach pin $register_sinks {
+  $pin disconnect
+}
+foreach inst $old_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+
+proc buffer_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves a group by location until it has at most regs_leaf_sinks sinks
+# within regs_leaf_span um.
+proc leaf_groups {pins} {
+  if {[llength $pins] == 1 || ([llength $pins] <= $::regs_leaf_sinks && [half_perimeter $pins] <= $::regs_leaf_span)} {
+    return [list $pins]
+  }
+  return [concat {*}[lmap half [split_by_location $pins 2] {leaf_groups $half}]]
+}
+
+# A buffer named clkbuf_NAME at the centre of the pins that its net
+# clknet_NAME drives.
+proc register_buffer {pins master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    $pin connect $net
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins])}]
+    set y [expr {$y + $pin_y / double([llength $pins])}]
+  }
+  lassign [clear_of_macros [expr {round($x)}] [expr {round($y)}]] x y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Returns the buffer input pins of a subtree over the given buffer inputs.
+proc register_levels {inputs depth master name} {
+  if {$depth == 0} {
+    return $inputs
+  }
+  set index 0
+  set result {}
+  foreach group [split_by_location $inputs 4] {
+    set buffer [register_buffer [register_levels $group [expr {$depth - 1}] $master ${name}_$index] $master ${name}_$index]
+    lappend result [$buffer findITerm A]
+    incr index
+  }
+  return $result
+}
+
+set leaf_inputs {}
+set leaf_counts {}
+set leaf_spans {}
+foreach group [leaf_groups $register_sinks] {
+  set buffer [register_buffer $group $buffer_master regs_leaf_[llength $leaf_inputs]]
+  lappend leaf_inputs [$buffer findITerm A]
+  lappend leaf_counts [llength $group]
+  lappend leaf_spans [half_perimeter $group]
+}
+set level_inputs [register_levels $leaf_inputs [expr {$regs_depth - 1}] $buffer_master regs]
+set x 0.0
+set y 0.0
+foreach pin $level_inputs {
+  $pin connect $regs_net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set x [expr {$x + $pin_x / double([llength $level_inputs])}]
+  set y [expr {$y + $pin_y / double([llength $level_inputs])}]
+}
+lassign [clear_of_macros [expr {round($x)}] [expr {round($y)}]] x y
+$regs_root setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+puts [format "Register tree: %d sinks, %d builder buffers replaced by %d levels, %d leaves of %d to %d sinks spanning at most %.1f um" \
+  [llength $register_sinks] [llength $old_buffers] $regs_depth [llength $leaf_inputs] \
+  [tcl::mathfunc::min {*}$leaf_counts] [tcl::mathfunc::max {*}$leaf_counts] [tcl::mathfunc::max {*}$leaf_spans]]
+
+
 # SRAM CLOCK PINS
 # Leaves are the tree's nets that clock flops or clock gates, in either of
 # the builder's trees.
@@ -32,8 +163,8 @@ while {[llength $nets]} {
 # the nearest leaf buffer, so that it is clocked with that leaf's sinks.
 # Hung on the leaf itself, a regfile's two clock pins (50 fF) slowed the leaf
 # and put the macro about 90 ps behind the flops that feed it, which cost
-# hold buffers on every macro input. The gate tree's leaves count too: the
-# register tree has only two levels, and the west dose macro's nearest
+# hold buffers on every macro input. The gate tree's leaves count too: with
+# the builder's register tree of two levels, the west dose macro's nearest
 # register leaf hung on a net 125 um long, which clocked it 13 ps after the
 # latest register and set the skew over all sinks. clear_of_macros comes from
 # the PRE_CTS hook of the same session.
@@ -73,64 +204,6 @@ dict for {macro pins} $macro_pins {
   }
   puts [format "%s clocked by %s, beside %s" [$macro getName] $name [$nearest getName]]
 }
-
-# LEAF SPANS
-# The builder's register clusters of 50 um reached a half-perimeter of 72 um,
-# and after routing the far flops of that leaf saw 85.3 ps of clock slew at
-# TT against the limit of 60 ps (route_4770c42, runs/18). A register leaf
-# whose flops span more than leaf_span um is split by location, and each
-# further group hangs on a sibling of the leaf buffer at its centre, so that
-# its arrival stays with the leaf's. The leaf buffer moves to the centre of
-# the group that it keeps.
-set leaf_span 40.0
-set split_leaves 0
-set leaf_buffers 0
-foreach net $leaves {
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal] && [string match SDFH* [[[$pin getInst] getMaster] getName]]} {
-      lappend sinks $pin
-    }
-  }
-  if {[llength $sinks] < 2 || [half_perimeter $sinks] <= $leaf_span} continue
-  set count 2
-  set groups [split_by_location $sinks $count]
-  while {[tcl::mathfunc::max {*}[lmap group $groups {half_perimeter $group}]] > $leaf_span && $count < [llength $sinks]} {
-    incr count
-    set groups [split_by_location $sinks $count]
-  }
-  set index 0
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach pin $group {
-      lassign [$pin getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / double([llength $group])}]
-      set y [expr {$y + $pin_y / double([llength $group])}]
-    }
-    lassign [clear_of_macros [expr {round($x)}] [expr {round($y)}]] x y
-    set buffer $driver
-    if {$index > 0} {
-      set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$index"]
-      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-      set group_net [odb::dbNet_create $block "[$net getName]_split_$index"]
-      $group_net setSigType CLOCK
-      [$buffer findITerm Y] connect $group_net
-      foreach pin $group {
-        $pin disconnect
-        $pin connect $group_net
-      }
-      incr leaf_buffers
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr index
-  }
-  incr split_leaves
-}
-puts "Leaf spans: $split_leaves register leaves over $leaf_span um split, $leaf_buffers buffers added"
 
 # UNGATED REGISTERS
 # The builder balances the ungated registers against the clock pins of the
