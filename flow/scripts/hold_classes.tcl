@@ -28,11 +28,14 @@ while {[gets $chain_file_handle line] >= 0} {
 }
 close $chain_file_handle
 
+# Spare flops (flow/scripts/spares.tcl) have their clock pin tied and join
+# no chain.
 set unlisted 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $previous [$inst getName]]} {
-    incr unlisted
-  }
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $previous [$inst getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL" && [$clock_net getFirstOutput] ne "NULL" && [string match TIE* [[[[$clock_net getFirstOutput] getInst] getMaster] getName]]} continue
+  incr unlisted
 }
 if {$unlisted} {
   puts stderr "$unlisted scan flops are missing from $chain_file"
