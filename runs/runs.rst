@@ -261,3 +261,25 @@ cells without taps.
      - 77,745 (1,360 spares)
      - 56.1% of the core
      - 18_back_end_rate_and_skew.rst
+   * - tree trials on the placement of route_a7cb0a3
+     - 4770c42 (the mends), flow of 1a50347
+     - tree stage: register tree rebuilt; by count with wide leaves cut 63.8 ps of skew over every sink, leaves first 37.5 ps; global route of the second: no overflow
+     - -0.53 at global route
+     - -0.70 at global route
+     - not read
+     - 0
+     - not routed
+     - 75,164 at the tree stage
+     - 55.5% of the core
+     - 19_register_tree.rst
+   * - route_1a50347
+     - 4770c42 (the mends), flow of 1a50347
+     - make release at 1a50347 from a clean checkout: SIGNOFF PASS with the release bars (29 passed), own checks and views pass; skew over every sink 45.2 ps, port skew 15.7 ps; release 1.2
+     - +6.2 at sign-off
+     - 0
+     - +6.0 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 77,321 (1,360 spares)
+     - 56.1% of the core
+     - 19_register_tree.rst

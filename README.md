@@ -10,77 +10,70 @@ every target edge, the features that printed wrongly (open, extra, missing) and
 any overrun. The block is `orcas_epc`, one flat ASAP7 block at 1.0 GHz with six
 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Floorplan of orcas_epc, route_87c5439 (release 1.1, the floorplan of release 1.0): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), and the pins; power and routing layers left out](runs/route_87c5439_floorplan.png)
+![Floorplan of orcas_epc, route_1a50347 (release 1.2): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), the spare clusters and the pins; power and routing layers left out](runs/route_1a50347_floorplan.png)
 
-Release 1.2 is **not yet declared**. It is to carry the spare cells of
-runs/17, the mends of five defects that tests at the ports found after
-release 1.1 (the back end's rate on dense bands, recovery after an overrun or
-a cut band, band numbering after a band cut in its first rows, BAND_END after
-every retirement, and ring reads across a core reset), each with a bench test
-that failed before its mend, and clock skew counted over every sink, SRAM
-clock pins included (runs/18). Its latest layout, route_a7cb0a3
-(`make signoff` at a7cb0a3), ends in **SIGNOFF FAIL**: port skew at four
-result-output registers is 52.9 ps at SS, 56.9 ps at TT and 60.7 ps at FF
-against 50 ps, and the own clock report reads 100.1 ps of skew over every
-sink against 80 ps. Every other sign-off check and own check passed on it
-(runs/route_a7cb0a3_signoff.txt). The register tree has to be balanced again
-on the frozen outline before a release run.
-
-The block is **signed off** at its targets and **released as 1.1** at
-commit aa34975 (Release below). Its database is route_87c5439, which
+The block is **signed off** at its targets and **released as 1.2** at
+commit 1a50347 (Release below). Its database is route_1a50347, which
 `make release` built to GDS, signed off and wrote views for in one command
-from a clean checkout with an empty build/ (runs/16). The sign-off with the
-release bars ends in **SIGNOFF PASS orcas_epc** (29 passed), with the power
-goals met: 51.17 mW for the block (at most 52.5) and 8.12 mW in the clock
-network (at most 9.0), against 54.40 and 11.34 mW in release 1.0. The
-project's own checks (clock report, scan shift on every chain, four-state
-run) pass, the hand-off views agree, their mode constraints read stand-alone
+from a clean checkout with an empty build/ (runs/19). The sign-off with the
+release bars ends in **SIGNOFF PASS orcas_epc** (29 passed), with the goals
+met: 51.19 mW for the block (at most 52.5), 8.11 mW in the clock network (at
+most 9.0) and a die of 29,265 um2. The project's own checks (clock report
+over every sink, scan shift on every chain, four-state run, spare check)
+pass, the hand-off views agree, their mode constraints read stand-alone
 with the sign-off's slacks, and the pending list is empty.
+
+Release 1.2 carries the spare cells of runs/17, the mends of five defects
+that tests at the ports found after release 1.1, each with a bench test that
+failed before its mend (runs/18), skew counted over every clock sink with
+the SRAM clock pins, and a register clock tree that the flow builds itself
+(runs/19).
 
 ## Targets and results
 
-Figures are from the release run of route_87c5439 (RTL 227063d, flow of
-commit 87c5439, `make release` at aa34975, runs/16) unless the row says
-otherwise; the rows that still name route_20f3902 (release 1.0, runs/13 and
-runs/14) were not changed by release 1.1 or were not measured again. Figures
-on paths through the SRAM macros rest on abstracts with a typical-only
-Liberty and are estimates.
+Figures are from the release run of route_1a50347 (`make release` at
+1a50347 from a clean checkout, runs/19) unless the row says otherwise.
+Figures on paths through the SRAM macros rest on abstracts with a
+typical-only Liberty and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +5.5 ps (SS), hold +5.4 ps (FF), +13.6 ps (SS) | route_87c5439 sign-off |
-| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2381.8 ps; crossings, sdc, constrained and exceptions pass in both modes | route_87c5439 sign-off |
-| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 17.6 ps | route_87c5439 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | 322.3 ps (registers 301.9, SRAMs 322.3); skew over every sink at least 59.3 ps (earliest register 263.0 ps; 38.9 ps over the registers alone; the run's report gave only the latest SRAM arrival); clock slew at the registers 42.0 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_87c5439 |
-| SLVT share | at most 25% of cells | 7.3% | scripts/clock_report.tcl on route_87c5439 |
-| scan | 16 balanced chains, clock gating throughout | 16 chains of 677 flops, ordered by clock gate group, the ring flops behind one lockup latch; 388 clock gates in the RTL, 1,022 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_87c5439 |
-| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, 52.6% at floorplan; die 29,265 um2 (locked goal 29,265) | route_20f3902 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +6.2 ps (SS), hold +6.0 ps (FF), +18.5 ps (SS) | route_1a50347 sign-off |
+| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2383.6 ps; crossings, sdc, constrained and exceptions pass in both modes | route_1a50347 sign-off |
+| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 15.7 ps | route_1a50347 sign-off |
+| insertion delay, skew | 350 ps, 80 ps | 288.2 ps (registers 288.2, SRAMs 263.0); skew over every sink, SRAM clock pins included, 45.2 ps (earliest 243.0 ps); clock slew at the registers 49.8 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_1a50347 |
+| SLVT share | at most 25% of cells | 6.5% | scripts/clock_report.tcl on route_1a50347 |
+| scan | 16 balanced chains, clock gating throughout | 16 chains of 686 to 687 flops, ordered by clock gate group, the ring flops behind one lockup latch; 391 clock gates, 1,097 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_1a50347 |
+| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, the outline of the RTL freeze; the mended netlist starts at 52.9% on it; die 29,265 um2 (locked goal 29,265) | route_1a50347 |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; power: rails on M1/M2 joined to M9 by via stacks, M9 straps 2.0 um at 6 um, M8 straps 0.22 um over every rail; no supply strap on M3 to M7 (`make check-placed` fails on one) | flow/scripts/pdn.tcl, pdn_m8.tcl, runs/11 |
-| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.64% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_87c5439 sign-off |
-| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_87c5439 sign-off (bench) |
-| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_87c5439 sign-off (bench, gatesim, equiv) |
-| coverage | 90% of lines and branches | 98.7% lines, 97.5% branches | route_87c5439 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% of all, 95% of control; the two survivors are shown equivalent | route_87c5439 release sign-off |
-| power | (reported); goals of release 1.1: block at most 52.5 mW, clock network at most 9.0 mW | 51.17 mW in the workload run, 37.01 mW of it in the macros, 8.12 mW in the clock network | route_87c5439 sign-off |
-| size | about 51,000 placed cells | 75,535 placed cells (70,554 synthesized, 4,368 hold buffers), `EDGE_ENTRIES` = 16 | route_87c5439 sign-off |
+| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.65% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_1a50347 sign-off |
+| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_1a50347 sign-off (bench) |
+| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_1a50347 sign-off (bench, gatesim, equiv) |
+| coverage | 90% of lines and branches | 99.47% lines, 98.78% branches | route_1a50347 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | route_1a50347 sign-off |
+| power | (reported); goals: block at most 52.5 mW, clock network at most 9.0 mW | 51.19 mW in the workload run, 37.01 mW of it in the macros, 8.11 mW in the clock network | route_1a50347 sign-off |
+| size | about 51,000 placed cells | 77,321 placed cells (72,197 synthesized, 3,775 hold buffers, 1,360 spare cells), `EDGE_ENTRIES` = 16 | route_1a50347 sign-off, `make clock-power` |
 
-Power by class, release 1.0 against 1.1 (sign-off's workload run, TT, mW;
-the clock classes from `make clock-power`, runs/16):
+Power by class, releases 1.0, 1.1 and 1.2 (sign-off's workload run, TT, mW;
+the clock classes of 1.0 and 1.1 from `make clock-power`, runs/16; those of
+1.2 from sign-off's power of each instance, with each clock buffer classed
+by the loads of its net, since the register tree's leaves now sit one stage
+above the gate tree's; leakage is part of the other rows):
 
-| class | 1.0, route_20f3902 | 1.1, route_87c5439 |
-|---|---|---|
-| clock: leaf buffers driving the clock gates | 5.41 | 3.63 |
-| clock: clock gate copies and their gated nets | 3.38 (ICGx8DC) | 1.96 (ICGx4) |
-| clock: leaf buffers driving the ungated registers | 1.35 | 1.35 |
-| clock: trunk, upper tree, SRAM buffers, dummy loads, ring_clk | 1.19 | 1.18 |
-| clock network in all | 11.34 | 8.12 |
-| registers (sequential) | 4.64 | 4.64 |
-| combinational, hold buffers included | 1.41 | 1.41 |
-| leakage | 1.03 | 0.98 |
-| SRAM macros, 2 mW each added | 37.01 | 37.01 |
-| block | 54.40 | 51.17 |
+| class | 1.0, route_20f3902 | 1.1, route_87c5439 | 1.2, route_1a50347 |
+|---|---|---|---|
+| clock: leaf buffers driving the clock gates | 5.41 | 3.63 | 3.71 |
+| clock: clock gate copies and their gated nets | 3.38 (ICGx8DC) | 1.96 (ICGx4) | 1.95 (ICGx4) |
+| clock: leaf buffers driving the ungated registers | 1.35 | 1.35 | 1.06 |
+| clock: trunk, upper tree, SRAM buffers, dummy loads, ring_clk | 1.19 | 1.18 | 1.41 |
+| clock network in all | 11.34 | 8.12 | 8.11 |
+| registers (sequential) | 4.64 | 4.64 | 4.76 |
+| combinational, hold buffers included | 1.41 | 1.41 | 1.30 |
+| leakage | 1.03 | 0.98 | 0.98 |
+| SRAM macros, 2 mW each added | 37.01 | 37.01 | 37.01 |
+| block | 54.40 | 51.17 | 51.19 |
 
-The cell count is about 49% above the plan's figure. The plan's unit
+The cell count is about 52% above the plan's figure with the spares. The plan's unit
 estimates were low (runs/01_trial_placements.rst gives the breakdown);
 `EDGE_ENTRIES` sits at the low end of its accepted range, and the design is
 neither cut nor padded. The sign-off function run (lock, design, bench,
@@ -98,8 +91,9 @@ netlist starts at 52.9% on it.
 
 ## Status
 
-Release 1.1 is signed off on route_87c5439 (runs/16), and releases 1.0 and
-1.0.1 on route_20f3902 (runs/13, runs/14): setup, hold, clocks, IR
+Release 1.2 is signed off on route_1a50347 (runs/19), release 1.1 on
+route_87c5439 (runs/16), and releases 1.0 and 1.0.1 on route_20f3902
+(runs/13, runs/14): setup, hold, clocks, IR
 drop, DRC, LVS, equivalence, gate-level simulation, power and the function
 checks in both modes. Power stands on M8 and M9 alone (runs/11); `make
 check-placed` fails on a supply strap on M3 to M7, and failed so on the M7
@@ -173,7 +167,7 @@ recovers clock power and keeps every target of 1.0:
   of 1.0.1 agreeing with the sign-off to 0.00 ps in every group.
 
 Releases 1.0 (aebcc16) and 1.0.1 (3afe5e0) rest on route_20f3902 and stay
-buildable from their commits. doc/integration.rst gives the 1.1 figures
+buildable from their commits. doc/integration.rst gave the 1.1 figures
 throughout: power, pins, clock arrivals, Liberty models, reference pins,
 stand-alone slacks and IR drop, read from the sign-off report and the
 build/views of the release run of aa34975 (runs/16). `make views` now also
@@ -184,39 +178,47 @@ period or with `clk` stopped. That figure comes from the views of the
 release run, timed after the release commit by the same script that
 `make views` now runs.
 
-Release 1.2 is not declared. Its attempts:
+Release 1.2 is commit 1a50347, on the database route_1a50347 (runs/19).
+`make release` ran as one command from a clean checkout of 1a50347 with an
+empty build/ (1 h 47 min at 8 threads, 14 for detailed routing): SIGNOFF
+PASS with the release bars (29 passed), the own checks passing, and
+`make views` passing, with the stand-alone constraints agreeing with the
+sign-off to 0.00 ps in every group (runs/route_1a50347_release.txt). Its
+record check compared the run with runs/signoff.csv as recorded from
+route_a7cb0a3, and every figure lay within its 2% (cell area 11,112 against
+11,137 um2, power 51.19 against 51.29 mW, wire 521,749 against 518,699 um).
+It carries:
 
-- route_dfe5623 (`make release` at dfe5623, runs/17) added the spare cells:
-  flow/scripts/spares.tcl makes 85 clusters of 16 LVT cells at the tap
-  stage (1,360 cells, 176.0 um2, doc/plan.rst, Spare cells), and
-  scripts/spare_check.tcl, run by `make signoff` and by CI, holds their
-  kind, place and connections and fails on its two bad cases. It passed
-  sign-off with the release bars, but `make views` failed its constraints
-  check on the spare flops' tied clocks; the check is mended and passed on
-  those views (runs/route_dfe5623_views.txt). Counted over every sink, its
-  skew is at least 86.8 ps, against 72.4 ps over the registers alone.
-- route_4770c42 (`make signoff` at 4770c42, runs/18) carried the mends of
-  the five defects and clocks each SRAM beside the nearest leaf of either
-  tree (tree-stage skew over every sink from 80.7 to 54.2 ps on the earlier
-  placement). It failed clock slew at TT on one 72 um register leaf (85.3 ps
-  against 60 ps) and the die goal: the mended netlist rounded to a die of
-  30,177 um2.
-- route_a7cb0a3 (`make signoff` at a7cb0a3, runs/18) keeps the outline of
-  the RTL freeze (52.9% at floorplan) and splits register leaves wider than
-  40 um. It failed port skew and the own skew over every sink, as above;
-  runs/signoff.csv was recorded from it.
+- the spare cells of runs/17: flow/scripts/spares.tcl makes 85 clusters of
+  16 LVT cells at the tap stage (1,360 cells, 176.0 um2, doc/plan.rst,
+  Spare cells), and scripts/spare_check.tcl, run by `make signoff` and by
+  CI, holds their kind, place and connections and fails on its two bad
+  cases;
+- the mends of the five defects of runs/18 (doc/design_review.rst, P1 to
+  P5), each with the bench test that failed before it;
+- skew counted over every clock sink, the SRAM clock pins included, with
+  each SRAM clocked beside the nearest leaf of either tree (P6);
+- the register clock tree of runs/19: flow/scripts/clock_repair.tcl
+  replaces the builder's tree of the ungated registers with leaves of at
+  most 16 flops within 40 um and two levels of four above them, and
+  `make signoff` stops before routing if the clock report of the tree stage
+  fails.
 
-Release 1.1 (aa34975) stays the release.
+Its attempts before: route_dfe5623 (runs/17) passed sign-off but failed
+`make views` on the spare flops' tied clocks, and its skew over every sink
+is at least 86.8 ps; route_4770c42 (runs/18) failed clock slew on a 72 um
+register leaf and the die goal; route_a7cb0a3 (runs/18) failed port skew,
+and its own skew over every sink was 100.1 ps, after wide leaves were split
+onto a long wire repair net of the builder's register tree.
 
 ## Known weaknesses
 
-- Release 1.1, the released layout, has the five defects that the tests of
-  runs/18 found (doc/design_review.rst, P1 to P5): a dense band at full rate
-  can fall behind and overrun, bands after an overrun or a cut can overrun, a
-  band cut in its first rows shifts the band numbers, an edge loaded after
-  the row-251 retirement can give its record after BAND_END, and a ring read
-  across a core reset can return 0x00. No layout that signs off carries the
-  mends yet.
+- Release 1.1 has the five defects that the tests of runs/18 found
+  (doc/design_review.rst, P1 to P5): a dense band at full rate can fall
+  behind and overrun, bands after an overrun or a cut can overrun, a band
+  cut in its first rows shifts the band numbers, an edge loaded after the
+  row-251 retirement can give its record after BAND_END, and a ring read
+  across a core reset can return 0x00. Release 1.2 carries their mends.
 - Directed runs at the ports after the review of the mends (doc/design_review.rst,
   V6 and V7; scratch runs of a copy of the bench, not kept in tests/cases)
   found two rate losses that the bench does not reach: a 5 x 5 contact with one
@@ -225,7 +227,7 @@ Release 1.1 (aa34975) stays the release.
   words), so at full rate each cut eats into the stall cover. Their causes
   were traced in scratch runs and are given in doc/design_review.rst; after a
   cut the reader also sends 4 or 5 stale pixels of its partial staging word.
-  None is mended in the RTL of this layout.
+  None is mended in the RTL of release 1.2.
 - An overrun that splits a pixel pair sends the lost pixel as 0, which can
   make a crossing against the last written pixel (V8). The interface states
   it, and `make unit` fails on it in the front-end unit bench
@@ -253,9 +255,9 @@ Release 1.1 (aa34975) stays the release.
   sign-off's draw.
 - Global-route and placement parasitics give every load its driver's slew,
   so the flow cannot see the slew that a net's routed wire adds. The flow
-  splits signal nets of more than 64 loads and register clock leaves wider
-  than 40 um after the tree stage, limits read off one database each
-  (route_80e58c1, runs/17; route_4770c42, runs/18).
+  splits signal nets of more than 64 loads after the tree stage and builds
+  register clock leaves of at most 16 flops within 40 um, limits read off
+  one database each (route_80e58c1, runs/17; route_4770c42, runs/18).
 - The spare flops are not dont_touch, since a dont_touch flop stops the tree
   builder; they have no timing path and no load, and the spare check holds
   their kind, place and connections on the final database.
@@ -263,8 +265,9 @@ Release 1.1 (aa34975) stays the release.
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (1,037 of 4,368 in route_87c5439, runs/16; not counted since): the tree
-  stage splits a gate by location after the chains are stitched.
+  (907 of 3,775 in route_1a50347, `make clock-power`; 1,037 of 4,368 in
+  route_87c5439): the tree stage splits a gate by location after the chains
+  are stitched.
 - The switch of `scan_en` is timed only by the project's own script on the
   views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
   more than the 1 ns period, so the tester must switch it while `clk` runs at
