@@ -8,19 +8,20 @@ behaviour are specified in doc/interface.rst, and the clocking and floorplan
 are derived in doc/plan.rst.
 
 Each figure names the run that made it. Unless a figure says otherwise it
-comes from the release database of release 1.1, route_87c5439: the
-``make release`` run of runs/16 (sign-off with the release bars, and the
-views that ``make views`` wrote from it into build/views). Release 1.1 keeps
-the outline, the pins and the power grid of releases 1.0 and 1.0.1
-(route_20f3902, runs/14 and runs/15); figures of those releases are named as
-such.
+comes from the release database of release 1.2, route_1a50347: the
+``make release`` run of runs/19 from a clean checkout of 1a50347 (sign-off
+with the release bars, the project's own checks, and the views that
+``make views`` wrote from it into build/views). Figures of earlier releases
+are named as such. Release 1.1 is route_87c5439 (runs/16), and releases 1.0
+and 1.0.1 are route_20f3902 (runs/14 and runs/15).
 
-Release 1.2 is not yet declared. It adds spare cells (Spare cells below),
-the mends of runs/18 and skew counted over every clock sink, and keeps the
-outline, the pins, the power grid and the constraints of release 1.1. Its
-latest layout, route_a7cb0a3 (runs/18), fails sign-off on port skew and the
-own check of skew over every sink, so no views of it are handed off. The Spare cells section describes route_dfe5623 (runs/17); every other
-figure here is of release 1.1.
+Release 1.2 is declared at 1a50347 on route_1a50347. Over release 1.1 it
+adds the spare cells of runs/17 (Spare cells below), the mends of the five
+defects that runs/18 describes, skew counted over every clock sink with the
+SRAM clock pins, and the rebuilt clock tree of the ungated registers of
+runs/19. It keeps the outline, the pins, the power grid and the constraints
+of release 1.1. The earlier attempt at release 1.2, route_a7cb0a3 (runs/18),
+was not released.
 
 Hand-off views
 --------------
@@ -69,9 +70,10 @@ Outline and pins
 
 The die is 208.44 x 140.40 um (29,265 um2) with its origin at the lower left
 corner. The core is inset by 2.16 um on every side. The LEF ``SIZE`` equals the
-die.
+die. The outline is frozen, and these figures of route_1a50347 are the same as
+in route_87c5439.
 
-.. list-table:: Pins by edge, route_87c5439 (the same stretches as route_20f3902)
+.. list-table:: Pins by edge, route_1a50347
    :header-rows: 1
 
    * - ports
@@ -93,22 +95,26 @@ die.
    * - ``result_*``
      - east
      - M4
-     - y = 2.11 to 118.78
+     - y = 1.63 to 137.11
    * - ``ring_*``, ``rst_n``, ``scan_*``
      - south
      - M5
-     - x = 3.74 to 87.48
+     - x = 2.88 to 87.48
    * - ``clk``
      - south
      - M5
      - x = 206.46, 1.98 um from the southeast corner
 
 Signal pins are 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, and the
-``clk`` pin is 0.024 x 0.192 um. The stretches follow the macros: gray levels
-enter above the dose macros and background below them, target edges right
-above the edge queue, and the ring, reset and scan ports west of the FIFO
-macros. Within its stretch each pin is placed by the flow, so single pin
-positions can move between runs while the stretches stay.
+``clk`` pin is 0.024 x 0.192 um. The pin regions follow the macros: gray
+levels enter above the dose macros and background below them, target edges
+right above the edge queue, and the ring, reset and scan ports west of the
+FIFO macros. The results may take the whole east edge. Within its region each
+pin is placed by the flow, so single pin positions can move between runs. The
+stretches above are those of the placed pins (views_check in the release
+run). The gray, background, edge and ``clk`` stretches are the same as in
+route_87c5439, while the result pins there spanned y = 2.11 to 118.78 and the
+south group started at x = 3.74.
 
 The abstract obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline. The chip routes no signal across the block and reaches it
@@ -123,38 +129,37 @@ spine ends. One SLVT BUFx12 at the pin drives the trunk to the tree's root near
 the core centre. The chip must deliver ``clk`` to that pin, and the latency of
 its own spine adds to the figures below.
 
-.. list-table:: Insertion delay of clk from the clk pin, route_87c5439
+.. list-table:: Insertion delay of clk from the clk pin, route_1a50347
    :header-rows: 1
 
    * - corner
      - mean arrival at the registers (sign-off)
      - range in the Liberty model
    * - SS
-     - 261.3 ps
-     - 234.7 to 322.7 ps
+     - 244.5 ps
+     - 215.7 to 284.6 ps
    * - TT
-     - 206.2 ps
+     - 192.7 ps
      -
    * - FF
-     - 176.3 ps
-     - 159.8 to 217.0 ps
+     - 164.9 ps
+     - 147.0 to 191.2 ps
 
-At SS the latest register sees the clock 301.9 ps after the pin and the
-latest SRAM 322.3 ps, against the target of 350 ps (scripts/clock_report.tcl).
-The earliest register sees it at 263.0 ps, so the skew over every sink,
-registers and SRAM clock pins, is at least 59.3 ps against the target of
-80 ps (38.9 ps over the registers alone). That run's report gave only the
-latest SRAM arrival, so an earlier SRAM would add to the figure. The port registers lie
-within 17.6 ps of the mean arrival (sign-off's port skew). Release 1.0 had
-260.4, 205.9 and 176.4 ps of mean arrival and 30.8 ps of skew
-(route_20f3902).
+At SS the latest register sees the clock 288.2 ps after the pin and the
+latest SRAM 263.0 ps, against the target of 350 ps. The earliest sink sees
+it at 243.0 ps, so the skew over all 10,949 sinks (10,943 registers and the
+6 SRAM clock pins) is 45.2 ps against the target of 80 ps. These figures
+come from scripts/clock_report.tcl on the final database and its SPEF, in
+the release run. The port registers lie within 15.7 ps of the mean arrival
+(sign-off's port skew). Release 1.1 had 261.3, 206.2 and 176.3 ps of mean
+arrival and at least 59.3 ps of skew over every sink (route_87c5439), and
+release 1.0 had 260.4, 205.9 and 176.4 ps (route_20f3902).
 
 The configuration ring clock ``ring_clk`` (8.000 ns, asynchronous to ``clk``)
-enters on the south edge at x = 63.47 um and reaches the ring node's flops,
+enters on the south edge at x = 58.38 um and reaches the ring node's flops,
 its reset synchronizer and the scan lockup latch through a small tree of its
-own. Its mean arrival is 92.8 ps at SS, 69.6 ps at TT and 56.7 ps at FF
-(route_87c5439). The chip distributes
-``ring_clk`` to all eight blocks.
+own. Its mean arrival is 80.8 ps at SS, 61.1 ps at TT and 50.1 ps at FF
+(route_1a50347). The chip distributes ``ring_clk`` to all eight blocks.
 
 Both clocks were closed with 30 ps of setup and 8 ps of hold uncertainty and
 5% OCV.
@@ -171,7 +176,7 @@ port delay.
 
 * An input with a budget B must be settled at the pin no later than B after
   the clock edge reaches the block's registers on average. At SS in
-  route_87c5439 that is B + 261.3 ps after the edge at the ``clk`` pin.
+  route_1a50347 that is B + 244.5 ps after the edge at the ``clk`` pin.
 * An output with a budget B is valid at the pin T - B after that mean arrival,
   where T is the period, and the remaining B belongs to the chip.
 
@@ -215,7 +220,7 @@ bits, with outputs at the loads above. A negative setup means that the data
 may arrive after the clock edge at the clock pin. ``scan_en`` has no arc in
 the models, since the functional mode holds it at 0 (Scan below).
 
-.. list-table:: Liberty models of route_87c5439 (ps)
+.. list-table:: Liberty models of route_1a50347 (ps)
    :header-rows: 1
 
    * - port
@@ -228,183 +233,183 @@ the models, since the functional mode holds it at 0 (Scan below).
      - FF clock to output
    * - ``gray_tdata``
      - clk
-     - -106.9
-     - 155.8
+     - -92.9
+     - 134.5
      -
-     - -94.8
-     - 123.2
+     - -83.9
+     - 111.2
      -
    * - ``gray_tvalid``
      - clk
-     - -99.8
-     - 175.4
+     - -75.4
+     - 155.8
      -
-     - -82.8
-     - 128.9
+     - -65.2
+     - 114.7
      -
    * - ``gray_tlast``
      - clk
-     - -125.3
-     - 167.7
+     - -83.5
+     - 120.3
      -
-     - -104.2
-     - 128.4
+     - -78.9
+     - 103.1
      -
    * - ``gray_tuser``
      - clk
-     - -103.6
-     - 151.8
+     - -91.6
+     - 142.5
      -
-     - -93.0
-     - 120.8
+     - -82.9
+     - 114.6
      -
    * - ``gray_tready``
      - clk
      -
      -
-     - 519.4
+     - 509.1
      -
      -
-     - 324.9
+     - 307.6
    * - ``background_tdata``
      - clk
-     - 240.2
-     - 173.9
+     - 246.6
+     - 148.9
      -
-     - 79.3
-     - 131.8
+     - 92.7
+     - 114.9
      -
    * - ``background_tvalid``
      - clk
-     - 187.5
-     - 157.9
+     - 168.1
+     - 131.9
      -
-     - 49.9
-     - 128.5
+     - 50.7
+     - 105.0
      -
    * - ``background_tlast``
      - clk
-     - 22.8
-     - 148.3
+     - 43.2
+     - 149.8
      -
-     - -32.7
-     - 124.0
+     - -13.7
+     - 113.9
      -
    * - ``background_tready``
      - clk
      -
      -
-     - 489.5
+     - 509.7
      -
      -
-     - 307.0
+     - 304.3
    * - ``edge_tdata``
      - clk
-     - -98.7
-     - 161.3
+     - -87.2
+     - 150.3
      -
-     - -91.2
-     - 129.4
+     - -81.4
+     - 118.8
      -
    * - ``edge_tvalid``
      - clk
-     - 101.4
-     - 160.8
+     - 172.7
+     - 136.8
      -
-     - 15.4
-     - 126.9
+     - 61.9
+     - 111.7
      -
    * - ``edge_tready``
      - clk
      -
      -
-     - 540.3
+     - 515.5
      -
      -
-     - 338.8
+     - 317.8
    * - ``result_tdata``
      - clk
      -
      -
-     - 527.0
+     - 500.7
      -
      -
-     - 322.0
+     - 312.1
    * - ``result_tvalid``
      - clk
      -
      -
-     - 535.5
+     - 554.4
      -
      -
-     - 336.5
+     - 357.2
    * - ``result_tlast``
      - clk
      -
      -
-     - 381.0
+     - 480.2
      -
      -
-     - 234.9
+     - 293.5
    * - ``result_tready``
      - clk
-     - 39.2
-     - 180.9
+     - 78.3
+     - 119.3
      -
-     - 10.9
-     - 120.4
+     - 33.8
+     - 76.8
      -
    * - ``ring_in_data``
      - ring_clk
-     - 260.4
-     - 15.0
+     - 237.8
+     - 2.6
      -
-     - 130.6
-     - 19.1
+     - 117.8
+     - 12.1
      -
    * - ``ring_in_frame``
      - ring_clk
-     - 211.9
-     - 4.2
+     - 200.3
+     - 5.5
      -
-     - 107.8
-     - 15.7
+     - 103.7
+     - 14.1
      -
    * - ``ring_out_data``
      - ring_clk
      -
      -
-     - 333.5
+     - 298.8
      -
      -
-     - 175.2
+     - 167.8
    * - ``ring_out_frame``
      - ring_clk
      -
      -
-     - 331.2
+     - 295.4
      -
      -
-     - 172.2
+     - 161.3
    * - ``scan_in``
      - clk, ring_clk
-     - -3.5
-     - 203.3
+     - -22.8
+     - 182.1
      -
-     - -11.1
-     - 136.9
+     - -18.9
+     - 128.3
      -
    * - ``scan_out``
      - clk
      -
      -
-     - 495.5
+     - 473.6
      -
      -
-     - 325.1
+     - 283.2
 
 ``rst_n`` and ``ring_rst_n`` appear in the models with one setup arc each,
-on the rising edge that releases the reset (-236.9 ps and -71.4 ps at SS).
+on the rising edge that releases the reset (-223.1 ps and -62.4 ps at SS).
 ``edge_tlast`` has no arc, since the block does not read it.
 
 Mode constraints
@@ -437,7 +442,7 @@ domain's mean at that corner, so a timer counts the budget from the same
 arrival that the block was closed to, in its own delay calculation. The pin
 differs between the corners, so there is a file for each corner.
 
-.. list-table:: Reference pins of route_87c5439 (both modes)
+.. list-table:: Reference pins of route_1a50347 (both modes)
    :header-rows: 1
 
    * - clock
@@ -447,27 +452,27 @@ differs between the corners, so there is a file for each corner.
      - mean over the domain
    * - clk
      - SS
-     - ``u_tracer.g_feature[45].parent[2]$_SDFF_PP1_/CLK``
-     - 261.3 ps
-     - 261.3 ps
+     - ``u_vertical_blur.pair_triple[36]$_DFF_P_/CLK``
+     - 244.5 ps
+     - 244.5 ps
    * - clk
      - FF
-     - ``u_tracer.seen_current[15]$_SDFF_PN0_/CLK``
-     - 176.3 ps
-     - 176.3 ps
+     - ``u_lane_3.g_queue[0].word[16]$_DFF_P_/CLK``
+     - 164.9 ps
+     - 164.9 ps
    * - ring_clk
      - SS
-     - ``u_ring_node.request_data[7]$_DFF_P_/CLK``
-     - 92.4 ps
-     - 92.8 ps
+     - ``u_ring_node.taken_operation[0]$_SDFFE_PN0P_/CLK``
+     - 80.8 ps
+     - 80.8 ps
    * - ring_clk
      - FF
-     - ``u_ring_node.request_data[7]$_DFF_P_/CLK``
-     - 56.1 ps
-     - 56.7 ps
+     - ``u_ring_node.request_address[3]$_DFF_P_/CLK``
+     - 50.0 ps
+     - 50.1 ps
 
-The shift files hold the 10,832 scan flops' SE pins at 1 instead of the
-``scan_en`` port, and disable the CLK-to-SE checks of the 1,022 clock gates.
+The shift files hold the 10,986 scan flops' SE pins at 1 instead of the
+``scan_en`` port, and disable the CLK-to-SE checks of the 1,097 clock gates.
 With the kit's clock-gate model, OpenSTA takes a gate whose SE pin is held at
 1 as passing no rising clock edge, so a case analysis on the port leaves every
 gated register unclocked (15,500 unconstrained endpoints at SS on
@@ -483,10 +488,11 @@ on any finding of ``check_setup`` (a port without a delay, an unconstrained
 endpoint, an unclocked register, a loop). It then compares the worst setup
 slack at SS and the worst hold slack at FF of each port group and of the
 register paths with the sign-off's figures for the same database. On
-route_87c5439 every group agreed exactly, with the same endpoint counts, in
-both modes (the release run, runs/16), as on route_20f3902 (runs/15):
+route_1a50347 every group agreed exactly, with the same endpoint counts, in
+both modes (handoff_check.txt of the release run, runs/19), as on
+route_87c5439 (runs/16) and route_20f3902 (runs/15):
 
-.. list-table:: Worst slack of the stand-alone constraints, route_87c5439 (ps)
+.. list-table:: Worst slack of the stand-alone constraints, route_1a50347 (ps)
    :header-rows: 1
 
    * - group
@@ -495,50 +501,50 @@ both modes (the release run, runs/16), as on route_20f3902 (runs/15):
      - shift setup SS
      - shift hold FF
    * - gray
-     - 417.7
-     - 16.5
-     - 4417.7
-     - 16.5
+     - 410.9
+     - 18.9
+     - 4410.9
+     - 18.9
    * - background
-     - 49.3
-     - 14.7
-     - 4049.3
-     - 14.7
+     - 71.2
+     - 17.2
+     - 4071.2
+     - 17.2
    * - edge
-     - 106.8
-     - 15.4
-     - 4106.8
-     - 15.4
+     - 47.0
+     - 17.6
+     - 4047.0
+     - 17.6
    * - result
-     - 178.8
-     - 47.3
-     - 4178.8
-     - 47.3
+     - 138.1
+     - 78.6
+     - 4138.1
+     - 78.6
    * - handshakes
-     - 36.2
-     - 65.9
-     - 4036.2
-     - 65.9
+     - 32.5
+     - 61.7
+     - 4032.5
+     - 61.7
    * - ring
-     - 4404.6
-     - 14.3
-     - 2604.6
-     - 14.3
+     - 4439.3
+     - 14.2
+     - 2639.3
+     - 14.2
    * - scan
-     - 252.2
-     - 9.0
-     - 2652.2
-     - 9.0
+     - 287.1
+     - 6.0
+     - 2687.1
+     - 6.0
    * - resets
-     - 700.4
+     - 732.2
      - (no hold check)
-     - 4700.4
+     - 4732.2
      - (no hold check)
    * - registers
-     - 5.5
-     - 5.4
-     - 2381.8
-     - 5.4
+     - 6.2
+     - 7.2
+     - 2383.6
+     - 7.2
 
 A port group takes every path that starts or ends at one of its ports;
 handshakes are the four ``*_tready`` ports. No TT file is written, since the
@@ -549,12 +555,14 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``, and both pins lie on M8 and
 M9 alone. The M9 straps run north to south over the full height, 2.0 um wide
-in pairs on a 6 um pitch (VSS centred at x = 4.16 um, VDD at x = 7.16 um).
-The M8 straps run east to west, 0.2 um wide over every cell rail of their own
-net (0.27 um apart, VSS first at the core's south edge), across the cells and
-the macros, with gaps over the macros where a stack of the other net comes
-up. A 0.5 um ring of each net on M8 and M9 follows the core. M1 to M7 carry
-no supply strap; the rails reach M9 by stacked vias (runs/11).
+on a 6 um pitch for each net (VDD centred at x = 6.36 um, VSS at x = 9.36 um,
+and every 6 um east of them). The M8 straps run east to west, 0.22 um wide
+over every cell rail of their own net (0.27 um apart, VSS first at the core's
+south edge), across the cells and the macros, with gaps over the macros where
+a stack of the other net comes up. A 0.5 um ring of each net on M8 and M9
+follows the core. M1 to M7 carry no supply strap, and the rails reach M9 by
+stacked vias (runs/11). These positions and widths are read from the final
+DEF of route_1a50347, whose grid settings are those of release 1.1.
 
 The static IR drop is computed with the block fed from ideal sources under
 two bump arrays of 50 um pitch, one for each rail, with the VSS array offset
@@ -601,16 +609,18 @@ block's, so the chip's own share is its total budget less the block's.
 Power
 -----
 
-Release 1.1 draws 51.17 mW in the workload run (sustained dense bands at
+Release 1.2 draws 51.19 mW in the workload run (sustained dense bands at
 1 GHz, functional mode, TT corner, extracted parasitics), of which 37.01 mW is
-in the SRAM macros, 8.12 mW in the clock network and 0.98 mW is leakage
-(route_87c5439, runs/16); release 1.0 drew 54.4 mW, 11.3 mW of it in the
-clock network (route_20f3902). The macros' power is the same in both.
+in the SRAM macros, 8.11 mW in the clock network and 0.98 mW is leakage
+(route_1a50347, runs/19). Release 1.1 drew 51.17 mW with 8.12 mW in the
+clock network (route_87c5439), and release 1.0 drew 54.4 mW, 11.3 mW of it
+in the clock network (route_20f3902). The macros' power is the same in all
+three.
 Sign-off adds 2 mW for each macro to the power that the
 macro's own Liberty model gives for the run's activity, as the specification
 requires.
 
-.. list-table:: SRAM macro power in the workload run, route_87c5439 (mW, the same as route_20f3902 to these figures)
+.. list-table:: SRAM macro power in the workload run, route_1a50347 (mW, the same as route_87c5439 and route_20f3902 to these figures)
    :header-rows: 1
 
    * - instance
@@ -663,27 +673,29 @@ use the project's models in tb/models.
 Scan
 ----
 
-Full scan runs through 16 chains of 677 SDFH flops each (10,832 in all). Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The flops have only a QN
-output and each takes the QN of the flop before it, so the data inverts at
-every stage. The chain order is written by the flow to scan_chains.tsv.
+Full scan runs through 16 chains of SDFH flops, ten of 687 flops and six of
+686 (10,986 in all, route_1a50347). Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``. The flops have only a QN output and each takes the QN of the
+flop before it, so the data inverts at every stage. The chain order is
+written by the flow to scan_chains.tsv. The ring flops open the chain whose
+region lies nearest to them, so that chain can differ between layouts.
 
-Chain 3 starts with the 45 ``ring_clk`` flops, then passes a
+Chain 1 starts with the 45 ``ring_clk`` flops, then passes a
 negative-level lockup latch on ``ring_clk`` (``scan_lockup``,
-DLLx1_ASAP7_75t_L), then 632 ``clk`` flops. The latch holds the last ring flop's
+DLLx1_ASAP7_75t_L), then 642 ``clk`` flops. The latch holds the last ring flop's
 bit through the high phase, so the skew between the two trees cannot cause a
 hold miss.
 
 In shift mode ``scan_en`` is 1, every clock gate is open, and the tester pulses
 both ``clk`` and ``ring_clk`` at 5.000 ns (200 MHz). The scan ports have 40% of
 that period outside the block. A scan shift simulation through all 16 chains
-passes on the final netlist of route_87c5439 (the release run's own checks).
+passes on the final netlist of route_1a50347 (the release run's own checks).
 
 Sign-off holds ``scan_en`` at a constant in each mode (0 in func, 1 in shift),
 so it does not time the switch between shift and capture, and the Liberty
 models, written from the functional constraints, carry no ``scan_en`` arc.
 The flow bounds the paths from ``scan_en`` to 5 ns, and the port reaches the
-10,832 scan flops and the 1,022 clock gates through a buffer tree of its own.
+10,986 scan flops and the 1,097 clock gates through a buffer tree of its own.
 ``make views`` times the switch on the views (``make scan-en-window``,
 scripts/scan_en_window.tcl): it reads the functional constraints of each
 corner without their ``scan_en`` case analysis and port delays, lets the port
@@ -691,7 +703,7 @@ switch at the edge of one clock at its pin, and gives the worst setup and hold
 of the paths from ``scan_en`` to that clock's flops and gates. The
 driving cell of the constraints (BUFx2_ASAP7_75t_L) is kept.
 
-.. list-table:: Setup and hold of scan_en at the block's pin, route_87c5439 (ps)
+.. list-table:: Setup and hold of scan_en at the block's pin, route_1a50347 (ps)
    :header-rows: 1
 
    * - clock
@@ -700,24 +712,26 @@ driving cell of the constraints (BUFx2_ASAP7_75t_L) is kept.
      - FF setup
      - FF hold
    * - ``clk``
-     - 911.6
-     - 191.7
-     - 598.1
-     - 139.2
+     - 799.3
+     - 154.8
+     - 527.3
+     - 131.5
    * - ``ring_clk``
-     - 528.1
-     - -182.6
-     - 325.9
-     - -119.8
+     - 491.0
+     - -204.6
+     - 278.3
+     - -109.7
 
-The ``clk`` setup ends at a clock gate of the crossing unit and the hold at a
-scan flop of the horizontal blur. At SS the two add up to 1.10 ns, more than
-the 1 ns ``clk`` period, so ``scan_en`` cannot switch between two functional
-``clk`` edges at SS. The chip's test controller must change ``scan_en`` while
-``clk`` runs at the shift period (5.000 ns) or is stopped, at least 0.91 ns
-before the next rising edge of ``clk`` at the block's pin and no sooner than
-0.19 ns after the previous one (0.53 ns before the next rising edge of
-``ring_clk``). It must hold ``scan_en`` at 0 in functional operation. The
+At both corners the ``clk`` setup ends at a scan flop of the tracer and the
+hold at a scan flop of the background input. At SS the two add up to
+0.95 ns, so between two functional ``clk`` edges the switch has a window of
+only 46 ps at the block's pin, which the chip's own delay and skew of
+``scan_en`` must fit. A test controller that changes ``scan_en`` while
+``clk`` runs at the shift period (5.000 ns) or is stopped has ample margin.
+In either case it must change ``scan_en`` at least 0.80 ns before the next
+rising edge of ``clk`` at the block's pin and no sooner than 0.15 ns after
+the previous one (0.49 ns before the next rising edge of ``ring_clk``). It
+must hold ``scan_en`` at 0 in functional operation. The
 Liberty models of release 1.0, written from the flow's constraints, gave
 868.4 ps and 161.5 ps at SS for ``clk`` without the driving cell
 (route_20f3902, runs/14).
@@ -726,9 +740,10 @@ Spare cells
 -----------
 
 From release 1.2 the block carries spare gates and flops for later fixes in
-metal alone (doc/plan.rst, Spare cells); the figures here are of its run
-route_dfe5623. They are part of the block's
-netlist and layout like any other cell, and the chip sees them only there.
+metal alone (doc/plan.rst, Spare cells). The figures here are of
+route_1a50347 (the release run's spare check, netlist and final DEF). The
+spares are part of the block's netlist and layout like any other cell, and
+the chip sees them only there.
 
 * Count and kinds: 85 clusters of 16 cells, 1,360 in all: 170 NAND2x1, 170
   NOR2x1, 170 INVx1, 85 BUFx2, 85 AOI22x1, 85 OAI22x1, 85 AO22x1, 85 XOR2x2,
@@ -740,8 +755,8 @@ netlist and layout like any other cell, and the chip sees them only there.
 * ``orcas_epc.gds`` and the final DEF hold them as placed cells (FIXED in the
   DEF). The abstract LEF and the Liberty models do not show them: they have
   no port, lie under the block's obstruction and are on no port's path.
-* The spare flops are clock sinks of neither clock and on no scan chain; the
-  chain table above is unchanged. The shift mode's constraints hold SE at 1
+* The spare flops are clock sinks of neither clock and on no scan chain, so
+  the chains above hold no spare. The shift mode's constraints hold SE at 1
   on the chains' flops only, so the spares' SE pins stay tied low.
 
 Chip-level LVS compares the block's layout with ``orcas_epc.v``, which holds
@@ -753,12 +768,14 @@ spare gates reach no output and no register, and the spare flops are
 registers with no counterpart and no fan-out. An equivalence checker must be
 told to leave out the instances ``spare_*`` (or treats them as unreachable
 points). Sign-off's own equivalence check compares the final netlist with
-the synthesized one, and passed on route_dfe5623 with the spares in.
+the synthesized one, and passed on route_1a50347 with the spares in.
 
 A static timing run at the chip will list the 170 spare flops as
 unclocked registers, since their clock pins are tied low. The block's own
 hand-off constraints check leaves out exactly the clock pins that it finds
-on a tie cell and fails on any other unclocked register (runs/17).
+on a tie cell and fails on any other unclocked register (runs/17). On
+route_1a50347 it left out the 170 tied spare clock pins in each of the four
+files and passed.
 
 Resets
 ------
@@ -821,13 +838,14 @@ handshake, with an access in the first cycle after each reset. It requires
 ``edge_tready`` within 8 cycles, and a frame taken in the first ring cycle
 after release. These tests (core_reset, ring_reset and both_resets) pass on the
 RTL and, from three random starts and from all ones, on the synthesized and the
-final netlists of route_87c5439 (release sign-off). The exact first cycles of
+final netlists of route_1a50347 (release sign-off). The exact first cycles of
 the ready outputs are held by the four-state check (``make xcheck``,
 scripts/xcheck), a zero-delay simulation in which ``rst_n`` rises between two
 edges. It fails unless ``gray_tready`` is first sampled high at the third edge
 after the release and ``background_tready`` and ``edge_tready`` at the fourth.
-It passes on the synthesized and the final netlist of route_87c5439 (the
-release run's own checks), and it failed on a copy of the final netlist of
+It passes on the final netlist of route_1a50347 (the release run's own
+checks, which do not run it on the synthesized netlist) and passed on both
+netlists of route_87c5439. It failed on a copy of the final netlist of
 route_20f3902 whose ``gray_tready`` buffer was fed from the background ready
 flop (first edges 4, 4 and 4). The same simulation releases ``ring_rst_n``
 between two ``ring_clk`` edges and sends a read of SCALE with hop 0 whose
@@ -835,9 +853,9 @@ first byte is sampled at the third rising edge of ``ring_clk`` after the
 release, then a fetch 16 cycles later. It fails unless the read is passed on
 with its operation set to none at edges 4 to 7 and the fetch returns SCALE's
 reset value, 0x80, with a clear dropped-write flag. This ring part passes on
-the synthesized and the final netlist of route_87c5439 (build folder of the
-release run, with the script of the commit that adds it), and it failed on a
-copy of that final netlist with a third stage in the ring reset synchronizer:
+the final netlist of route_1a50347 (the release run's own checks) and passed
+on both netlists of route_87c5439. It failed on a copy of the final netlist
+of route_87c5439 with a third stage in the ring reset synchronizer:
 the first frame was lost (``ring_out_frame`` low at edges 4 to 7) and the
 fetch returned 0.
 
@@ -888,11 +906,11 @@ passes it on with the operation set to none. The ring master must:
 
 The ring ports were closed to 40% of the ring period outside the block on
 each side. The path from one block's ``ring_out_*`` to the next block's
-``ring_in_*`` is the chip's. At SS the models give ``ring_out_*`` valid
-337.4 ps after the ``ring_clk`` edge at the pin and a setup of 258.9 ps at
-``ring_in_*``, so the wire has most of the 8 ns period, less the chip's
-``ring_clk`` skew between the two blocks. Hold at ``ring_in_*`` is 21.3 ps at
-FF, and that skew counts against it as well.
+``ring_in_*`` is the chip's. At SS the models of route_1a50347 give
+``ring_out_*`` valid 298.8 ps after the ``ring_clk`` edge at the pin and a
+setup of 237.8 ps at ``ring_in_*``, so the wire has most of the 8 ns period,
+less the chip's ``ring_clk`` skew between the two blocks. Hold at
+``ring_in_*`` is 14.1 ps at FF, and that skew counts against it as well.
 
 Not signed off or estimated
 ---------------------------
@@ -906,12 +924,12 @@ Not signed off or estimated
   ``pg_pin`` groups.
 * Sign-off does not time the switch of ``scan_en`` between shift and capture.
   Its window above comes from the project's own timing of the views
-  (scripts/scan_en_window.tcl), in OpenSTA alone, and the switch needs a
-  slow or stopped ``clk`` at SS.
+  (scripts/scan_en_window.tcl), in OpenSTA alone, and at SS the switch has a
+  window of only 46 ps between two functional ``clk`` edges.
 * The IR figure includes no drop outside the block and assumes the bump
   arrays and the pad size above.
 * The kit has no antenna rules, so the LEF carries no antenna data.
 
 .. |pad| replace:: 20 um (assumed)
-.. |drop_vdd| replace:: 1.86% (route_87c5439)
-.. |drop_vss| replace:: 2.64% (route_87c5439)
+.. |drop_vdd| replace:: 1.86% (route_1a50347)
+.. |drop_vss| replace:: 2.65% (route_1a50347)
