@@ -270,8 +270,9 @@ onto a long wire repair net of the builder's register tree.
   are stitched.
 - The switch of `scan_en` is timed only by the project's own script on the
   views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
-  more than the 1 ns period, so the tester must switch it while `clk` runs at
-  the shift period or is stopped (doc/integration.rst, Scan).
+  0.95 ns of the 1 ns period on route_1a50347 (more than the period on
+  route_87c5439), so the tester should switch it while `clk` runs at the
+  shift period or is stopped (doc/integration.rst, Scan).
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
 - The locked limits give `cells = 102000`, twice the requirement's 51,000
