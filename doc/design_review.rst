@@ -194,10 +194,10 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
      - None needed: the edge file recomputes the passed mask every cycle and the lane's registered copy follows each move. A horizontal entry never moves up, since a later-sorted horizontal entry never retires earlier.
      - Scratch runs: 28 bands with loads that move two to seven entries, crossings at every offset from -4 to +6 cycles of the move
    * - V6
-     - A 5x5 contact with one matched vertical edge costs 4 cycles of the band (BAND_CYCLES 32,772), 6 with a horizontal edge as well.
+     - A 5x5 contact with one matched vertical edge cost 4 cycles of the band (BAND_CYCLES 32,772), 6 with a horizontal edge as well. A matched crossing whose label was merged in its own row reached the tracer near beat 125, and the row's closure waited for its late resolution, which held beat 2 of the next row for 2 or 3 cycles.
      - minor
-     - Open. Cause: a matched crossing whose label was merged in its own row reaches the tracer near beat 125, and the row's closure waits for its late resolution, which holds beat 2 of the next row for 2 or 3 cycles. Only labels merged in the previous row are freed at the closure, so the closure need wait only for late work on those.
-     - Scratch runs only; a 5 x 5 block at rows 15 to 19, columns 230 to 234, with one vertical edge reads BAND_CYCLES 32,770
+     - The closure waits only for late matches of the labels that it frees, those merged in the row before. A label merged in the closing row stays allocated, and its late match may land after the closure.
+     - ``test=workload``: a 5 x 5 contact at rows 100 to 104, columns 230 to 234, with its four edges, reads BAND_CYCLES 32,768 (32,771 without the fix)
    * - V7
      - The band after a cut band runs 10 to 13 cycles slow (FIFO_PEAK 15 to 28 words), so at full rate each cut eats into the stall cover.
      - minor

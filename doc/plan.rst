@@ -223,7 +223,13 @@ Merged labels. A label merged during row r is freed at the end of row r + 1.
 Pixels of row r stored before the merge still carry it, and row r + 1 reads
 them through the parent table; the crossings that carry it belong to rows up to
 r, which the lanes have finished by then. Merged labels are therefore free
-again one row after their merge. In the row after a merge each merged label is
+again one row after their merge. A lane's match on a label that has been merged
+since its crossing left is late, and the tracer resolves it to the label's root
+in the next few cycles. The closure at the end of row r + 1 waits for the late
+matches of the labels merged during row r, which it frees, but not for those of
+labels merged during row r + 1, whose roots have pixels in that row and stay
+open. A match that lands near the end of the row of its label's merge therefore
+does not hold the next row. In the row after a merge each merged label is
 one label fewer for new features, so TABLE_FULL can come with 64 or fewer
 features open (62 bars, a U-shaped feature merged in row 40 and a new feature
 in row 41 give it).

@@ -113,7 +113,7 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - case and stimulus
      - checks
    * - ``+test=workload``
-     - two dense bands back to back, then four flush rows; no gaps, no backpressure
+     - two dense bands back to back, then four flush rows; no gaps, no backpressure; a contact at the right end of its rows, whose late match lands on a label merged in the same row
      - every record; FIGURE dense_overruns, FIGURE dense_pixels_per_kcycle (65,536,000 / BAND_CYCLES, the lower of the two bands, read over the ring at each BAND_END), FIFO_PEAK; a gapless segment, since gapless rows must pass at two pixels per cycle
    * - ``+test=random``
      - random patterns over three bands, gaps on every input stream, random ``result_tready``, over 256 edges so the queue wraps

@@ -471,6 +471,11 @@ def dense_layout():
         else:
             layout.box(left, top, left + size, top + size)
 
+    # A contact at the right end of its rows. Its widening rows start a label
+    # that the same row merges, and the match on that label reaches the
+    # tracer just before the row ends.
+    layout.box(230, 100, 235, 105)
+
     # tip-to-tip line ends
     for k in range(5):
         top = 146 + 10 * k + 0.25 * k

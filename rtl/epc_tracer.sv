@@ -366,7 +366,8 @@ module epc_tracer (
   // A match sets the flag of its label while the label is a root. A match
   // for a label merged since its crossing left is late. Late labels are
   // picked one per cycle, resolved through the parent table in the next
-  // cycle and flagged in the one after, all before the next closure.
+  // cycle and flagged in the one after. A label merged in the row before is
+  // freed at the next closure, which waits until its late matches are done.
   logic [3:0]      match_stage_valid;
   logic [3:0][5:0] match_stage_label;
   logic            match_label_clk;
@@ -381,7 +382,6 @@ module epc_tracer (
   logic [5:0]      late_parent;
   logic [5:0]      late_root;
   logic            late_root_valid;
-  logic            late_busy;
   logic [63:0]     late_root_select;
   logic            late_clk;
 
@@ -414,7 +414,6 @@ module epc_tracer (
   assign late_onehot = late & ~(prefix_any(late) << 1);
   assign late_parent = pick_parent(decode(late_label), parent_table);
   assign late_root_select = late_root_valid ? decode(late_root) : 64'd0;
-  assign late_busy = late_any | late_label_valid | late_root_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -466,6 +465,11 @@ module epc_tracer (
   logic        lanes_ok;
   logic        band_closed;
   logic        fire;
+  logic [63:0] freed_next;
+  logic        late_old_any;
+  logic        late_label_old;
+  logic        late_root_old;
+  logic        late_old_busy;
   logic [63:0] closing;
   logic [63:0] need_record;
   logic [7:0]  pending_band;
@@ -520,11 +524,33 @@ module epc_tracer (
     lanes_done_row_1 <= lanes_done_row;
   end
 
+  // Late work on labels merged in the row before, by stage. Labels merged in
+  // the current row stay allocated through the closure, so their late
+  // matches may finish after it.
+  assign freed_next = fire ? merged_current : merged_previous;
+
+  always_ff @(posedge late_clk) begin
+    if (reset) begin
+      late_old_any <= 1'b0;
+    end else begin
+      late_old_any <= |(late_next & freed_next);
+    end
+  end
+
+  // Closures come at least four cycles apart, so the root stage's flag may
+  // lag a closure by a cycle.
+  always_ff @(posedge clk) begin
+    late_label_old <= |(late_onehot & freed_next);
+    late_root_old <= late_label_old;
+  end
+
+  assign late_old_busy = late_old_any | (late_label_valid & late_label_old) | (late_root_valid & late_root_old);
+
   // Closure at the end of row q waits for the lanes to finish row q - 1 and
-  // for every late match to reach its root. The armed flag lets the last
-  // pixels of row q reach the table first.
+  // for the late matches of the labels that it frees. The armed flag lets
+  // the last pixels of row q reach the table first.
   assign lanes_ok = (row_end_row == 8'd0) | (lanes_last_row == row_end_row) | (lanes_last_row == row_end_row - 8'd1);
-  assign fire = row_end_armed & lanes_ok & ~band_closed & ~late_busy;
+  assign fire = row_end_armed & lanes_ok & ~band_closed & ~late_old_busy;
   assign closing = used & ~merged_current & ~merged_previous & ~seen_current & ~seen_previous;
   assign need_record = closing & (boundary | ~matched);
 
