@@ -439,7 +439,7 @@ BANK_STATUS bit 1 to fall before writing the idle bank again. Reads of 0x00 to
 
 A band whose gray beats arrive without gaps while ``result_tready`` stays high
 passes the tracer at one pair a cycle, so BAND_CYCLES reads 32,768 whatever the
-band's features.
+band's features, also when it follows a band cut by a band start.
 
 Writes to read-only or unused addresses are ignored, and reads of unused
 addresses return 0. BAND_CYCLES and FIFO_PEAK are read one byte per ring read,

@@ -210,7 +210,8 @@ boundary flag. A lane that matches a crossing sets the matched flag of the
 crossing label's root.
 
 Closure. At the end of row r + 1 the tracer waits until all four lanes have
-finished row r. Every root that has no pixel in row r or row r + 1 then
+finished row r. Rows 252 to 255 hold no crossings, so the closures of rows 253
+to 255 wait only for row 251. Every root that has no pixel in row r or row r + 1 then
 closes: it is reported OPEN if its boundary flag is set, else EXTRA if its
 matched flag is clear, else not at all. Its label is free at once, and a pair
 that takes it before the record has left waits for the record (Labels below). Rows 252 and 253 hold no foreground, so every feature of a band has
@@ -363,8 +364,9 @@ pixel. The tracer ends each of these
 rows as usual, so every feature of the band closes and is reported, and
 BAND_END follows at row 255. A row needs four empty pairs. The tracer holds
 the first pair of the next row until the lanes have finished the row before
-the current one, and the row-end token of that row leaves the crossing unit
-only when the pair five places behind it reaches the tracer.
+the current one, or row 251 in rows 253 to 255, and the row-end token of that
+row leaves the crossing unit only when the pair five places behind it reaches
+the tracer.
 
 The jump to row 252 is sent to the edge file ahead of the row-end token of the
 last row before it, and the edge file counts that token as row 251. Every entry
@@ -373,11 +375,20 @@ queue are dropped with a BAND_MISMATCH record once the back end has moved on.
 The edge file holds the jump until that token is done, and the reader makes no
 further jump in the meantime.
 
-A skip takes the reader about 50 cycles, so the bands that follow keep the
-input rate and the FIFO's fill stays near its pipeline depth. Compared with a
-rest of zero pixels, the records differ in two ways: the band's last pixels
-make no crossing against the lost rest, and an edge that had not been loaded
-gives BAND_MISMATCH instead of MISSING.
+The reader meets the next band's start only with that band's first word,
+since the horizontal blur sends the last two beats before a cut only when the
+next band's first beats push them on, as their right neighbours. The skip then
+takes 35 to 55 cycles, the longer ones when the lanes still hold crossings of
+the cut row. The next band's words that arrive meanwhile stay in the FIFO,
+because the back end takes pixels at the input rate. After a band cut in its
+row 4 or later the fill therefore stays up to 13 words above its pipeline
+depth. A band cut in its first four rows also cuts the tail of the band before
+it, and the two skips leave up to 14 words above it. The bands that follow pass the
+tracer at one pair a cycle and add nothing to the fill.
+
+Compared with a rest of zero pixels, the records differ in two ways: the band's
+last pixels make no crossing against the lost rest, and an edge that had not
+been loaded gives BAND_MISMATCH instead of MISSING.
 
 Configuration banks
 -------------------

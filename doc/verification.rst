@@ -82,7 +82,9 @@ finish row r of a band at the end of its input row r + 4.
 In a gapless segment the bench reads BAND_CYCLES, FIFO_PEAK and ERROR_FLAGS over
 the ring after each BAND_END. BAND_CYCLES must read exactly 32,768, FIFO_PEAK
 one word, which is the fill of a back end that never stalls, and the overrun
-flag must be clear.
+flag must be clear. In a gapless segment with a band cut in its row 4 or later,
+FIFO_PEAK may read up to 14 words, since the words that arrive while the reader
+skips the lost rest stay in the FIFO (plan, Blurred-row FIFO).
 
 In every run a monitor holds ``background_tready`` to the interface's rule for
 the beats of a grid that has started (Background stream). It follows the
@@ -138,7 +140,7 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - every record; the records of each row of dots back up into the tracer, and each must leave exactly once
    * - ``+test=overrun``
      - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
-     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band and the band after the cut band exact, without OVERRUN
+     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band and the band after the cut band exact, without OVERRUN; the cut's segment is gapless, so the band after the cut must read BAND_CYCLES 32,768 and FIFO_PEAK at most 14 words
    * - ``+test=one_band``
      - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251
      - every record leaves, including BAND_END; a gapless segment, every record

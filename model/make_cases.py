@@ -990,9 +990,10 @@ def case_overrun():
     segment.add_flush()
 
     # A blank band 0 cut in row 60 to 63, so that most of it is lost, then a band at the
-    # input rate that must not overrun
+    # input rate that must not overrun and must pass the tracer at one pair a cycle
     case.reset()
     segment = case.segment
+    segment.gapless = True
     segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
     segment.add_band(np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64))
     segment.gray = segment.gray[:int(rng.integers(60 * model.BEATS_PER_ROW, 64 * model.BEATS_PER_ROW))]

@@ -547,9 +547,11 @@ module epc_tracer (
   assign late_old_busy = late_old_any | (late_label_valid & late_label_old) | (late_root_valid & late_root_old);
 
   // Closure at the end of row q waits for the lanes to finish row q - 1 and
-  // for the late matches of the labels that it frees. The armed flag lets
-  // the last pixels of row q reach the table first.
-  assign lanes_ok = (row_end_row == 8'd0) | (lanes_last_row == row_end_row) | (lanes_last_row == row_end_row - 8'd1);
+  // for the late matches of the labels that it frees. Rows 252 to 255 have
+  // no crossings, so the closures of rows 253 to 255 need the lanes only
+  // through row 251. The armed flag lets the last pixels of row q reach the
+  // table first.
+  assign lanes_ok = (row_end_row == 8'd0) | (lanes_last_row == row_end_row) | (lanes_last_row == row_end_row - 8'd1) | ((row_end_row >= 8'd253) & (lanes_last_row >= 8'd251));
   assign fire = row_end_armed & lanes_ok & ~band_closed & ~late_old_busy;
   assign closing = used & ~merged_current & ~merged_previous & ~seen_current & ~seen_previous;
   assign need_record = closing & (boundary | ~matched);

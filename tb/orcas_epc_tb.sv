@@ -82,6 +82,7 @@ module orcas_epc_tb;
   localparam int READY_LIMIT = 8;
   localparam int DENSE_BAND_PAIRS = 32768;
   localparam int PIPELINE_WORDS = 1;          // FIFO fill of a back end that never stalls
+  localparam int SKIP_WORDS = 13;             // words that arrive while the reader skips a band cut in row 4 or later
 
   // PORTS
   logic clk = 1'b0;
@@ -583,6 +584,7 @@ module orcas_epc_tb;
     logic [7:0] flags;
     int cycles;
     int peak;
+    int peak_limit;
     ring_lock();
     for (int offset = 0; offset < 3; offset++) begin
       ring_read(REG_BAND_CYCLES + 8'(offset), value[offset]);
@@ -597,15 +599,18 @@ module orcas_epc_tb;
                      DENSE_BAND_PAIRS));
     end
 
-    // Gapless rows must pass the tracer at one pair a cycle, so the FIFO never holds more than its pipeline depth
+    // Gapless rows must pass the tracer at one pair a cycle, so the FIFO never holds more than its pipeline depth.
+    // After a cut band it also keeps the words that arrived while the reader skipped the lost rest.
     if (cycles > DENSE_BAND_PAIRS) begin
       fail($sformatf("BAND_CYCLES reads %0d after band %0d, so a gapless band fell below two pixels per cycle",
                      cycles, band));
     end
     peak = {22'd0, high[1:0], low};
-    if (high[7:2] != 0 || peak != PIPELINE_WORDS) begin
-      fail($sformatf("FIFO_PEAK reads %0d words after band %0d, expected the pipeline depth of %0d in a gapless segment",
-                     peak, band, PIPELINE_WORDS));
+    peak_limit = any_cut_band ? PIPELINE_WORDS + SKIP_WORDS : PIPELINE_WORDS;
+    if (high[7:2] != 0 || peak < PIPELINE_WORDS || peak > peak_limit) begin
+      fail($sformatf("FIFO_PEAK reads %0d words after band %0d, expected %0s%0d in a gapless segment%0s", peak, band,
+                     any_cut_band ? "at most " : "the pipeline depth of ", peak_limit,
+                     any_cut_band ? " with a cut band" : ""));
     end
     if (flags[0]) begin
       fail($sformatf("ERROR_FLAGS reads %h after band %0d, an overrun in a gapless segment", flags, band));
