@@ -471,6 +471,11 @@ def dense_layout():
         else:
             layout.box(left, top, left + size, top + size)
 
+    # A contact at the right end of its rows. Its widening rows start a label
+    # that the same row merges, and the match on that label reaches the
+    # tracer just before the row ends.
+    layout.box(230, 100, 235, 105)
+
     # tip-to-tip line ends
     for k in range(5):
         top = 146 + 10 * k + 0.25 * k
@@ -985,9 +990,10 @@ def case_overrun():
     segment.add_flush()
 
     # A blank band 0 cut in row 60 to 63, so that most of it is lost, then a band at the
-    # input rate that must not overrun
+    # input rate that must not overrun and must pass the tracer at one pair a cycle
     case.reset()
     segment = case.segment
+    segment.gapless = True
     segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
     segment.add_band(np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64))
     segment.gray = segment.gray[:int(rng.integers(60 * model.BEATS_PER_ROW, 64 * model.BEATS_PER_ROW))]
