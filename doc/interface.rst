@@ -405,7 +405,7 @@ BANK_STATUS bit 1 to fall before writing the idle bank again. Reads of 0x00 to
      - MATCH_DISTANCE
      - 8
      - 32
-     - largest matched |EPE|, in 1/16 pixel
+     - largest matched \|EPE\|, in 1/16 pixel
    * - 0x20
      - COMMIT
      - write only, reads 0

@@ -321,7 +321,7 @@ pointer advance) closes in one cycle, with no multicycle or false path. The
 eight read ports are r and s of the vertical lanes and p and q of the
 horizontal lanes.
 
-Match. With dp = |key - pos(p)| and dq = |key - pos(q)|, where key is x or y,
+Match. With dp = \|key - pos(p)\| and dq = \|key - pos(q)\|, where key is x or y,
 the nearer entry wins and p wins a tie. The crossing matches that entry if the
 distance is at most D. Then::
 

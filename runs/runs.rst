@@ -283,3 +283,14 @@ cells without taps.
      - 77,321 (1,360 spares)
      - 56.1% of the core
      - 19_register_tree.rst
+   * - route_598b7b1
+     - 598b7b1 (closure mends V6 and V7), flow of 1a50347
+     - make signoff with --record: SIGNOFF FAIL on one Corner_Spacing marker on M4 (routing); every other check and own check passed; skew over every sink 46.3 ps
+     - +2.5 at sign-off (-16.6 before the Vt step)
+     - 0
+     - +8.7 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; 1 sign-off routing marker; no DRC marker judged
+     - 78,131 (1,360 spares)
+     - 56.3% of the core
+     - 20_closure_waits.rst

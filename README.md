@@ -29,6 +29,15 @@ failed before its mend (runs/18), skew counted over every clock sink with
 the SRAM clock pins, and a register clock tree that the flow builds itself
 (runs/19).
 
+The RTL at the head of the repository goes one step beyond release 1.2:
+the tracer's row closure no longer waits for late matches of labels that it
+does not free, nor for lanes past row 251 in rows 253 to 255, so a gapless
+band reads 32,768 cycles also with a late-merged contact or after a cut band
+(runs/20, each with a bench test that fails on the RTL of 1.2). Its layout,
+route_598b7b1, passed every sign-off check but routing, which found one
+corner-spacing marker on M4; it is not released, and the marker awaits an
+ECO on the routed database.
+
 ## Targets and results
 
 Figures are from the release run of route_1a50347 (`make release` at
@@ -219,15 +228,17 @@ onto a long wire repair net of the builder's register tree.
   cut in its first rows shifts the band numbers, an edge loaded after the
   row-251 retirement can give its record after BAND_END, and a ring read
   across a core reset can return 0x00. Release 1.2 carries their mends.
-- Directed runs at the ports after the review of the mends (doc/design_review.rst,
-  V6 and V7; scratch runs of a copy of the bench, not kept in tests/cases)
-  found two rate losses that the bench does not reach: a 5 x 5 contact with one
-  matched vertical edge costs 4 cycles of its band (BAND_CYCLES 32,772), and
-  the band after a cut band runs 10 to 13 cycles slow (FIFO_PEAK 15 to 28
-  words), so at full rate each cut eats into the stall cover. Their causes
-  were traced in scratch runs and are given in doc/design_review.rst; after a
-  cut the reader also sends 4 or 5 stale pixels of its partial staging word.
-  None is mended in the RTL of release 1.2.
+- Release 1.2 has two rate losses that directed runs after the review of
+  its mends found (doc/design_review.rst, V6 and V7): a 5 x 5 contact with
+  one matched vertical edge costs 3 or 4 cycles of its gapless band, and
+  the band after a cut band runs 10 cycles slow. The RTL after release 1.2
+  mends both closure waits, with bench tests that fail on the RTL of 1.2
+  (runs/20), but its layout, route_598b7b1, fails sign-off on one routing
+  marker, so no released layout carries the mends. Still open in the RTL:
+  after a cut the reader starts its skip only with the next band's first
+  word, so a cut leaves up to 13 words (14 after a cut in a band's first
+  rows) in the FIFO that bands at the input rate do not drain, and it sends
+  the stale pixels of the cut band's partial last word past the cut.
 - An overrun that splits a pixel pair sends the lost pixel as 0, which can
   make a crossing against the last written pixel (V8). The interface states
   it, and `make unit` fails on it in the front-end unit bench
