@@ -576,15 +576,20 @@ three levels below every gate and then delay the ungated registers by up to
 six buffers to match, which gave 499 ps of insertion. Instead, the flow splits
 each gate by location into copies of at most 16 registers, each with the
 gate's own enable and test enable, and builds no tree below any gate. An SLVT
-ICGx4 then drives its group directly in about 40 ps. The builder balances the
-ungated registers against the gates' clock pins, so they arrive about one gate
-delay early. Buffers in front of the root of their tree close that gap. Each
+ICGx4 then drives its group directly in about 40 ps.
+
+The builder's own tree for the ungated registers ran branch nets of up to
+144 um and leaves of up to 74 um, whose far flops arrived late and, once
+routed, saw up to 85 ps of clock slew at TT. The flow therefore rebuilds that
+tree below the builder's root. It halves the flops by location until each
+leaf has at most 16 flops within 40 um, quarters the leaf buffers the same way
+for two levels above them, and places each buffer at the centre of its loads.
+The ungated registers then arrive about one gate delay ahead of the gated
+ones, and buffers in front of the root of their tree close that gap. Each
 SRAM's clock pins hang on a buffer of their own beside the nearest leaf buffer
 of either tree, so the macro is clocked with that leaf's sinks from a short
-net. After the tree is built, a register leaf whose flops span more than
-40 um is split by location onto sibling buffers, since the routed wire of a
-72 um leaf gave its far flops 85 ps of clock slew at TT. Skew counts every
-sink, registers and SRAM clock pins alike.
+net. Skew counts every sink, registers and SRAM clock pins alike, and the
+flow stops before global routing when the tree stage misses it.
 
 The tree and trunk route on M4 to M7, the trunk and the tree's inner nets with
 double width and spacing. runs/04_clock_tree_structure.rst has the trials

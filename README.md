@@ -359,9 +359,10 @@ switch of `scan_en` on the views with scripts/scan_en_window.tcl),
 `make power-sources` (the feed points of the
 `[power]` table), `make worst-paths` (worst paths and endpoint tables for the
 run records, after a sign-off run), `make floorplan-picture` (spare clusters marked) and
-`make signoff` (the flow to GDS, the whole sign-off and the project's own
-checks: four-state simulation, clock report, scan shift and the spare
-check with its two failure cases on the final design) and `make release` (`make signoff` with the release bars of the
+`make signoff` (the flow to GDS, stopping before global routing if the
+clock report of the tree stage fails, then the whole sign-off and the
+project's own checks: four-state simulation, clock report, scan shift and
+the spare check with its two failure cases on the final design) and `make release` (`make signoff` with the release bars of the
 sign-off, under which any open item fails, then `make views`). `make clock-power` splits the clock power of a sign-off's workload run by class (trunk, tree stages, gate copies, registers, hold buffers; flow/scripts/clock_power.tcl), and `make tree-power TREE_DB=... TREE_SIGNOFF=...` estimates the clock power of a database with the tree built, with placement parasitics and that run's activity (flow/scripts/tree_power.tcl). For the spare run records, scripts/cell_change.tcl counts cells and area
 by class (`CHANGE_DB=... openroad -exit scripts/cell_change.tcl`),
 scripts/spare_density.tcl gives the cell density round each cluster, and
