@@ -94,9 +94,9 @@ The RTL is frozen at commit 227063d. From here on an RTL change needs a reason
 from a report, a review or a failing test. doc/plan.rst (Floorplan, RTL
 freeze) derives the outline at 52% utilization from the frozen netlist: core
 204.12 x 136.08 um (27,777 um2), die 208.44 x 140.40 um, **die_area_um2 =
-29,265**. The mends of runs/18 change the RTL after the freeze for tests
-that failed at the ports; the outline stays that of the freeze, and their
-netlist starts at 52.9% on it.
+29,265**. The mends of runs/18 and runs/20 change the RTL after the freeze
+for tests that failed at the ports; the outline stays that of the freeze,
+and their netlist starts at 52.9% on it.
 
 ## Status
 
@@ -113,7 +113,8 @@ failed on one hold endpoint, clock slew at one gate and five DRC rules of the
 new grid (runs/12); each was fixed in the script of the step that made it,
 and route_20f3902 is the clean-checkout run with those fixes.
 
-Nothing is open in the sign-off. What sign-off does not cover, or covers only
+Nothing is open in the sign-off of release 1.2. The layout of the head RTL,
+route_598b7b1, has one routing marker open (runs/20). What sign-off does not cover, or covers only
 as an estimate, is listed at the end of doc/integration.rst and under Known
 weaknesses below.
 
