@@ -36,7 +36,7 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
    * - R3
      - Unmatched entries and the other lane's entries cost stall cycles, more than the stall budget.
      - serious
-     - The lanes walk only eligible entries behind an eight-deep queue. Only a full queue stalls. A vertical crossing that passes up to two entries resolves in its own cycle (P1).
+     - The lanes consider only eligible entries behind an eight-deep queue. Only a full queue stalls. Every crossing resolves in one cycle, however many entries it passes (P1, V10).
      - ``test=workload`` with alternating edge parity and unprinted lines
    * - R4
      - Host-assigned slots run out on a diagonal of contacts with four entries valid.
@@ -141,7 +141,7 @@ ir check (R8), fed at the bump points, reads 2.54%; both pass.
    * - P1
      - Lines at a 4-pixel pitch give lane 1 122 crossings a row. Each entry that a crossing passed cost the lane a cycle and a row-end token two, so with 16 edges the lane queue blocked the crossing unit for 2,157 cycles a band and the band overran at row 214. The tracer also held a pair while a freed label's EXTRA or OPEN record was pending, 61 cycles a band on 2x2 squares.
      - serious
-     - Vertical lanes keep p and q and read the next two eligible entries, so a crossing that passes up to two entries resolves in its cycle, and a token takes one cycle. The edge file compares every entry with the horizontal lanes' split row. The tracer takes a freed label in the cycle that its record leaves.
+     - Vertical lanes compare the crossing with every entry as it leaves the queue, so every crossing resolves in one cycle (V10), and a token takes one cycle. The edge file compares every entry with the horizontal lanes' split row. The tracer takes a freed label in the cycle that its record leaves.
      - ``test=one_band``: gapless bands of squares and of lines with 16 edges, BAND_CYCLES 32,768 and FIFO_PEAK 1 word after each
    * - P2
      - After an overrun or a band start in mid-band, the reader sent the lost rest of the band as zero pairs at one a cycle while the writer took the next band at the input rate, so every later band overran at row 18.

@@ -60,7 +60,7 @@ Data flow
      - ``EDGE_ENTRIES`` sorted entries, eight read ports, load port, four worst-EPE ports, retirement
    * - EPE lanes
      - ``epc_epe_lane`` (x4)
-     - crossing queue, pointer walk, nearest entry, EPE
+     - crossing queue, position compare, nearest entry, EPE
    * - result output
      - ``epc_result_output``
      - record arbiter, 16-entry FIFO, AXI4-Stream master
@@ -290,25 +290,15 @@ An entry is eligible for a crossing of row r when it is valid, has the lane's
 orientation, and S <= r <= E. A horizontal entry must also cover the crossing's
 column c (first <= c <= last).
 
-Vertical lanes (0 and 1) walk the eligible entries of the current row. For a
-crossing at x, p is the last eligible entry at or below x and q the next
-eligible entry after p, either of them none where no such entry exists. The
-lane keeps p and q of its last crossing with their positions, and reads the
-next two eligible entries, r and s, through its two ports. At a new row p and
-q are none, and r and s are the row's first two eligible entries.
-
-For a crossing at x the lane compares x with q, r and s in one cycle. If q lies
-above x, p and q stay. If q lies at or below x (or p and q are none at the
-start of a row) and r above it, the four pointers advance by one entry. If r
-lies at or below x, they advance by two. The crossing then resolves in the same
-cycle, unless s also lies at or below x, in which case it stays for another
-cycle. So a crossing that passes k eligible entries takes one cycle for k up to
-2, and 1 + ceil((k - 2) / 2) cycles beyond. The first crossing of a row starts
-from p and q at none, so it takes two cycles when it passes two entries. With edges two pixels apart and
-at most one crossing a pair in a lane, such a crossing comes at least k - 1
-pairs after the lane's previous one, and the lane keeps up with its crossings.
-A row's crossings (at most 124 in a lane), its steps and its token therefore
-fit in the row's 128 cycles.
+Vertical lanes (0 and 1) take, for a crossing at x, p as the last eligible
+entry at or below x and q as the next eligible entry after p, either of them
+none where no such entry exists. The edge file keeps its vertical entries in
+position order and gives the lanes every entry's position. As a crossing leaves
+the queue, the lane compares x with all of them and registers the entries at or
+below x. In the next cycle p is the highest eligible entry of that set and q
+the lowest eligible entry outside it, read through the lane's two ports. So
+every crossing takes one cycle, whatever the number of entries it passes, and
+the lane takes one crossing a cycle.
 
 Horizontal lanes (2 and 3) split the horizontal entries at y = 16 (r - 1). The
 edge file compares every entry's position with each horizontal lane's split,
@@ -316,10 +306,10 @@ and the lane registers the entries below it as passed. For each crossing, p is
 the last eligible entry below the split and q the first eligible entry at or
 above it, so every crossing takes one cycle.
 
-The vertical lanes' loop (entry read, position compare with the crossing,
-pointer advance) closes in one cycle, with no multicycle or false path. The
-eight read ports are r and s of the vertical lanes and p and q of the
-horizontal lanes.
+Both kinds of lane resolve a crossing in two stages, a compare stage that
+registers a mask of entries and a selection stage that reads p and q, with no
+multicycle or false path. A load or move of entries between the two stages
+moves the mask's bits with them. The eight read ports are p and q of each lane.
 
 Match. With dp = \|key - pos(p)\| and dq = \|key - pos(q)\|, where key is x or y,
 the nearer entry wins and p wins a tie. The crossing matches that entry if the

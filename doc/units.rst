@@ -151,9 +151,7 @@ crossing of row r, for every row of every band. The first two pairs of a row
 hold no crossing, so the token never shares a cycle with a crossing.
 Each lane reports ``lane_space[i]`` (4), its free queue slots, from a
 register; the crossing unit must never write a full queue. A lane takes a
-crossing or a token from its queue every cycle. Only a crossing of a vertical
-lane that passes k > 2 eligible entries takes longer, 1 + ceil((k - 2) / 2)
-cycles.
+crossing or a token from its queue every cycle.
 
 Lanes back to the tracer
 ------------------------
@@ -206,5 +204,5 @@ Ports inside a pair of units that one engineer owns are not listed here:
 ``epc_crossing`` and ``epc_tracer`` (pair, label and hold signals),
 ``epc_background_input`` and ``epc_backscatter`` (grid handshake), and
 ``epc_edge_queue``, ``epc_edge_file`` and the lanes (load port, entry fields,
-one-hot read and worst-EPE indices, token completions, moves, the horizontal
-lanes' split rows and passed masks). Their files give them.
+one-hot read and worst-EPE indices, token completions, moves, entry positions
+for the vertical lanes, the horizontal lanes' split rows and passed masks). Their files give them.

@@ -24,6 +24,7 @@ module epc_edge_file #(
   output logic [EDGE_ENTRIES-1:0][7:0]                   entry_end,
   output logic [EDGE_ENTRIES-1:0][7:0]                   entry_first,
   output logic [EDGE_ENTRIES-1:0][7:0]                   entry_last,
+  output logic [EDGE_ENTRIES-1:0][11:0]                  entry_position,
   output logic                                           entry_load,
   output logic [EDGE_ENTRIES-1:0]                        entry_load_slot,
   output logic [EDGE_ENTRIES-1:0]                        entry_move,
@@ -82,7 +83,6 @@ module epc_edge_file #(
 
   // ENTRY STORAGE
 
-  logic [ENTRIES-1:0][11:0] entry_position;
   logic [ENTRIES-1:0][7:0]  entry_identifier;
   logic [ENTRIES-1:0][11:0] entry_worst;      // sign and magnitude
   logic [ENTRIES-1:0]       entry_matched;

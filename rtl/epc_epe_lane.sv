@@ -1,4 +1,4 @@
-// EPE lane: crossing queue, pointer walk over the edge file, nearest entry and worst-EPE write.
+// EPE lane: crossing queue, position compare with the edge file, nearest entry and worst-EPE write.
 module epc_epe_lane #(
   parameter int HORIZONTAL = 0,
   parameter int EDGE_ENTRIES = 20
@@ -19,6 +19,9 @@ module epc_epe_lane #(
   input  logic [EDGE_ENTRIES-1:0]              entry_horizontal,
   input  logic [EDGE_ENTRIES-1:0][7:0]         entry_start,
   input  logic [EDGE_ENTRIES-1:0][7:0]         entry_end,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [EDGE_ENTRIES-1:0][11:0]        entry_position,      // vertical lanes only
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [EDGE_ENTRIES-1:0][7:0]         entry_first,         // horizontal lanes only
   input  logic [EDGE_ENTRIES-1:0][7:0]         entry_last,
@@ -74,19 +77,6 @@ module epc_epe_lane #(
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] value);
     return value & ~(prefix_up(value) << 1);
-  endfunction
-
-  // Bit i is set when bit i is the second set bit from bit 0.
-  function automatic logic [ENTRIES-1:0] second_lowest(input logic [ENTRIES-1:0] value);
-    logic [ENTRIES-1:0] any;
-    logic [ENTRIES-1:0] multiple;
-    any = value;
-    multiple = '0;
-    for (int distance = 1; distance < ENTRIES; distance = distance * 2) begin
-      multiple = multiple | (multiple << distance) | (any & (any << distance));
-      any = any | (any << distance);
-    end
-    return value & (any << 1) & ~(multiple << 1);
   endfunction
 
   function automatic logic [ENTRIES-1:0] highest(input logic [ENTRIES-1:0] value);
@@ -252,132 +242,55 @@ module epc_epe_lane #(
 
   if (HORIZONTAL == 0) begin : g_vertical
 
-    // Vertical lanes: p and q are the pair around the last crossing, with
-    // their positions held. The p and q ports read r and s, the next two
-    // eligible entries, so a crossing may step the pair by one or two
-    // entries and still resolve in its cycle. The entries after s come from
-    // the registered s and mask, in parallel with the compares.
+    // Vertical lanes: p is the last eligible entry at or below the crossing
+    // and q the next one. The entries are kept in position order, so the
+    // compare of every position with the crossing, made as the crossing
+    // leaves the queue, splits them in one cycle.
 
-    logic [ENTRIES-1:0] p_pointer;
-    logic [ENTRIES-1:0] q_pointer;
-    logic [ENTRIES-1:0] r_pointer;
-    logic [ENTRIES-1:0] s_pointer;
-    logic [11:0]        p_position;
-    logic [11:0]        q_position;
-    logic [ENTRIES-1:0] ahead;
-    logic [ENTRIES-1:0] after_s;
-    logic [ENTRIES-1:0] second_after_s;
-    logic               row_open;       // p and q are none, so q counts as passed
-    logic               q_reached;
-    logic               r_reached;
-    logic               s_reached;
-    logic               crossing;
-    logic               step_one;
-    logic               step_two;
-    logic               row_start;
+    logic [ENTRIES-1:0] below_now;
+    logic [ENTRIES-1:0] w_below;
+    logic [ENTRIES-1:0] p_select;
+    logic [ENTRIES-1:0] q_select;
 
-    assign take = ~queue_empty & (~w_valid | resolve);
+    assign take = ~queue_empty;
     assign w_load = take;
     assign w_source = head[19:0];
+    assign resolve = w_valid;
 
-    assign read_p_index = r_pointer;
-    assign read_q_index = s_pointer;
-    assign split_row = 8'd0;
-
-    assign row_open = ~(|p_pointer) & ~(|q_pointer);
-    assign q_reached = row_open | ((|q_pointer) & (q_position <= w_value));
-    assign r_reached = (|r_pointer) & (read_p_position <= w_value);
-    assign s_reached = (|s_pointer) & (read_q_position <= w_value);
-
-    assign crossing = w_valid & ~w_token;
-    assign step_two = crossing & r_reached;
-    assign step_one = crossing & q_reached & ~r_reached;
-    assign row_start = w_valid & w_token;
-    assign resolve = w_valid & (w_token | ~s_reached);
-
-    assign ahead = eligible & (prefix_up(s_pointer) << 1);
-    assign after_s = lowest(ahead);
-    assign second_after_s = second_lowest(ahead);
-
-    // Resolved pair
     always_comb begin
-      if (step_two) begin
-        p_found = |r_pointer;
-        q_found = |s_pointer;
-        p_code = encode(follow_mask(r_pointer, move_source, move_touched, entry_move_up));
-        q_code = encode(follow_mask(s_pointer, move_source, move_touched, entry_move_up));
-        p_resolved = read_p_position;
-        q_resolved = read_q_position;
-      end else if (step_one) begin
-        p_found = |q_pointer;
-        q_found = |r_pointer;
-        p_code = encode(follow_mask(q_pointer, move_source, move_touched, entry_move_up));
-        q_code = encode(follow_mask(r_pointer, move_source, move_touched, entry_move_up));
-        p_resolved = q_position;
-        q_resolved = read_p_position;
-      end else begin
-        p_found = |p_pointer;
-        q_found = |q_pointer;
-        p_code = encode(follow_mask(p_pointer, move_source, move_touched, entry_move_up));
-        q_code = encode(follow_mask(q_pointer, move_source, move_touched, entry_move_up));
-        p_resolved = p_position;
-        q_resolved = q_position;
+      for (int index = 0; index < ENTRIES; index++) begin
+        below_now[index] = entry_position[index] <= head[11:0];
       end
     end
 
-    // A token resolves in its own cycle: the first two entries of the new
-    // row come from the unregistered mask, since the row moved on with the
-    // token.
+    always_ff @(posedge w_clk) begin
+      w_below <= follow_mask(below_now, move_source, move_touched, entry_move_up);
+    end
+
+    assign p_select = highest(eligible & w_below);
+    assign q_select = lowest(eligible & ~w_below);
+
+    assign read_p_index = p_select;
+    assign read_q_index = q_select;
+    assign split_row = 8'd0;
+
+    assign p_found = |p_select;
+    assign q_found = |q_select;
+    assign p_code = encode(follow_mask(p_select, move_source, move_touched, entry_move_up));
+    assign q_code = encode(follow_mask(q_select, move_source, move_touched, entry_move_up));
+    assign p_resolved = read_p_position;
+    assign q_resolved = read_q_position;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         w_valid <= 1'b0;
         row <= 8'd0;
-        p_pointer <= '0;
-        q_pointer <= '0;
-        r_pointer <= '0;
-        s_pointer <= '0;
       end else begin
-        if (take) begin
-          w_valid <= 1'b1;
-        end else if (resolve) begin
-          w_valid <= 1'b0;
-        end
+        w_valid <= take;
 
         if (take && head[19]) begin
           row <= head[7:0] + 8'd1;
         end
-
-        if (row_start) begin
-          p_pointer <= '0;
-          q_pointer <= '0;
-          r_pointer <= follow_mask(lowest(eligible_now), move_source, move_touched, entry_move_up);
-          s_pointer <= follow_mask(second_lowest(eligible_now), move_source, move_touched, entry_move_up);
-        end else if (step_two) begin
-          p_pointer <= follow_mask(r_pointer, move_source, move_touched, entry_move_up);
-          q_pointer <= follow_mask(s_pointer, move_source, move_touched, entry_move_up);
-          r_pointer <= follow_mask(after_s, move_source, move_touched, entry_move_up);
-          s_pointer <= follow_mask(second_after_s, move_source, move_touched, entry_move_up);
-        end else if (step_one) begin
-          p_pointer <= follow_mask(q_pointer, move_source, move_touched, entry_move_up);
-          q_pointer <= follow_mask(r_pointer, move_source, move_touched, entry_move_up);
-          r_pointer <= follow_mask(s_pointer, move_source, move_touched, entry_move_up);
-          s_pointer <= follow_mask(after_s, move_source, move_touched, entry_move_up);
-        end else begin
-          p_pointer <= follow_mask(p_pointer, move_source, move_touched, entry_move_up);
-          q_pointer <= follow_mask(q_pointer, move_source, move_touched, entry_move_up);
-          r_pointer <= follow_mask(r_pointer, move_source, move_touched, entry_move_up);
-          s_pointer <= follow_mask(s_pointer, move_source, move_touched, entry_move_up);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (step_two) begin
-        p_position <= read_p_position;
-        q_position <= read_q_position;
-      end else if (step_one) begin
-        p_position <= q_position;
-        q_position <= read_p_position;
       end
     end
 

@@ -549,6 +549,7 @@ module orcas_epc #(
   logic [EDGE_ENTRIES-1:0]           entry_horizontal;
   logic [EDGE_ENTRIES-1:0][7:0]      entry_start;
   logic [EDGE_ENTRIES-1:0][7:0]      entry_end;
+  logic [EDGE_ENTRIES-1:0][11:0]     entry_position;
   logic [EDGE_ENTRIES-1:0][7:0]      entry_first;
   logic [EDGE_ENTRIES-1:0][7:0]      entry_last;
   logic                              entry_load;
@@ -590,6 +591,7 @@ module orcas_epc #(
     .entry_end              (entry_end),
     .entry_first            (entry_first),
     .entry_last             (entry_last),
+    .entry_position         (entry_position),
     .entry_load             (entry_load),
     .entry_load_slot        (entry_load_slot),
     .entry_move             (entry_move),
@@ -636,6 +638,7 @@ module orcas_epc #(
     .entry_end           (entry_end),
     .entry_first         (entry_first),
     .entry_last          (entry_last),
+    .entry_position      (entry_position),
     .entry_load          (entry_load),
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
@@ -672,6 +675,7 @@ module orcas_epc #(
     .entry_end           (entry_end),
     .entry_first         (entry_first),
     .entry_last          (entry_last),
+    .entry_position      (entry_position),
     .entry_load          (entry_load),
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
@@ -708,6 +712,7 @@ module orcas_epc #(
     .entry_end           (entry_end),
     .entry_first         (entry_first),
     .entry_last          (entry_last),
+    .entry_position      ('0),
     .entry_load          (entry_load),
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),
@@ -744,6 +749,7 @@ module orcas_epc #(
     .entry_end           (entry_end),
     .entry_first         (entry_first),
     .entry_last          (entry_last),
+    .entry_position      ('0),
     .entry_load          (entry_load),
     .entry_load_slot     (entry_load_slot),
     .entry_move          (entry_move),

@@ -58,6 +58,7 @@ module edge_side_tb #(
   logic [ENTRIES-1:0][7:0] entry_end;
   logic [ENTRIES-1:0][7:0] entry_first;
   logic [ENTRIES-1:0][7:0] entry_last;
+  logic [ENTRIES-1:0][11:0] entry_position;
   logic                    entry_load;
   logic [ENTRIES-1:0]      entry_load_slot;
   logic [ENTRIES-1:0]      entry_move;
@@ -139,6 +140,7 @@ module edge_side_tb #(
     .entry_end              (entry_end),
     .entry_first            (entry_first),
     .entry_last             (entry_last),
+    .entry_position         (entry_position),
     .entry_load             (entry_load),
     .entry_load_slot        (entry_load_slot),
     .entry_move             (entry_move),
@@ -181,6 +183,7 @@ module edge_side_tb #(
       .entry_end           (entry_end),
       .entry_first         (entry_first),
       .entry_last          (entry_last),
+      .entry_position      ((lane < 2) ? entry_position : '0),
       .entry_load          (entry_load),
       .entry_load_slot     (entry_load_slot),
       .entry_move          (entry_move),
@@ -356,15 +359,11 @@ module edge_side_tb #(
 
   // COVERAGE
 
-  // q of the pair that a vertical lane resolves with after stepping by none, one or two entries
+  // q of the pair that a vertical lane resolves with
   logic [1:0][ENTRIES-1:0] resolving_q;
 
-  assign resolving_q[0] = g_lane[0].u_lane.g_vertical.step_two ? g_lane[0].u_lane.g_vertical.s_pointer
-                          : g_lane[0].u_lane.g_vertical.step_one ? g_lane[0].u_lane.g_vertical.r_pointer
-                          : g_lane[0].u_lane.g_vertical.q_pointer;
-  assign resolving_q[1] = g_lane[1].u_lane.g_vertical.step_two ? g_lane[1].u_lane.g_vertical.s_pointer
-                          : g_lane[1].u_lane.g_vertical.step_one ? g_lane[1].u_lane.g_vertical.r_pointer
-                          : g_lane[1].u_lane.g_vertical.q_pointer;
+  assign resolving_q[0] = g_lane[0].u_lane.g_vertical.q_select;
+  assign resolving_q[1] = g_lane[1].u_lane.g_vertical.q_select;
 
   int loads;
   int loads_full;
@@ -434,7 +433,8 @@ module edge_side_tb #(
         if (unmatched_write) begin
           loads_under_first_match <= loads_under_first_match + 1;
         end
-        pointed = |(entry_move & (g_lane[0].u_lane.g_vertical.q_pointer | g_lane[1].u_lane.g_vertical.q_pointer));
+        pointed = (g_lane[0].u_lane.w_valid && (entry_move & g_lane[0].u_lane.g_vertical.w_below) != '0)
+                  || (g_lane[1].u_lane.w_valid && (entry_move & g_lane[1].u_lane.g_vertical.w_below) != '0);
         if (g_lane[0].u_lane.m2_valid && entry_move[g_lane[0].u_lane.m2_q_index]) begin
           pointed = 1'b1;
         end
@@ -564,7 +564,7 @@ module edge_side_tb #(
     require("loads with free slots both sides", loads_free_both_sides);
     require("loads moving a worst-EPE write", loads_under_write);
     require("loads moving a first match", loads_under_first_match);
-    require("loads moving a lane pointer", loads_under_pointer);
+    require("loads moving a lane's compare mask", loads_under_pointer);
     require("loads moving a resolving q", loads_under_resolve);
     require("loads held by a retirement", loads_held_by_retirement);
     require("lanes 2 and 3 on one entry", same_entry_horizontal);
