@@ -70,19 +70,26 @@ The bench compares each segment's records with the model's as a multiset, and
 checks that every BAND_END comes after all EDGE, MISSING, EXTRA, OPEN and
 TABLE_FULL records of its band.
 
-A band cut by the next band's ``gray_tuser[0]`` is blank in every case, so it
-prints nothing and the model gives it its FRAMING record alone. The interface
-leaves open whether such a band gives BAND_END or NO_BACKGROUND, so the bench
-ignores those two records of it and bit 2 of ERROR_FLAGS, and does not read
-BANDS_DONE in its segment. The band before a band cut in its first rows may end
-once the band after the cut has started. The model lets a held edge reach the
-queue once the gray stream has passed the held beat, and takes the lanes to
-finish row r of a band at the end of its input row r + 4.
+The model runs a band cut by the next band's ``gray_tuser[0]`` on the pixels
+that arrived before the cut. The lost rest lies outside the inner window, so it
+adds no foreground and no crossing, and the band gives its FRAMING record, the
+records of its features and BAND_END. The horizontal blur releases the last
+beats before a cut with the next band's values as their right neighbours, so
+the model stops where a foreground pixel or a crossing of the cut row would
+depend on them. It also stops on a cut band with target edges, which no case
+sends. The model does not time a grid against the cut, so the bench ignores a
+cut band's NO_BACKGROUND and bit 2 of ERROR_FLAGS, and does not read
+BANDS_DONE in its segment. A cut band's BAND_END must follow the band start
+that cut it, and the band before a band cut in its first rows may end once the
+band after the cut has started. The model lets a held edge reach the queue
+once the gray stream has passed the held beat, and takes the lanes to finish
+row r of a band at the end of its input row r + 4.
 
 In a gapless segment the bench reads BAND_CYCLES, FIFO_PEAK and ERROR_FLAGS over
-the ring after each BAND_END. BAND_CYCLES must read exactly 32,768, FIFO_PEAK
-one word, which is the fill of a back end that never stalls, and the overrun
-flag must be clear. In a gapless segment with a band cut in its row 4 or later,
+the ring after the BAND_END of each whole band, and these reads finish before
+the next core reset. BAND_CYCLES must read exactly 32,768, FIFO_PEAK one word,
+which is the fill of a back end that never stalls, and the overrun flag must be
+clear. In a gapless segment with a band cut in its row 4 or later,
 FIFO_PEAK may read up to 14 words, since the words that arrive while the reader
 skips the lost rest stay in the FIFO (plan, Blurred-row FIFO).
 
@@ -122,7 +129,7 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - every record
    * - ``+test=core_reset``
      - a core reset in mid-band, an access in the first cycle after it, stale grids and edges sent again; after another reset, at the input rate, band 0 cut after 511 beats, band 1 whole, band 2 cut after 44 beats and band 3 whole, with every grid sent at the start and band 3's edges sent after its first blurred row
-     - records after the reset, BAND_MISMATCH for the stale ones, ready outputs low in reset; FRAMING for each cut band, and bands 1 and 3 exact with their own numbers and grids
+     - records after the reset, BAND_MISMATCH for the stale ones, ready outputs low in reset; FRAMING and BAND_END for each cut band, and bands 1 and 3 exact with their own numbers and grids
    * - ``+test=ring_reset``
      - ring resets in each phase of a pending write, and at the minimum length
      - the register holds the old or the new byte, never another; frames after the reset land

@@ -151,13 +151,35 @@ def background_add(grid, ratio):
     return (full * ratio + (1 << 19)) >> 20
 
 
-def band_values(gray, settings, grid):
-    dose = render(gray, settings)
-    vertical = vertical_blur(dose, settings.coeff)
+def printed_values(vertical, settings, grid):
     horizontal = horizontal_blur(vertical, settings.coeff)
     if grid is None:
         return horizontal
     return np.minimum(16383, horizontal + background_add(grid, settings.ratio))
+
+
+def band_values(gray, settings, grid):
+    return printed_values(vertical_blur(render(gray, settings), settings.coeff), settings, grid)
+
+
+def cut_band_values(band, settings, grid):
+    """Values of a cut band with the lost vertical values of its last row at 0 and at
+    4095, and the pixels that reach the tracer. The horizontal blur releases the last
+    beats before the cut with the next band's values as their right neighbours, so only
+    pixels that come out the same either way are defined."""
+    rows, beats = divmod(band.kept_beats, BEATS_PER_ROW)
+    last_row = rows - BLUR_ROWS
+    kept = np.zeros((ROWS, COLUMNS), dtype=bool)
+    kept[:max(0, last_row)] = True
+    if last_row >= 0:
+        kept[last_row, :2 * beats] = True
+    vertical = vertical_blur(render(band.gray, settings), settings.coeff)
+    bounds = []
+    for level in (0, 4095):
+        if last_row >= 0:
+            vertical[last_row, 2 * beats:] = level
+        bounds.append(printed_values(vertical, settings, grid))
+    return bounds, kept, last_row
 
 
 def crossing_offset(first_value, second_value, threshold):
@@ -440,6 +462,7 @@ class Band:
         self.rows_after = 0
         self.framing = None
         self.lost = False
+        self.kept_beats = ROWS * BEATS_PER_ROW
 
     def complete(self):
         return self.rows_received == ROWS and self.rows_after >= FLUSH_ROWS and not self.lost
@@ -476,6 +499,7 @@ def parse_gray(beats):
                 if current.framing is None:
                     current.framing = (row, beat)
                 current.lost = True
+                current.kept_beats = row * BEATS_PER_ROW + beat
             number = (current.number + 1) & 0xFF if current is not None else 0
             current = Band(number, index, None)
             if not first_mark:
@@ -615,9 +639,11 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
                 expected_grid = (expected_grid + 1) & 0xFF
         if band.lost:
             result.lost_bands.append(band.number)
-        if not band.complete():
-            if not band.lost:
-                result.incomplete_bands.append(band.number)
+            if any(((word >> 37) & 0xFF) == band.number for word in edge_words):
+                raise ModelError("band %d is cut and has target edges, which the model does not cover"
+                                 % band.number)
+        elif not band.complete():
+            result.incomplete_bands.append(band.number)
             continue
         if grid is not None and None in grid:
             raise ModelError("band %d reads a grid that ended before its eighth beat" % band.number)
@@ -632,14 +658,43 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
     return result
 
 
+def window_foreground(values, threshold, kept):
+    foreground = np.zeros((ROWS, COLUMNS), dtype=bool)
+    inner = slice(INNER_FIRST, INNER_LAST + 1)
+    foreground[inner, inner] = (values[inner, inner] >= threshold) & kept[inner, inner]
+    return foreground
+
+
+def kept_crossings(values, foreground, row, threshold, kept):
+    # A crossing needs both of its pixels, and the second one comes later in raster order.
+    crossings = [(crossing, crossing[3] + 1) for crossing in row_crossings(values, foreground, row, threshold)]
+    crossings += [(crossing, crossing[3]) for crossing in column_crossings(values, foreground, row, threshold)]
+    return [crossing for crossing, column in crossings if kept[row, column]]
+
+
 def run_band(band, grid, queue, edge_file, records, result, drop_stale_heads, arrive):
     settings = band.bank
     threshold = settings.threshold
     distance = settings.match_distance
-    values = band_values(band.gray, settings, grid)
-    foreground = np.zeros((ROWS, COLUMNS), dtype=bool)
-    inner = slice(INNER_FIRST, INNER_LAST + 1)
-    foreground[inner, inner] = values[inner, inner] >= threshold
+
+    # A cut band sends the pixels that arrived before the cut, and the lost rest lies
+    # outside the inner window. Edges reach the queue during a cut band only up to the
+    # next band's first blurred row.
+    arrival_limit = None
+    if band.lost:
+        bounds, kept, last_row = cut_band_values(band, settings, grid)
+        values = bounds[0]
+        foreground = window_foreground(values, threshold, kept)
+        bright = window_foreground(bounds[1], threshold, kept)
+        if last_row >= 0 and (not np.array_equal(foreground, bright)
+                              or kept_crossings(values, foreground, last_row, threshold, kept)
+                              != kept_crossings(bounds[1], bright, last_row, threshold, kept)):
+            raise ModelError("band %d: pixels before the cut depend on the lost rest" % band.number)
+        arrival_limit = band.start_beat + band.kept_beats + BLUR_ROWS * BEATS_PER_ROW
+    else:
+        values = band_values(band.gray, settings, grid)
+        kept = np.ones((ROWS, COLUMNS), dtype=bool)
+        foreground = window_foreground(values, threshold, kept)
 
     tracer = Tracer(band.number)
     vertical_lanes = [VerticalLane(edge_file), VerticalLane(edge_file)]
@@ -648,10 +703,12 @@ def run_band(band, grid, queue, edge_file, records, result, drop_stale_heads, ar
 
         crossings = []
         if INNER_FIRST <= row <= INNER_LAST:
-            for pair, lane, position, column, pixel in row_crossings(values, foreground, row, threshold):
-                crossings.append((pair, lane, position, column, tracer.labels[row, pixel]))
-            for pair, lane, position, column, pixel_row in column_crossings(values, foreground, row, threshold):
-                crossings.append((pair, lane, position, column, tracer.labels[pixel_row, column]))
+            for pair, lane, position, column, pixel in kept_crossings(values, foreground, row, threshold, kept):
+                if lane < 2:
+                    label = tracer.labels[row, pixel]
+                else:
+                    label = tracer.labels[pixel, column]
+                crossings.append((pair, lane, position, column, label))
         # Lanes see a row in pair order, lane 0 before 1 and 2 before 3. A
         # label is resolved to its root while its row is still in the lanes.
         crossings.sort(key=lambda crossing: (crossing[0], crossing[1]))
@@ -669,7 +726,8 @@ def run_band(band, grid, queue, edge_file, records, result, drop_stale_heads, ar
                 tracer.set_matched(label)
 
         # retire first, then load
-        arrive(band.start_beat + (row + BLUR_ROWS + 1) * BEATS_PER_ROW)
+        beat = band.start_beat + (row + BLUR_ROWS + 1) * BEATS_PER_ROW
+        arrive(beat if arrival_limit is None else min(beat, arrival_limit))
         for entry in edge_file.retire(row):
             records.append(retirement_record(entry))
         drop_stale_heads()
@@ -760,10 +818,10 @@ def expected_segments(folder):
 
 
 def compared_records(records, skipped, cut):
-    """Records that the bench compares: none of a skipped band, and of a cut one neither
-    BAND_END nor NO_BACKGROUND, which it may give or not."""
+    """Records that the bench compares: none of a skipped band, and of a cut one all but
+    NO_BACKGROUND, since the model does not time a grid against the cut."""
     return [r for r in records if record_band(r) not in skipped
-            and (record_band(r) not in cut or record_kind(r) not in (BAND_END, NO_BACKGROUND))]
+            and (record_band(r) not in cut or record_kind(r) != NO_BACKGROUND)]
 
 
 def check_case(folder, edge_entries=DEFAULT_EDGE_ENTRIES):

@@ -329,11 +329,6 @@ def run_case(case, edge_entries):
                 raise model.ModelError("%s fills the edge file" % case.name)
         if segment.planned_epe:
             check_planned_epe(case, segment, result)
-
-        # The model runs no band that a band start cut, so such a band must print nothing
-        for band in result.bands:
-            if band.lost and band.gray.any():
-                raise model.ModelError("%s: band %d is cut but not blank" % (case.name, band.number))
         results.append(result)
     return results
 

@@ -352,7 +352,7 @@ def test_epe_matches_brute_force():
 
 def test_band_cut_in_its_first_rows():
     # Band 1 is cut after 44 beats. Band 0 takes its last rows from band 2, band 2
-    # keeps its own number and grid, and band 1 gives FRAMING alone.
+    # keeps its own number and grid, and band 1 gives FRAMING and BAND_END alone.
     gray = np.zeros((256, 256), dtype=np.int64)
     gray[50:60, 50:60] = 15
     beats = gray_beats(gray) + gray_beats(np.zeros((256, 256), dtype=np.int64))[:44] + gray_beats(gray) + flush()
@@ -362,8 +362,58 @@ def test_band_cut_in_its_first_rows():
         (0, False, True), (1, True, False), (2, False, True)]
     square = [model.make_record(model.EXTRA, band, 50 | (50 << 8)) for band in (0, 2)]
     assert result.records == [model.make_record(model.FRAMING, 1, 44 << 8), square[0],
-                              model.make_record(model.BAND_END, 0), square[1], model.make_record(model.BAND_END, 2)]
-    assert model.compared_records(result.records + [model.make_record(model.BAND_END, 1)], set(), {1}) == result.records
+                              model.make_record(model.BAND_END, 0), model.make_record(model.BAND_END, 1),
+                              square[1], model.make_record(model.BAND_END, 2)]
+    assert model.compared_records(result.records + [model.make_record(model.NO_BACKGROUND, 1)], set(), {1}) \
+        == result.records
+
+
+def cut_segment(gray, cut, coeff=(4095, 0, 0, 0, 0), edges=()):
+    beats = gray_beats(gray)[:cut] + gray_beats(np.zeros((256, 256), dtype=np.int64)) + flush()
+    grids = [beat for band in range(2) for beat in grid_beats(band, [0] * 16)]
+    frames = [(0, model.RING_WRITE, 0, 0x11 + 2 * k, coeff[k] & 0xFF) for k in range(5)]
+    frames += [(0, model.RING_WRITE, 0, 0x12 + 2 * k, coeff[k] >> 8) for k in range(5)]
+    frames.append((0, model.RING_WRITE, 0, model.COMMIT_ADDRESS, 0))
+    return model.run_segment(beats, grids, list(edges), frames)
+
+
+def test_feature_at_a_cut():
+    # Band 0 is cut in row 114 at beat 82, with blurred row 110 up to column 163. The
+    # feature in columns 159 to 163 closes as one EXTRA, and its right side, against
+    # the lost rest, makes no crossing.
+    gray = np.zeros((256, 256), dtype=np.int64)
+    gray[110, 159:164] = 15
+    result = cut_segment(gray, 114 * 128 + 82)
+    assert result.lost_bands == [0]
+    assert result.records == [model.make_record(model.FRAMING, 0, 114 | (82 << 8)),
+                              model.make_record(model.EXTRA, 0, 159 | (110 << 8)),
+                              model.make_record(model.BAND_END, 0), model.make_record(model.BAND_END, 1)]
+
+    # Target edges of a cut band are not modelled.
+    try:
+        cut_segment(gray, 114 * 128 + 82, edges=[edge_word(16 * 159 - 8, 110, 110, 1)])
+    except model.ModelError as error:
+        assert "has target edges" in str(error)
+    else:
+        raise AssertionError("a cut band with target edges ran")
+
+
+def test_cut_beside_a_wide_blur():
+    # Under a wide blur the last pixels before the cut take the lost rest as their right
+    # neighbours, which the model does not know. A feature there stops the model, and
+    # one far from the cut does not.
+    gray = np.zeros((256, 256), dtype=np.int64)
+    gray[108:113, 150:164] = 15
+    coeff = (1500, 700, 300, 0, 0)
+    try:
+        cut_segment(gray, 114 * 128 + 82, coeff)
+    except model.ModelError as error:
+        assert "depend on the lost rest" in str(error)
+    else:
+        raise AssertionError("a feature beside the cut ran under a wide blur")
+    result = cut_segment(gray, 114 * 128 + 100, coeff)
+    assert [model.record_kind(r) for r in result.records] == [model.FRAMING, model.EXTRA, model.BAND_END,
+                                                              model.BAND_END]
 
 
 def test_held_edge_and_late_retirement():

@@ -193,7 +193,7 @@ module orcas_epc_tb;
   int expected_total = 0;
   int band_pending [256];                   // records that must come before the band's BAND_END
   bit skip_band [256];
-  bit cut_band [256];                       // cut by a band start: BAND_END and NO_BACKGROUND not compared
+  bit cut_band [256];                       // cut by a band start: NO_BACKGROUND not compared
   bit overrun_seen [256];
   bit skip_segment = 1'b0;
   bit any_skip_band = 1'b0;
@@ -645,7 +645,7 @@ module orcas_epc_tb;
       end
       return;
     end
-    if (cut_band[band] && (record_type == TYPE_BAND_END || record_type == TYPE_NO_BACKGROUND)) begin
+    if (cut_band[band] && record_type == TYPE_NO_BACKGROUND) begin
       return;
     end
     if (!expected_count.exists(record) || expected_count[record] == 0) begin
@@ -666,6 +666,7 @@ module orcas_epc_tb;
       // The band's last pixel pair reaches the tracer only with beat 127 of the
       // fourth row after the band, 260 rows of 128 beats after its first beat. When
       // the next band is cut early, the band after that may complete it at its start.
+      // A cut band ends only after the band start that cut it.
       if (int'(band) >= band_starts) begin
         fail($sformatf("BAND_END of band %0d, which has not started", band));
       end
@@ -673,11 +674,16 @@ module orcas_epc_tb;
       if (int'(band) + 2 < band_starts && cut_band[band + 8'd1] && band_first_beat[band + 2] < earliest) begin
         earliest = band_first_beat[band + 2];
       end
+      if (cut_band[band]) begin
+        earliest = (int'(band) + 1 < band_starts) ? band_first_beat[band + 1] + 1 : gray_beats + 1;
+      end
       if (gray_beats < earliest) begin
         fail($sformatf("BAND_END of band %0d after %0d gray beats, before its last pixel pair can reach the tracer",
                        band, gray_beats));
       end
-      if (gapless_segment) begin
+
+      // BAND_CYCLES and FIFO_PEAK describe whole bands
+      if (gapless_segment && !cut_band[band]) begin
         band_cycles_reads++;
         fork
           read_band_registers(band);
@@ -1422,6 +1428,7 @@ module orcas_epc_tb;
     if (!skip_segment) begin
       await_records();
     end
+    wait (band_cycles_reads == 0);
     stop_streams = 1'b1;
     ring_lock();
     while (ring_cycle + 1 - last_frame_cycle < RING_SPACING + 2) @(negedge ring_clk);
@@ -1451,7 +1458,7 @@ module orcas_epc_tb;
     wait (background_done && edge_done);
   endtask
 
-  // A cut band may give NO_BACKGROUND or not, and may count as done or not.
+  // A cut band may give NO_BACKGROUND or not.
   task automatic final_checks();
     logic [7:0] value;
     logic [7:0] high;

@@ -248,16 +248,13 @@ onto a long wire repair net of the builder's register tree.
 - The reference model loads an edge that reaches the queue's head in the
   last flush row after its band's row-255 retirement, and can then report
   it after BAND_END, where the RTL gives MISSING before BAND_END (V9). No
-  committed case reaches that window. The bench's register reads after a
-  gapless band's BAND_END can also land after a core reset that follows at
-  once, which no committed case does.
+  committed case reaches that window.
 - The top-level bench checks the new rate, recovery and numbering rules at
-  `EDGE_ENTRIES` = 16 only, since it sets no parameter. A band cut by the
-  next band's start is blank in every case, and the bench ignores that band's
-  BAND_END, NO_BACKGROUND and error flag bit 2; the band before a band cut in
-  its first rows may end once the band after the cut has started. The gapless
-  checks hold FIFO_PEAK to one word, the fill of a back end that never
-  stalls.
+  `EDGE_ENTRIES` = 16 only, since it sets no parameter. The bench ignores a
+  cut band's NO_BACKGROUND and error flag bit 2, and the model stops on a cut
+  band with target edges; the band before a band cut in its first rows may
+  end once the band after the cut has started. The gapless checks hold
+  FIFO_PEAK to one word, the fill of a back end that never stalls.
 - Sign-off's DRC reads 63 of the die's 315 windows a run. On the release 1.1
   database, 21 more draws (seeds 2 to 22, runs/16) passed without a judged
   marker, and together with the release run they read about 241 windows.
