@@ -40,28 +40,31 @@ lint:
 # UNIT BENCHES
 # Each bench in tb/unit/ is built by Verilator into build/unit/NAME/ and runs on
 # fresh cases from its generator. A run passes on exit status 0 and its own
-# pass line. An unconnected port fails the build.
+# pass line. An unconnected port fails the build. The edge side is built twice,
+# at the smallest and at the largest accepted edge file, since the top bench
+# can build only the design's own size.
 
-UNIT_BENCHES = unit-edge-side unit-tracer unit-frontend-b unit-vertical-path unit-result-output unit-ring-config
+UNIT_BENCHES = unit-edge-side unit-edge-rate unit-tracer unit-frontend-b unit-vertical-path unit-result-output unit-ring-config
 UNIT_WORK = $(CURDIR)/build/unit
 UNIT_RTL = $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") tb/models/*.v
 UNIT_EDGE_ENTRIES = 16
+UNIT_RATE_ENTRIES = 28
 comma := ,
 
 .PHONY: unit $(UNIT_BENCHES)
 
-# Arguments: bench, Verilator options.
-unit_build = mkdir -p $(UNIT_WORK)/$(1) && \
+# Arguments: bench, Verilator options, and the work folder if not the bench's name.
+unit_build = mkdir -p $(UNIT_WORK)/$(or $(3),$(1)) && \
 	verilator --binary --timing -j 4 -Wno-lint -Wno-style -Wwarn-PINMISSING --timescale 1ns/1ps \
-	  --top-module $(1) $(2) -Mdir $(UNIT_WORK)/$(1)/obj -o $(1) $(UNIT_RTL) tb/unit/$(1).sv \
-	  > $(UNIT_WORK)/$(1)/build.log 2>&1 \
-	|| { echo "unit $(1): FAILED to build, $(UNIT_WORK)/$(1)/build.log"; grep -m 10 "^%" $(UNIT_WORK)/$(1)/build.log || tail -5 $(UNIT_WORK)/$(1)/build.log; exit 1; }
+	  --top-module $(1) $(2) -Mdir $(UNIT_WORK)/$(or $(3),$(1))/obj -o $(1) $(UNIT_RTL) tb/unit/$(1).sv \
+	  > $(UNIT_WORK)/$(or $(3),$(1))/build.log 2>&1 \
+	|| { echo "unit $(1): FAILED to build, $(UNIT_WORK)/$(or $(3),$(1))/build.log"; grep -m 10 "^%" $(UNIT_WORK)/$(or $(3),$(1))/build.log || tail -5 $(UNIT_WORK)/$(or $(3),$(1))/build.log; exit 1; }
 
-# Arguments: bench, run name, start of the pass line, plusargs.
-unit_run = $(UNIT_WORK)/$(1)/obj/$(1) $(4) > $(UNIT_WORK)/$(1)/$(2).log 2>&1; status=$$?; \
-	if [ $$status -eq 0 ] && grep -q "^$(3)" $(UNIT_WORK)/$(1)/$(2).log; then echo "unit $(2): passed"; \
-	else echo "unit $(2): FAILED (exit $$status), $(UNIT_WORK)/$(1)/$(2).log"; \
-	  grep -m 10 -E "ERROR|FAIL|Error|Fatal" $(UNIT_WORK)/$(1)/$(2).log || tail -5 $(UNIT_WORK)/$(1)/$(2).log; exit 1; fi
+# Arguments: bench, run name, start of the pass line, plusargs, and the work folder if not the bench's name.
+unit_run = $(UNIT_WORK)/$(or $(5),$(1))/obj/$(1) $(4) > $(UNIT_WORK)/$(or $(5),$(1))/$(2).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^$(3)" $(UNIT_WORK)/$(or $(5),$(1))/$(2).log; then echo "unit $(2): passed"; \
+	else echo "unit $(2): FAILED (exit $$status), $(UNIT_WORK)/$(or $(5),$(1))/$(2).log"; \
+	  grep -m 10 -E "ERROR|FAIL|Error|Fatal" $(UNIT_WORK)/$(or $(5),$(1))/$(2).log || tail -5 $(UNIT_WORK)/$(or $(5),$(1))/$(2).log; exit 1; fi
 
 unit:
 	@passed=0; failed=0; \
@@ -75,6 +78,12 @@ unit-edge-side:
 	@$(call unit_build,edge_side_tb,-GENTRIES=$(UNIT_EDGE_ENTRIES))
 	@python3 tb/unit/edge_side_cases.py $(UNIT_WORK)/edge_side_tb/cases --entries $(UNIT_EDGE_ENTRIES) > /dev/null
 	@$(call unit_run,edge_side_tb,edge_side,PASS edge_side_tb,+cases=$(UNIT_WORK)/edge_side_tb/cases)
+
+# Rows at full rate in which lane 1 walks the whole file and then takes a crossing a cycle.
+unit-edge-rate:
+	@$(call unit_build,edge_side_tb,-GENTRIES=$(UNIT_RATE_ENTRIES),edge_rate)
+	@python3 tb/unit/edge_side_cases.py $(UNIT_WORK)/edge_rate/cases --entries $(UNIT_RATE_ENTRIES) --run rate > /dev/null
+	@$(call unit_run,edge_side_tb,edge_rate,PASS edge_side_tb,+cases=$(UNIT_WORK)/edge_rate/cases +rate,edge_rate)
 
 unit-tracer:
 	@$(call unit_build,epc_tracer_tb,)

@@ -9,10 +9,11 @@ against the plan after release 1.1, whose fixes changed the plan. Rows V1 to
 V9 come from a review of those changes and from directed runs at the ports
 that followed it. Those runs were scratch runs of a copy of the bench and are
 not kept in tests/cases; rows that they found open are listed in the README
-under Known weaknesses. All bench runs named here pass, and runs/
-holds the flow runs. On the routed design of route_de831db (runs/10) the
-insertion and skew script (R17) reads 296.3 ps and 53.2 ps, and the sign-off
-ir check (R8), fed at the bump points, reads 2.54%; both pass.
+under Known weaknesses. All bench runs named here pass, except
+``test=one_band``, which fails on the open fault that the README lists, and
+runs/ holds the flow runs. On the routed design of route_de831db (runs/10)
+the insertion and skew script (R17) reads 296.3 ps and 53.2 ps, and the
+sign-off ir check (R8), fed at the bump points, reads 2.54%; both pass.
 
 .. list-table::
    :header-rows: 1

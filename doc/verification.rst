@@ -13,7 +13,11 @@ on fresh cases where the bench has a case script. The benches cover the edge
 queue, edge file and lanes, the crossing unit and tracer, the front end from
 the gray input to the blurred-row FIFO, the result output and the
 configuration ring, and the target, which CI does not run, fails if any of
-them fails.
+them fails. The edge side is also built with 28 entries, the largest accepted
+file, which the top-level bench cannot build. It runs one band at full rate in
+which 26 target edges on two-pixel lines take all of lane 0's crossings, so
+that lane 1's first crossing of each row passes every entry and its next ones
+come one a cycle, and it fails if the crossings ever wait for lane room.
 
 Case files
 ----------
@@ -149,8 +153,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
      - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band and the band after the cut band exact, without OVERRUN; the cut's segment is gapless, so the band after the cut must read BAND_CYCLES 32,768 and FIFO_PEAK at most 14 words
    * - ``+test=one_band``
-     - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251
-     - every record leaves, including BAND_END; a gapless segment, every record
+     - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251; after another reset, at the input rate and without a grid, seven two-pixel lines from column 21 with 14 target edges on their sides, whose crossings all go to lane 0, and twelve lines from column 200 without edges, so that lane 1's first crossing of each row passes every entry and its next 23 come one a cycle
+     - every record leaves, including BAND_END; two gapless segments, every record
    * - ``+test=ring_spacing``
      - frames to the node closer than eight ring cycles
      - the dropped-write flag is set, reads over the ring

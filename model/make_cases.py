@@ -547,6 +547,24 @@ def line_band():
     return gray
 
 
+def walk_band(entries):
+    """Two-pixel lines at a four-pixel pitch in rows 4 to 251: (entries - 2) / 2 lines from
+    column 21 with a target edge on each side, whose crossings all go to lane 0, and twelve
+    lines from column 200 without edges. Lane 1's first crossing of each row walks every
+    entry, and its next crossings come one a cycle."""
+    gray = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    edges = []
+    for k in range((entries - 2) // 2):
+        column = 21 + 4 * k
+        gray[model.INNER_FIRST:model.INNER_LAST + 1, column:column + 2] = 15
+        edges += [(0, 16 * column, model.INNER_FIRST, model.INNER_LAST),
+                  (0, 16 * (column + 2), model.INNER_FIRST, model.INNER_LAST)]
+    for k in range(12):
+        column = 200 + 4 * k
+        gray[model.INNER_FIRST:model.INNER_LAST + 1, column:column + 2] = 15
+    return gray, edges
+
+
 def square_corners(pitch, first):
     places = range(first, model.INNER_LAST - 1, pitch)
     return [(row, column) for row in places for column in places]
@@ -674,6 +692,18 @@ def case_one_band():
     segment.add_band(line_band())
     segment.background += grid_beats(1, np.zeros(16, dtype=np.int64))
     segment.edges += edge_words([(0, 16 * c - 8, 4, 251) for c in lefts], 1, DENSE_DISTANCE)
+    segment.add_flush()
+
+    # A band at the input rate in which lane 1 walks the whole edge file at the start
+    # of every row, with no grid
+    case.reset()
+    segment = case.segment
+    segment.gapless = True
+    distance = 12
+    segment.ring += write_frames(0, register_bytes(**full_settings(coeff=(3000, 548, 0, 0, 0), distance=distance)))
+    gray, edges = walk_band(ENTRY_LIMIT)
+    segment.add_band(gray)
+    segment.edges += edge_words(edges, 0, distance)
     segment.add_flush()
     return case
 

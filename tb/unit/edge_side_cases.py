@@ -398,6 +398,26 @@ def build(seed, entries):
     return bands, items, distances
 
 
+def build_rate(seed, entries):
+    """Full-rate rows in which lane 1's first crossing walks the whole file. Lines two
+    pixels wide from column 21, a target edge on each side, give lane 0 all their
+    crossings. Twelve lines from column 200 then give lane 1 one crossing a cycle."""
+    distances = (32, 20)
+    builder = Builder(seed, distances)
+    band = 0
+    lines = (entries - 2) // 2
+    for k in range(lines):
+        column = 21 + 4 * k
+        builder.add_edge(band, 16 * column, INNER_FIRST, INNER_LAST, 0)
+        builder.add_edge(band, 16 * (column + 2), INNER_FIRST, INNER_LAST, 0)
+    for row in range(INNER_FIRST, INNER_LAST + 1):
+        for column in [21 + 4 * k for k in range(lines)] + [200 + 4 * k for k in range(12)]:
+            builder.add_row_crossing(band, row, 16 * (column - 1) + 8)
+            builder.add_row_crossing(band, row, 16 * (column + 1) + 7)
+    edges = sorted(builder.edges[band], key=lambda w: Edge(w, distances[0]).start)
+    return [(band, 0, builder.crossings[band])], [(w, None) for w in edges], distances
+
+
 def write_hex(path, words, digits, header):
     lines = [f"// {header}"] + [f"{w:0{digits}x}" for w in words]
     path.write_text("\n".join(lines) + "\n")
@@ -408,11 +428,15 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--entries", type=int, default=20)
+    parser.add_argument("--run", choices=("mixed", "rate"), default="mixed")
     arguments = parser.parse_args()
     folder = arguments.folder
     folder.mkdir(parents=True, exist_ok=True)
 
-    bands, items, distances = build(arguments.seed, arguments.entries)
+    if arguments.run == "rate":
+        bands, items, distances = build_rate(arguments.seed, arguments.entries)
+    else:
+        bands, items, distances = build(arguments.seed, arguments.entries)
     reference = Reference(arguments.entries, distances)
     reference.run(bands, items)
     generator = "edge_side_cases.py"

@@ -8,6 +8,7 @@ module edge_side_tb #(
   localparam int MAX_BEATS = 65536;
   localparam int MAX_EDGES = 1024;
   localparam int MAX_RECORDS = 1024;
+  localparam int MAX_MATCHES = 8192;
 
   logic clk;
   logic reset;
@@ -25,7 +26,7 @@ module edge_side_tb #(
   logic [63:0]  file_expected [MAX_RECORDS];
   logic [63:0]  queue_expected [MAX_RECORDS];
   logic [15:0]  slot_expected [MAX_EDGES];
-  logic [15:0]  match_expected [4 * MAX_RECORDS];
+  logic [15:0]  match_expected [MAX_MATCHES];
   logic [31:0]  setup [5];
 
   // DUT WIRING
@@ -291,6 +292,7 @@ module edge_side_tb #(
   int cycle;
   int slot_count;
   int slot_seen;
+  bit rate_run;                         // full-rate rows, which hold none of the covered events
   logic [31:0] random_state;
 
   // Record ports see some backpressure.
@@ -465,7 +467,7 @@ module edge_side_tb #(
 
   task automatic require(input string name, input int count);
     $display("COVER %-34s %0d", name, count);
-    if (count == 0) begin
+    if (count == 0 && !rate_run) begin
       errors = errors + 1;
       $display("ERROR: %s never happened", name);
     end
@@ -478,6 +480,7 @@ module edge_side_tb #(
     if (!$value$plusargs("cases=%s", folder)) begin
       folder = ".";
     end
+    rate_run = $test$plusargs("rate");
     $readmemh({folder, "/setup.hex"}, setup);
     $readmemh({folder, "/beats.hex"}, beat_words);
     $readmemh({folder, "/edges.hex"}, edge_lines);
@@ -557,6 +560,13 @@ module edge_side_tb #(
 
     $display("cycles %0d, stall cycles %0d, file records %0d, queue records %0d, matches %0d %0d %0d %0d",
              cycle, stall_cycles, file_seen, queue_seen, match_seen[0], match_seen[1], match_seen[2], match_seen[3]);
+
+    // At full rate a wait for lane room stalls the back end.
+    if (rate_run && stall_cycles != 0) begin
+      errors = errors + 1;
+      $display("ERROR: the crossings waited %0d cycles for lane room at full rate", stall_cycles);
+    end
+
     require("loads", loads);
     require("loads dropped, file full", loads_full);
     require("loads moving entries up", loads_moving_up);

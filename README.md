@@ -243,18 +243,22 @@ onto a long wire repair net of the builder's register tree.
 - An overrun that splits a pixel pair sends the lost pixel as 0, which can
   make a crossing against the last written pixel (V8). The interface states
   it, and `make unit` fails on it in the front-end unit bench
-  (tb/unit/epc_frontend_b_tb.sv, 5 of 6 unit benches pass). `make unit` is
-  not part of CI.
+  (tb/unit/epc_frontend_b_tb.sv). With the lane-rate run below, 5 of 7 unit
+  targets pass. `make unit` is not part of CI.
 - The reference model loads an edge that reaches the queue's head in the
   last flush row after its band's row-255 retirement, and can then report
   it after BAND_END, where the RTL gives MISSING before BAND_END (V9). No
   committed case reaches that window.
 - The top-level bench checks the new rate, recovery and numbering rules at
-  `EDGE_ENTRIES` = 16 only, since it sets no parameter. The bench ignores a
-  cut band's NO_BACKGROUND and error flag bit 2, and the model stops on a cut
-  band with target edges; the band before a band cut in its first rows may
-  end once the band after the cut has started. The gapless checks hold
-  FIFO_PEAK to one word, the fill of a back end that never stalls.
+  `EDGE_ENTRIES` = 16 only, since it sets no parameter, and `make unit`
+  checks the lane rate at 28 entries. The bench ignores a cut band's
+  NO_BACKGROUND and error flag bit 2, and the model stops on a cut band with
+  target edges; the band before a band cut in its first rows may end once the
+  band after the cut has started. The gapless checks hold FIFO_PEAK to one
+  word, the fill of a back end that never stalls.
+- The bench fails on the head RTL in test=one_band, where a vertical lane's
+  walk over the whole edge file stalls a band at full rate (BAND_CYCLES
+  33,264). The unit lane-rate run at 28 entries fails on the same walk.
 - Sign-off's DRC reads 63 of the die's 315 windows a run. On the release 1.1
   database, 21 more draws (seeds 2 to 22, runs/16) passed without a judged
   marker, and together with the release run they read about 241 windows.
