@@ -56,7 +56,8 @@ segment overruns and its records are not compared, 6 (expected.hex only) the
 band in bits 7:0 is cut by the next band's start, 7 (expected.hex only) the
 bands of this segment arrive without gaps, 8 (expected.hex only)
 ``result_tready`` is low for the number of cycles in bits 39:20 from the gray
-beat in bits 19:0 of this segment.
+beat in bits 19:0 of this segment, or with bit 40 set from the first cycle
+after that beat in which ``result_tvalid`` is high.
 
 The reset marks split every stream into segments. The bench plays segment k of
 all streams, and when the gray stream reaches its reset mark it pulses
@@ -92,10 +93,8 @@ row r of a band at the end of its input row r + 4.
 In a gapless segment the bench reads BAND_CYCLES, FIFO_PEAK and ERROR_FLAGS over
 the ring after the BAND_END of each whole band, and these reads finish before
 the next core reset. BAND_CYCLES must read exactly 32,768, FIFO_PEAK one word,
-which is the fill of a back end that never stalls, and the overrun flag must be
-clear. In a gapless segment with a band cut in its row 4 or later,
-FIFO_PEAK may read up to 14 words, since the words that arrive while the reader
-skips the lost rest stay in the FIFO (plan, Blurred-row FIFO).
+which is the fill of a back end that never stalls, also after a cut band, and
+the overrun flag must be clear.
 
 In every run a monitor holds ``background_tready`` to the interface's rule for
 the beats of a grid that has started (Background stream). It follows the
@@ -150,8 +149,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - 128 features on one row (table full), combs that merge labels every eight rows, eight rows of 20 dots that each close at one row end; ``result_tready`` high one cycle in sixteen at random
      - every record; the records of each row of dots back up into the tracer, and each must leave exactly once
    * - ``+test=overrun``
-     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
-     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band and the band after the cut band exact, without OVERRUN; the cut's segment is gapless, so the band after the cut must read BAND_CYCLES 32,768 and FIFO_PEAK at most 14 words
+     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a band of 2 x 2 squares at a four-pixel pitch cut after 12,545 beats (row 98, beat 1), then a whole band of squares at the input rate, with ``result_tready`` low for 2,304 cycles from the first record offered 40 rows after that band's first blurred row; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
+     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band exact, without OVERRUN; the band after the squares' cut exact, without OVERRUN, since the stall is the one that the FIFO covers; the blank band's cut is in a gapless segment, so the band after it must read BAND_CYCLES 32,768 and FIFO_PEAK 1 word
    * - ``+test=one_band``
      - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251; after another reset, at the input rate and without a grid, seven two-pixel lines from column 21 with 14 target edges on their sides, whose crossings all go to lane 0, and twelve lines from column 200 without edges, so that lane 1's first crossing of each row passes every entry and its next 23 come one a cycle
      - every record leaves, including BAND_END; two gapless segments, every record

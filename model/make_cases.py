@@ -253,7 +253,7 @@ class Segment:
         self.band_starts = []
         self.planned_epe = {}
         self.gapless = False            # full-rate bands: the bench checks BAND_CYCLES and FIFO_PEAK
-        self.result_stall = None        # (gray beat, cycles) of result_tready low
+        self.result_stall = None        # (gray beat, cycles, from a record) of result_tready low
 
     def add_band(self, gray, framing=()):
         self.band_starts.append(len(self.gray))
@@ -377,8 +377,8 @@ def write_case(case, results, directory, edge_entries):
         if segment.gapless:
             words.append(KIND_GAPLESS << 64)
         if segment.result_stall is not None:
-            beat, cycles = segment.result_stall
-            words.append((KIND_RESULT_STALL << 64) | (cycles << 20) | beat)
+            beat, cycles, on_record = segment.result_stall
+            words.append((KIND_RESULT_STALL << 64) | (int(on_record) << 40) | (cycles << 20) | beat)
         if not segment.compared:
             words.append(KIND_SEGMENT_SKIPPED << 64)
         else:
@@ -537,6 +537,7 @@ def case_workload():
 # so lines and squares print two pixels wide against a threshold of 128.0.
 DENSE_DISTANCE = 8
 DENSE_SETTINGS = full_settings(coeff=(3000, 548, 0, 0, 0), threshold=0x2000, distance=DENSE_DISTANCE)
+COVERED_STALL_CYCLES = 18 * model.BEATS_PER_ROW   # result stall that the 18-row FIFO covers
 
 
 def line_band():
@@ -1011,8 +1012,25 @@ def case_overrun():
     segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
     square_bands(segment, rng, 0, 2, edges_from=1)
     segment.skipped_bands.add(0)
-    segment.result_stall = ((model.BLUR_ROWS + 2) * model.BEATS_PER_ROW, 5000)
+    segment.result_stall = ((model.BLUR_ROWS + 2) * model.BEATS_PER_ROW, 5000, False)
     segment.add_flush()
+
+    # A band of squares cut in row 98, then a whole band at the input rate, whose
+    # result stream stops for the 2,304 cycles that the FIFO covers. The stall starts
+    # with a record offered, 40 rows after the band's first blurred row, and must not
+    # overrun.
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
+    gray = square_band(4, 5)
+    segment.add_band(gray)
+    segment.gray = segment.gray[:98 * model.BEATS_PER_ROW + 1]
+    segment.background += grid_beats(0, smooth_grid(60, 90))
+    start = len(segment.gray)
+    segment.add_band(gray)
+    segment.background += grid_beats(1, smooth_grid(60, 90, 1))
+    segment.add_flush()
+    segment.result_stall = (start + (model.BLUR_ROWS + 40) * model.BEATS_PER_ROW, COVERED_STALL_CYCLES, True)
 
     # A blank band 0 cut in row 60 to 63, so that most of it is lost, then a band at the
     # input rate that must not overrun and must pass the tracer at one pair a cycle

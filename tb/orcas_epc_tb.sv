@@ -2,11 +2,11 @@
 module orcas_epc_tb;
 
   // CASE FILES
-  localparam int GRAY_DEPTH = 200000;
+  localparam int GRAY_DEPTH = 262144;
   localparam int BACKGROUND_DEPTH = 128;
   localparam int EDGE_DEPTH = 2048;
   localparam int RING_DEPTH = 512;
-  localparam int EXPECTED_DEPTH = 8192;
+  localparam int EXPECTED_DEPTH = 16384;
   localparam int MAX_SEGMENTS = 16;
 
   localparam int GRAY_FILE = 0;
@@ -82,7 +82,6 @@ module orcas_epc_tb;
   localparam int READY_LIMIT = 8;
   localparam int DENSE_BAND_PAIRS = 32768;
   localparam int PIPELINE_WORDS = 1;          // FIFO fill of a back end that never stalls
-  localparam int SKIP_WORDS = 13;             // words that arrive while the reader skips a band cut in row 4 or later
 
   // PORTS
   logic clk = 1'b0;
@@ -201,6 +200,7 @@ module orcas_epc_tb;
   bit gapless_segment = 1'b0;               // BAND_CYCLES and FIFO_PEAK checked at each BAND_END
   int case_stall_beat = 0;
   int case_stall_cycles = 0;
+  bit case_stall_on_record = 1'b0;          // the stall starts in a cycle with result_tvalid high
   bit case_stall_armed = 1'b0;
   int band_end_total = 0;
   bit expect_overrun_flag = 1'b0;
@@ -402,6 +402,7 @@ module orcas_epc_tb;
     any_cut_band = 1'b0;
     gapless_segment = 1'b0;
     case_stall_cycles = 0;
+    case_stall_on_record = 1'b0;
     case_stall_armed = 1'b0;
     expect_overrun_flag = 1'b0;
     expect_framing_flag = 1'b0;
@@ -433,6 +434,7 @@ module orcas_epc_tb;
         if (word[67:64] == KIND_RESULT_STALL) begin
           case_stall_beat = int'(word[19:0]);
           case_stall_cycles = int'(word[39:20]);
+          case_stall_on_record = word[40];
         end
       end
       for (int index = segment_start[EXPECTED_FILE][segment]; index < segment_stop[EXPECTED_FILE][segment]; index++) begin
@@ -584,7 +586,6 @@ module orcas_epc_tb;
     logic [7:0] flags;
     int cycles;
     int peak;
-    int peak_limit;
     ring_lock();
     for (int offset = 0; offset < 3; offset++) begin
       ring_read(REG_BAND_CYCLES + 8'(offset), value[offset]);
@@ -599,18 +600,16 @@ module orcas_epc_tb;
                      DENSE_BAND_PAIRS));
     end
 
-    // Gapless rows must pass the tracer at one pair a cycle, so the FIFO never holds more than its pipeline depth.
-    // After a cut band it also keeps the words that arrived while the reader skipped the lost rest.
+    // Gapless rows must pass the tracer at one pair a cycle, so the FIFO never holds more than its pipeline
+    // depth, also after a cut band.
     if (cycles > DENSE_BAND_PAIRS) begin
       fail($sformatf("BAND_CYCLES reads %0d after band %0d, so a gapless band fell below two pixels per cycle",
                      cycles, band));
     end
     peak = {22'd0, high[1:0], low};
-    peak_limit = any_cut_band ? PIPELINE_WORDS + SKIP_WORDS : PIPELINE_WORDS;
-    if (high[7:2] != 0 || peak < PIPELINE_WORDS || peak > peak_limit) begin
-      fail($sformatf("FIFO_PEAK reads %0d words after band %0d, expected %0s%0d in a gapless segment%0s", peak, band,
-                     any_cut_band ? "at most " : "the pipeline depth of ", peak_limit,
-                     any_cut_band ? " with a cut band" : ""));
+    if (high[7:2] != 0 || peak != PIPELINE_WORDS) begin
+      fail($sformatf("FIFO_PEAK reads %0d words after band %0d, expected the pipeline depth of %0d in a gapless segment%0s",
+                     peak, band, PIPELINE_WORDS, any_cut_band ? " with a cut band" : ""));
     end
     if (flags[0]) begin
       fail($sformatf("ERROR_FLAGS reads %h after band %0d, an overrun in a gapless segment", flags, band));
@@ -707,7 +706,7 @@ module orcas_epc_tb;
           fail($sformatf("result record %s withdrawn or changed before it was taken", describe(held_data)));
         end
       end
-      if (case_stall_armed && gray_beats >= case_stall_beat) begin
+      if (case_stall_armed && gray_beats >= case_stall_beat && (!case_stall_on_record || result_tvalid)) begin
         case_stall_armed = 1'b0;
         stall_remaining = case_stall_cycles;
       end
