@@ -10,10 +10,11 @@ V9 come from a review of those changes and from directed runs at the ports
 that followed it. Those runs were scratch runs of a copy of the bench and are
 not kept in tests/cases; rows that they found open are listed in the README
 under Known weaknesses. All bench runs named here pass, except
-``test=one_band`` and ``test=overrun``, which fail on the open faults that the
-README lists, and runs/ holds the flow runs. On the routed design of route_de831db (runs/10)
-the insertion and skew script (R17) reads 296.3 ps and 53.2 ps, and the
-sign-off ir check (R8), fed at the bump points, reads 2.54%; both pass.
+``test=one_band``, ``test=overrun`` and ``test=core_reset``, which fail on the
+open faults that the README lists, and runs/ holds the flow runs. On the
+routed design of route_de831db (runs/10) the insertion and skew script (R17)
+reads 296.3 ps and 53.2 ps, and the sign-off ir check (R8), fed at the bump
+points, reads 2.54%; both pass.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +203,7 @@ sign-off ir check (R8), fed at the bump points, reads 2.54%; both pass.
    * - V7
      - The band after a cut band ran 10 cycles slow (BAND_CYCLES 32,778, FIFO_PEAK 15 to 28 words), so at full rate each cut ate into the stall cover. The closures of rows 253 to 255 waited for the lanes to finish the row before, which the skip's short rows cannot hide, and row 255's closure held the next band's first row for 10 cycles.
      - minor
-     - The closures of rows 253 to 255 wait for the lanes only through row 251, since rows 252 to 255 hold no crossings. Open: the reader starts the skip only when the next band's first word arrives, about 512 cycles after the cut, because the horizontal blur sends the cut band's last two beats only with that band's first beats. The skip's 35 to 55 cycles are therefore not hidden, and the fill stays up to 13 words above the pipeline depth after a cut in row 4 or later, 14 after an earlier cut. Starting the skip at the cut needs a cut mark carried from the dose line buffer through both blurs and the backscatter, which is a change of those units' ports. Also open: the reader sends the stale pixels of the cut band's partial last word, one to eight, past the cut. The cut bands of the committed cases are blank and print none of them.
+     - The closures of rows 253 to 255 wait for the lanes only through row 251, since rows 252 to 255 hold no crossings. Open: the reader starts the skip only when the next band's first word arrives, about 512 cycles after the cut, because the horizontal blur sends the cut band's last two beats only with that band's first beats. The skip's 35 to 55 cycles are therefore not hidden, and the fill stays up to 13 words above the pipeline depth after a cut in row 4 or later, 14 after an earlier cut. Starting the skip at the cut needs a cut mark carried from the dose line buffer through both blurs and the backscatter, which is a change of those units' ports. Also open: the reader sends the stale pixels of the cut band's partial last word, one to eight, past the cut, which ``test=core_reset`` shows with a feature at the cut.
      - ``test=overrun``: the band after a blank band cut at row 62, beat 75 reads BAND_CYCLES 32,768 and FIFO_PEAK 9 words (32,778 and 16 without the fix), which the gapless check, held to 1 word, fails; scratch runs over 150 cut positions, with blank bands and with lines whose lanes are busy at the cut, read 7 to 13 words after cuts in row 4 or later and 11 to 15 after earlier ones
    * - V8
      - An overrun that splits a pair sends the lost pixel as 0, which can cross against the last written pixel.

@@ -131,8 +131,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - random patterns over three bands, gaps on every input stream, random ``result_tready``, over 256 edges so the queue wraps
      - every record
    * - ``+test=core_reset``
-     - a core reset in mid-band, an access in the first cycle after it, stale grids and edges sent again; after another reset, at the input rate, band 0 cut after 511 beats, band 1 whole, band 2 cut after 44 beats and band 3 whole, with every grid sent at the start and band 3's edges sent after its first blurred row
-     - records after the reset, BAND_MISMATCH for the stale ones, ready outputs low in reset; FRAMING and BAND_END for each cut band, and bands 1 and 3 exact with their own numbers and grids
+     - a core reset in mid-band, an access in the first cycle after it, stale grids and edges sent again; after another reset, at the input rate, band 0 cut after 511 beats, band 1 whole, band 2 cut after 44 beats and band 3 whole, with every grid sent at the start and band 3's edges sent after its first blurred row; after a third reset, under the reset blur, a band with gray 15 in columns 159 to 163 of row 110, cut after 14,674 beats, when blurred row 110 holds columns 0 to 163 and its last FIFO word one pixel, then a blank band
+     - records after the reset, BAND_MISMATCH for the stale ones, ready outputs low in reset; FRAMING and BAND_END for each cut band, and bands 1 and 3 exact with their own numbers and grids; the band cut at the feature gives FRAMING (row 114, beat 82), one EXTRA at column 159 of row 110 and BAND_END, and nothing from the stale pixels of the partial word
    * - ``+test=ring_reset``
      - ring resets in each phase of a pending write, and at the minimum length
      - the register holds the old or the new byte, never another; frames after the reset land

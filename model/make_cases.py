@@ -821,6 +821,21 @@ def case_core_reset():
             segment.edge_holds[len(segment.edges)] = start + model.BLUR_ROWS * model.BEATS_PER_ROW + 96
         segment.edges += edge_words(edges[:40], band, settings["distance"])
     segment.add_flush()
+
+    # A feature at the cut. Band 0 is cut after 14,674 beats, when blurred row 110 holds
+    # columns 0 to 163 and its last FIFO word one pixel. The feature in columns 159 to 163
+    # gives one EXTRA, and the lost rest nothing.
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**full_settings()))
+    gray = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    gray[110, 159:164] = 15
+    segment.add_band(gray)
+    segment.gray = segment.gray[:114 * model.BEATS_PER_ROW + 82]
+    segment.background += grid_beats(0, smooth_grid(60, 90))
+    segment.add_band(np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64))
+    segment.background += grid_beats(1, smooth_grid(60, 90, 1))
+    segment.add_flush()
     return case
 
 

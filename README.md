@@ -256,11 +256,13 @@ onto a long wire repair net of the builder's register tree.
   target edges; the band before a band cut in its first rows may end once the
   band after the cut has started. The gapless checks hold FIFO_PEAK to one
   word, the fill of a back end that never stalls, also after a cut band.
-- The bench fails on the head RTL in two runs: test=one_band, where a
+- The bench fails on the head RTL in three runs: test=one_band, where a
   vertical lane's walk over the whole edge file stalls a band at full rate
-  (BAND_CYCLES 33,264), and test=overrun, where a 2,304-cycle result stall
-  after a cut band overruns and the gapless band after a cut reads FIFO_PEAK
-  9 words. The unit lane-rate run at 28 entries fails on the same walk.
+  (BAND_CYCLES 33,264), test=overrun, where a 2,304-cycle result stall after
+  a cut band overruns and the gapless band after a cut reads FIFO_PEAK 9
+  words, and test=core_reset, where the stale pixels of a cut band's partial
+  last word give an EXTRA past the cut. The unit lane-rate run at 28 entries
+  fails on the same walk.
 - Sign-off's DRC reads 63 of the die's 315 windows a run. On the release 1.1
   database, 21 more draws (seeds 2 to 22, runs/16) passed without a judged
   marker, and together with the release run they read about 241 windows.
