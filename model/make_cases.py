@@ -253,7 +253,7 @@ class Segment:
         self.band_starts = []
         self.planned_epe = {}
         self.gapless = False            # full-rate bands: the bench checks BAND_CYCLES and FIFO_PEAK
-        self.result_stall = None        # (gray beat, cycles) of result_tready low
+        self.result_stall = None        # (gray beat, cycles, from a record) of result_tready low
 
     def add_band(self, gray, framing=()):
         self.band_starts.append(len(self.gray))
@@ -329,11 +329,6 @@ def run_case(case, edge_entries):
                 raise model.ModelError("%s fills the edge file" % case.name)
         if segment.planned_epe:
             check_planned_epe(case, segment, result)
-
-        # The model runs no band that a band start cut, so such a band must print nothing
-        for band in result.bands:
-            if band.lost and band.gray.any():
-                raise model.ModelError("%s: band %d is cut but not blank" % (case.name, band.number))
         results.append(result)
     return results
 
@@ -382,8 +377,8 @@ def write_case(case, results, directory, edge_entries):
         if segment.gapless:
             words.append(KIND_GAPLESS << 64)
         if segment.result_stall is not None:
-            beat, cycles = segment.result_stall
-            words.append((KIND_RESULT_STALL << 64) | (cycles << 20) | beat)
+            beat, cycles, on_record = segment.result_stall
+            words.append((KIND_RESULT_STALL << 64) | (int(on_record) << 40) | (cycles << 20) | beat)
         if not segment.compared:
             words.append(KIND_SEGMENT_SKIPPED << 64)
         else:
@@ -542,6 +537,7 @@ def case_workload():
 # so lines and squares print two pixels wide against a threshold of 128.0.
 DENSE_DISTANCE = 8
 DENSE_SETTINGS = full_settings(coeff=(3000, 548, 0, 0, 0), threshold=0x2000, distance=DENSE_DISTANCE)
+COVERED_STALL_CYCLES = 18 * model.BEATS_PER_ROW   # result stall that the 18-row FIFO covers
 
 
 def line_band():
@@ -550,6 +546,24 @@ def line_band():
     for column in range(6, 247, 4):
         gray[:, column:column + 2] = 15
     return gray
+
+
+def walk_band(entries):
+    """Two-pixel lines at a four-pixel pitch in rows 4 to 251: (entries - 2) / 2 lines from
+    column 21 with a target edge on each side, whose crossings all go to lane 0, and twelve
+    lines from column 200 without edges. Lane 1's first crossing of each row walks every
+    entry, and its next crossings come one a cycle."""
+    gray = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    edges = []
+    for k in range((entries - 2) // 2):
+        column = 21 + 4 * k
+        gray[model.INNER_FIRST:model.INNER_LAST + 1, column:column + 2] = 15
+        edges += [(0, 16 * column, model.INNER_FIRST, model.INNER_LAST),
+                  (0, 16 * (column + 2), model.INNER_FIRST, model.INNER_LAST)]
+    for k in range(12):
+        column = 200 + 4 * k
+        gray[model.INNER_FIRST:model.INNER_LAST + 1, column:column + 2] = 15
+    return gray, edges
 
 
 def square_corners(pitch, first):
@@ -680,6 +694,18 @@ def case_one_band():
     segment.background += grid_beats(1, np.zeros(16, dtype=np.int64))
     segment.edges += edge_words([(0, 16 * c - 8, 4, 251) for c in lefts], 1, DENSE_DISTANCE)
     segment.add_flush()
+
+    # A band at the input rate in which lane 1 walks the whole edge file at the start
+    # of every row, with no grid
+    case.reset()
+    segment = case.segment
+    segment.gapless = True
+    distance = 12
+    segment.ring += write_frames(0, register_bytes(**full_settings(coeff=(3000, 548, 0, 0, 0), distance=distance)))
+    gray, edges = walk_band(ENTRY_LIMIT)
+    segment.add_band(gray)
+    segment.edges += edge_words(edges, 0, distance)
+    segment.add_flush()
     return case
 
 
@@ -794,6 +820,21 @@ def case_core_reset():
         if band == 3:
             segment.edge_holds[len(segment.edges)] = start + model.BLUR_ROWS * model.BEATS_PER_ROW + 96
         segment.edges += edge_words(edges[:40], band, settings["distance"])
+    segment.add_flush()
+
+    # A feature at the cut. Band 0 is cut after 14,674 beats, when blurred row 110 holds
+    # columns 0 to 163 and its last FIFO word one pixel. The feature in columns 159 to 163
+    # gives one EXTRA, and the lost rest nothing.
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**full_settings()))
+    gray = np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64)
+    gray[110, 159:164] = 15
+    segment.add_band(gray)
+    segment.gray = segment.gray[:114 * model.BEATS_PER_ROW + 82]
+    segment.background += grid_beats(0, smooth_grid(60, 90))
+    segment.add_band(np.zeros((model.ROWS, model.COLUMNS), dtype=np.int64))
+    segment.background += grid_beats(1, smooth_grid(60, 90, 1))
     segment.add_flush()
     return case
 
@@ -986,8 +1027,25 @@ def case_overrun():
     segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
     square_bands(segment, rng, 0, 2, edges_from=1)
     segment.skipped_bands.add(0)
-    segment.result_stall = ((model.BLUR_ROWS + 2) * model.BEATS_PER_ROW, 5000)
+    segment.result_stall = ((model.BLUR_ROWS + 2) * model.BEATS_PER_ROW, 5000, False)
     segment.add_flush()
+
+    # A band of squares cut in row 98, then a whole band at the input rate, whose
+    # result stream stops for the 2,304 cycles that the FIFO covers. The stall starts
+    # with a record offered, 40 rows after the band's first blurred row, and must not
+    # overrun.
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**DENSE_SETTINGS))
+    gray = square_band(4, 5)
+    segment.add_band(gray)
+    segment.gray = segment.gray[:98 * model.BEATS_PER_ROW + 1]
+    segment.background += grid_beats(0, smooth_grid(60, 90))
+    start = len(segment.gray)
+    segment.add_band(gray)
+    segment.background += grid_beats(1, smooth_grid(60, 90, 1))
+    segment.add_flush()
+    segment.result_stall = (start + (model.BLUR_ROWS + 40) * model.BEATS_PER_ROW, COVERED_STALL_CYCLES, True)
 
     # A blank band 0 cut in row 60 to 63, so that most of it is lost, then a band at the
     # input rate that must not overrun and must pass the tracer at one pair a cycle
