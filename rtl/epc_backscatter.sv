@@ -14,6 +14,7 @@ module epc_backscatter (
   input  logic [6:0]   blurred_beat,
   input  logic [7:0]   blurred_band,
   input  logic         blurred_bank,
+  input  logic         blurred_cut,
   output logic         backscatter_bank,
   input  logic [9:0]   backscatter_ratio,
   output logic         grid_start,
@@ -27,6 +28,7 @@ module epc_backscatter (
   output logic [6:0]   exposure_beat,
   output logic [7:0]   exposure_band,
   output logic         exposure_bank,
+  output logic         exposure_cut,
   output logic         backscatter_record_valid,
   output logic [63:0]  backscatter_record_data,
   input  logic         backscatter_record_ready,
@@ -517,15 +519,25 @@ module epc_backscatter (
     exposure_bank <= stage_b_bank;
   end
 
+  // The cut mark keeps its place behind the band's last beat.
+  logic stage_a_cut;
+  logic stage_b_cut;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_a_valid <= 1'b0;
       stage_b_valid <= 1'b0;
       exposure_valid <= 1'b0;
+      stage_a_cut <= 1'b0;
+      stage_b_cut <= 1'b0;
+      exposure_cut <= 1'b0;
     end else begin
       stage_a_valid <= blurred_valid;
       stage_b_valid <= stage_a_valid;
       exposure_valid <= stage_b_valid;
+      stage_a_cut <= blurred_cut;
+      stage_b_cut <= stage_a_cut;
+      exposure_cut <= stage_b_cut;
     end
   end
 

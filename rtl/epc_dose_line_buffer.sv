@@ -17,7 +17,8 @@ module epc_dose_line_buffer (
   output logic [7:0]   window_row,
   output logic [6:0]   window_beat,
   output logic [7:0]   window_band,
-  output logic         window_bank
+  output logic         window_bank,
+  output logic         window_cut      // the band of the last beat sent, this one included, has ended
 );
 
   // CURRENT BEAT
@@ -105,6 +106,9 @@ module epc_dose_line_buffer (
   logic opening_bank;
   logic opening_clock;
   logic open_beat;
+  logic output_open;
+  logic tail_end;
+  logic cut;
 
   assign band_end = ~current_flush & (current_row == 8'd255) & (current_beat == 7'd127);
   assign band_first = ~current_flush & (current_row == 8'd0) & (current_beat == 7'd0);
@@ -117,15 +121,24 @@ module epc_dose_line_buffer (
   // reach the later units.
   assign open_beat = band_first & opening;
 
+  // CUT MARK
+
+  // A band start that does not follow a band end ends the band whose beats are going out, whether
+  // its own rows or the tail of the band before. A band cut in its first rows ends with its open beat.
+  assign tail_end = early_row & (current_row[1:0] == 2'd3) & (current_beat == 7'd127);
+  assign cut = band_first & ~after_band_end & (output_open | opening);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       tail_valid <= 1'b0;
       after_band_end <= 1'b0;
       opening <= 1'b0;
+      output_open <= 1'b0;
     end else if (current_valid) begin
       tail_valid <= band_end | tail_live;
       after_band_end <= band_end;
       opening <= band_first | (opening & early_row & ~current_flush);
+      output_open <= ~cut & (produce ? ~tail_end : output_open);
     end
   end
 
@@ -187,8 +200,10 @@ module epc_dose_line_buffer (
   always_ff @(posedge clk) begin
     if (reset) begin
       window_valid <= 1'b0;
+      window_cut <= 1'b0;
     end else begin
       window_valid <= produce;
+      window_cut <= current_valid & cut;
     end
   end
 

@@ -9,6 +9,7 @@ module epc_horizontal_blur (
   input  logic [6:0]  vertical_beat,
   input  logic [7:0]  vertical_band,
   input  logic        vertical_bank,
+  input  logic        vertical_cut,
   output logic        horizontal_bank,
   input  logic [59:0] horizontal_coeff,
   output logic        blurred_valid,
@@ -16,7 +17,8 @@ module epc_horizontal_blur (
   output logic [7:0]  blurred_row,
   output logic [6:0]  blurred_beat,
   output logic [7:0]  blurred_band,
-  output logic        blurred_bank
+  output logic        blurred_bank,
+  output logic        blurred_cut
 );
 
   localparam int SUM_WIDTH = 28;
@@ -53,20 +55,32 @@ module epc_horizontal_blur (
 
   // WINDOW
 
-  // Entry 0 holds the newest beat and entry 2 the beat being blurred.
+  // Entry 0 holds the newest beat and entry 2 the beat being blurred. A beat marked last is the
+  // last of its band, cut short.
   logic        flush;
   logic        tick;
   logic        window_clk;
   logic [1:0]  window_valid;
+  logic [1:0]  window_last;
   logic [23:0] window_pixels [5];
   logic [6:0]  window_beat [3];
   logic [7:0]  window_row [3];
   logic [7:0]  window_band [3];
   logic [2:0]  window_bank;
   logic        center_valid;
+  logic        center_cut;
+  logic        cut_alone;
+  logic        last_into_1;
+  logic        last_into_center;
 
-  // A row's last two beats need no later input, so idle cycles push them on with empty entries.
-  assign flush = ~vertical_valid & ((window_valid[0] & (window_beat[0] == 7'd127)) | (~window_valid[0] & window_valid[1] & (window_beat[1] == 7'd127)));
+  // A cut mark without a beat marks the newest beat held, which then moves as entries shift.
+  assign cut_alone = vertical_cut & ~vertical_valid;
+  assign last_into_1 = window_valid[0] & (window_last[0] | cut_alone);
+  assign last_into_center = window_valid[1] & (window_last[1] | (cut_alone & ~window_valid[0]));
+
+  // The last two beats of a row or of a cut band need no later input, so idle cycles push them on
+  // with empty entries.
+  assign flush = ~vertical_valid & ((window_valid[0] & ((window_beat[0] == 7'd127) | window_last[0])) | (~window_valid[0] & window_valid[1] & ((window_beat[1] == 7'd127) | window_last[1])) | (vertical_cut & (window_valid[0] | window_valid[1])));
   assign tick = vertical_valid | flush;
 
   epc_clock_gate u_window_gate (
@@ -91,32 +105,35 @@ module epc_horizontal_blur (
       window_band[entry] <= window_band[entry-1];
       window_bank[entry] <= window_bank[entry-1];
     end
+    window_last <= {last_into_1, vertical_cut & vertical_valid};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       window_valid <= '0;
       center_valid <= 1'b0;
+      center_cut <= 1'b0;
     end else begin
       if (tick) begin
         window_valid <= {window_valid[0], vertical_valid};
       end
       center_valid <= tick & window_valid[1];
+      center_cut <= (tick & last_into_center) | (cut_alone & ~window_valid[0] & ~window_valid[1]);
     end
   end
 
   // TAPS
 
-  // Columns outside the row read as zero. The masks are decoded from the beat that moves into
-  // entry 2, so that the wide fan-out starts at a flop.
+  // Columns outside the row, and past the last beat of a cut band, read as zero. The masks are
+  // decoded from the beat that moves into entry 2, so that the wide fan-out starts at a flop.
   logic [4:0]  entry_inside;
   logic [11:0] taps [10];
 
   always_ff @(posedge window_clk) begin
     entry_inside[4] <= |window_beat[1][6:1];
     entry_inside[3] <= |window_beat[1];
-    entry_inside[1] <= ~&window_beat[1];
-    entry_inside[0] <= ~&window_beat[1][6:1];
+    entry_inside[1] <= ~&window_beat[1] & ~last_into_center;
+    entry_inside[0] <= ~&window_beat[1][6:1] & ~last_into_center & ~last_into_1;
   end
 
   assign entry_inside[2] = 1'b1;
@@ -134,6 +151,8 @@ module epc_horizontal_blur (
   logic       stage3_clk;
   logic       stage1_valid;
   logic       stage2_valid;
+  logic       stage1_cut;
+  logic       stage2_cut;
   logic [7:0] stage1_row;
   logic [6:0] stage1_beat;
   logic [7:0] stage1_band;
@@ -169,10 +188,16 @@ module epc_horizontal_blur (
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       blurred_valid <= 1'b0;
+      stage1_cut <= 1'b0;
+      stage2_cut <= 1'b0;
+      blurred_cut <= 1'b0;
     end else begin
       stage1_valid <= center_valid;
       stage2_valid <= stage1_valid;
       blurred_valid <= stage2_valid;
+      stage1_cut <= center_cut;
+      stage2_cut <= stage1_cut;
+      blurred_cut <= stage2_cut;
     end
   end
 

@@ -9,6 +9,7 @@ module epc_row_fifo (
   input  logic [6:0]  exposure_beat,
   input  logic [7:0]  exposure_band,
   input  logic        exposure_bank,
+  input  logic        exposure_cut,
   output logic        backend_valid,
   input  logic        backend_ready,
   output logic [27:0] backend_pixels,
@@ -46,6 +47,7 @@ module epc_row_fifo (
   logic         band_end_beat;
   logic         dropping;
   logic         holding;
+  logic         closing;
   logic [3:0]   staging_count;
   logic         staging_first;
   logic         staging_bank;
@@ -54,6 +56,8 @@ module epc_row_fifo (
   logic [3:0]   base_count;
   logic         complete_word;
   logic         word_first;
+  logic         close_write;
+  logic         start_write;
   logic         staging_write;
   logic         write_request;
   logic         fifo_full;
@@ -72,9 +76,15 @@ module epc_row_fifo (
   assign complete_word = accept_beat & ((base_count >= 4'd7) | band_end_beat);
   assign word_first = band_start_beat | staging_first;
 
-  // A held first word is retried every cycle. At a band start the staging word of a cut-short band
-  // is written as it stands, so that the new band begins a new word.
-  assign staging_write = holding | (band_start_beat & ~dropping & (staging_count != 4'd0));
+  // A cut band's staging word goes out as a closing word once the FIFO holds no unread word, or at
+  // the next band start if that comes first, so that the new band begins a new word. The reader needs
+  // it only after every earlier word, and the wait keeps the fill at its pipeline depth. A closing
+  // word has bit 127 set, bit 126 clear and its pixel count in slot 8, which a partial word leaves
+  // free. A band whose last word is its first writes that word as it stands, then an empty closing
+  // word. A held first word is retried every cycle.
+  assign close_write = closing & ~band_start_beat & (fill == 10'd0);
+  assign start_write = band_start_beat & ~dropping & (closing | (staging_count != 4'd0));
+  assign staging_write = holding | close_write | start_write;
   assign write_request = staging_write | complete_word;
   assign fifo_full = fill[9];
   assign write_go = write_request & ~fifo_full;
@@ -112,11 +122,14 @@ module epc_row_fifo (
     assign staging[slot] = pixel;
   end
 
+  // The bank bit is read only from a band's first word.
   always_comb begin
-    if (staging_write) begin
-      write_data = {staging_bank, staging_first, staging[8], staging[7], staging[6], staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
+    if (staging_write & staging_first) begin
+      write_data = {staging_bank, 1'b1, staging[8], staging[7], staging[6], staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
+    end else if (staging_write) begin
+      write_data = {2'b10, 10'd0, staging_count, staging[7], staging[6], staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
     end else begin
-      write_data = {exposure_bank, word_first, overlay};
+      write_data = {exposure_bank & word_first, word_first, overlay};
     end
   end
 
@@ -124,6 +137,7 @@ module epc_row_fifo (
     if (reset) begin
       dropping <= 1'b0;
       holding <= 1'b0;
+      closing <= 1'b0;
       staging_count <= '0;
       staging_first <= 1'b0;
       staging_bank <= 1'b0;
@@ -139,6 +153,18 @@ module epc_row_fifo (
       end else if (band_start_beat | ~fifo_full) begin
         holding <= 1'b0;
       end
+
+      // A band start writes the old closing word, and a cut mark with it closes the new band at once.
+      if (band_start_beat) begin
+        closing <= exposure_cut;
+      end else if (overrun) begin
+        closing <= 1'b0;
+      end else if (exposure_cut & ~dropping) begin
+        closing <= 1'b1;
+      end else if (close_write) begin
+        closing <= staging_first;
+      end
+
       if (accept_beat) begin
         if (band_end_beat | (base_count == 4'd7)) begin
           staging_count <= 4'd0;
@@ -148,6 +174,9 @@ module epc_row_fifo (
           staging_count <= base_count + 4'd2;
         end
         staging_first <= hold_word | (word_first & ~complete_word);
+      end else if (close_write) begin
+        staging_count <= 4'd0;
+        staging_first <= 1'b0;
       end
     end
   end
@@ -279,7 +308,12 @@ module epc_row_fifo (
   // PAIR OUTPUT
 
   logic [127:0] head_word;
+  logic         head_closing;
+  logic         head_stop;
   logic         next_start;
+  logic         next_closing;
+  logic [3:0]   next_count;
+  logic         next_end;
   logic [13:0]  next_pixel;
   logic         head_valid;
   logic         next_valid;
@@ -312,6 +346,8 @@ module epc_row_fifo (
 
   assign head_word = head ? slot_word[1] : slot_word[0];
   assign next_start = head ? slot_word[0][126] : slot_word[1][126];
+  assign next_closing = head ? slot_word[0][127] : slot_word[1][127];
+  assign next_count = head ? slot_word[0][115:112] : slot_word[1][115:112];
   assign next_pixel = head ? slot_word[0][13:0] : slot_word[1][13:0];
   assign head_valid = head ? slot_valid[1] : slot_valid[0];
   assign next_valid = head ? slot_valid[0] : slot_valid[1];
@@ -320,6 +356,12 @@ module epc_row_fifo (
 
   // With the writer dropping and nothing left to read, the rest of the band is lost.
   assign nothing_coming = (fill == 10'd0) & ~read_pending & dropping;
+
+  // A cut band ends at the pixel count of its closing word, and the next word ends it at once when it
+  // is a band start or an empty closing word. The closing word is popped while the reader skips.
+  assign head_closing = head_word[127] & ~head_word[126];
+  assign head_stop = head_valid & head_closing & (offset == head_word[115:112]);
+  assign next_end = next_start | (next_closing & (next_count == 4'd0));
 
   // A word with the band-start bit met inside a band means that the band lost its tail to a cut or
   // an overrun, and the word waits for the next band. The lost rest is skipped: empty pairs close
@@ -343,9 +385,11 @@ module epc_row_fifo (
       available = ~jump_held;
       first_pixel = '0;
       second_pixel = '0;
+    end else if (head_stop) begin
+      start_skip = 1'b1;
     end else if (offset == 4'd8) begin
       second_pixel = next_pixel;
-      if (next_valid & ~next_start) begin
+      if (next_valid & ~next_end) begin
         available = 1'b1;
         uses_head = 1'b1;
         step_pop = 1'b1;
@@ -370,7 +414,7 @@ module epc_row_fifo (
 
   assign load_output = ~backend_valid | backend_ready;
   assign emit = available & load_output;
-  assign pop = emit & uses_head & (step_pop | band_finish);
+  assign pop = (emit & uses_head & (step_pop | band_finish)) | (skipping & head_valid & head_closing);
 
   // Skipped positions move to beat 124 of their row, and past row 251 to row 252.
   assign skip_after = (skipping | (enter_skip & emit) | start_skip) & ~(emit & band_finish);

@@ -10,6 +10,7 @@ module epc_vertical_blur (
   input  logic [6:0]   window_beat,
   input  logic [7:0]   window_band,
   input  logic         window_bank,
+  input  logic         window_cut,
 
   output logic         vertical_coeff_bank,
   input  logic [59:0]  vertical_coeff,
@@ -19,7 +20,8 @@ module epc_vertical_blur (
   output logic [7:0]   vertical_row,
   output logic [6:0]   vertical_beat,
   output logic [7:0]   vertical_band,
-  output logic         vertical_bank
+  output logic         vertical_bank,
+  output logic         vertical_cut
 );
 
   localparam int TREE_LEVELS = 6;   // 25 rows to 3, the last level sits before the final adder
@@ -74,6 +76,7 @@ module epc_vertical_blur (
   // The coefficients travel with every beat, because the last beats of one
   // band and the first of the next can name different banks.
   logic pair_valid;
+  logic pair_cut;
   logic pair_clock;
   logic [1:0][7:0] pair_center;
   logic [1:0][3:0][8:0] pair_sums;
@@ -94,8 +97,10 @@ module epc_vertical_blur (
   always_ff @(posedge clk) begin
     if (reset) begin
       pair_valid <= 1'b0;
+      pair_cut <= 1'b0;
     end else begin
       pair_valid <= window_valid;
+      pair_cut <= window_cut;
     end
   end
 
@@ -158,6 +163,7 @@ module epc_vertical_blur (
   // SUM STAGE
 
   logic sum_valid;
+  logic sum_cut;
   logic sum_clock;
   logic [1:0][2:0][23:0] sum_rows;
   logic [7:0] sum_row;
@@ -175,8 +181,10 @@ module epc_vertical_blur (
   always_ff @(posedge clk) begin
     if (reset) begin
       sum_valid <= 1'b0;
+      sum_cut <= 1'b0;
     end else begin
       sum_valid <= pair_valid;
+      sum_cut <= pair_cut;
     end
   end
 
@@ -217,8 +225,10 @@ module epc_vertical_blur (
   always_ff @(posedge clk) begin
     if (reset) begin
       vertical_valid <= 1'b0;
+      vertical_cut <= 1'b0;
     end else begin
       vertical_valid <= sum_valid;
+      vertical_cut <= sum_cut;
     end
   end
 

@@ -237,6 +237,7 @@ module orcas_epc #(
   logic [6:0]   window_beat;
   logic [7:0]   window_band;
   logic         window_bank;
+  logic         window_cut;
 
   epc_dose_line_buffer u_dose_line_buffer (
     .clk          (clk),
@@ -254,7 +255,8 @@ module orcas_epc #(
     .window_row   (window_row),
     .window_beat  (window_beat),
     .window_band  (window_band),
-    .window_bank  (window_bank)
+    .window_bank  (window_bank),
+    .window_cut   (window_cut)
   );
 
   logic        vertical_valid;
@@ -263,6 +265,7 @@ module orcas_epc #(
   logic [6:0]  vertical_beat;
   logic [7:0]  vertical_band;
   logic        vertical_bank;
+  logic        vertical_cut;
 
   epc_vertical_blur u_vertical_blur (
     .clk                 (clk),
@@ -274,6 +277,7 @@ module orcas_epc #(
     .window_beat         (window_beat),
     .window_band         (window_band),
     .window_bank         (window_bank),
+    .window_cut          (window_cut),
     .vertical_coeff_bank (vertical_coeff_bank),
     .vertical_coeff      (vertical_coeff),
     .vertical_valid      (vertical_valid),
@@ -281,7 +285,8 @@ module orcas_epc #(
     .vertical_row        (vertical_row),
     .vertical_beat       (vertical_beat),
     .vertical_band       (vertical_band),
-    .vertical_bank       (vertical_bank)
+    .vertical_bank       (vertical_bank),
+    .vertical_cut        (vertical_cut)
   );
 
   // HORIZONTAL BLUR
@@ -291,6 +296,7 @@ module orcas_epc #(
   logic [6:0]  blurred_beat;
   logic [7:0]  blurred_band;
   logic        blurred_bank;
+  logic        blurred_cut;
 
   epc_horizontal_blur u_horizontal_blur (
     .clk              (clk),
@@ -302,6 +308,7 @@ module orcas_epc #(
     .vertical_beat    (vertical_beat),
     .vertical_band    (vertical_band),
     .vertical_bank    (vertical_bank),
+    .vertical_cut     (vertical_cut),
     .horizontal_bank  (horizontal_bank),
     .horizontal_coeff (horizontal_coeff),
     .blurred_valid    (blurred_valid),
@@ -309,7 +316,8 @@ module orcas_epc #(
     .blurred_row      (blurred_row),
     .blurred_beat     (blurred_beat),
     .blurred_band     (blurred_band),
-    .blurred_bank     (blurred_bank)
+    .blurred_bank     (blurred_bank),
+    .blurred_cut      (blurred_cut)
   );
 
   // BACKGROUND AND BACKSCATTER
@@ -343,6 +351,7 @@ module orcas_epc #(
   logic [6:0]  exposure_beat;
   logic [7:0]  exposure_band;
   logic        exposure_bank;
+  logic        exposure_cut;
 
   epc_backscatter u_backscatter (
     .clk                      (clk),
@@ -359,6 +368,7 @@ module orcas_epc #(
     .blurred_beat             (blurred_beat),
     .blurred_band             (blurred_band),
     .blurred_bank             (blurred_bank),
+    .blurred_cut              (blurred_cut),
     .backscatter_bank         (backscatter_bank),
     .backscatter_ratio        (backscatter_ratio),
     .grid_start               (grid_start),
@@ -372,6 +382,7 @@ module orcas_epc #(
     .exposure_beat            (exposure_beat),
     .exposure_band            (exposure_band),
     .exposure_bank            (exposure_bank),
+    .exposure_cut             (exposure_cut),
     .backscatter_record_valid (backscatter_record_valid),
     .backscatter_record_data  (backscatter_record_data),
     .backscatter_record_ready (backscatter_record_ready),
@@ -401,6 +412,7 @@ module orcas_epc #(
     .exposure_beat         (exposure_beat),
     .exposure_band         (exposure_band),
     .exposure_bank         (exposure_bank),
+    .exposure_cut          (exposure_cut),
     .backend_valid         (backend_valid),
     .backend_ready         (backend_ready),
     .backend_pixels        (backend_pixels),
