@@ -462,7 +462,7 @@ Where two requests meet on one resource, the outcome is as follows.
   retiring.
 * The blurred-row FIFO's two single-port macros: a write has priority over a
   read of the same macro, and the reader's two-word prefetch covers the lost
-  cycle. Neither side ever waits on the other.
+  cycle. Neither side ever waits for the other's access.
 * The edge queue's single-port macro: a write from the stream has priority over
   a read by the loader, which retries in the next cycle.
 * A ring write and a core access of one register: the core domain applies the

@@ -141,6 +141,13 @@ the cut, which produces nothing either, the dose line buffer sends one beat of
 zero dose as that band's row 0, so that the band still reaches the backscatter
 and the back end with its grid and its band number.
 
+In the cycle of a cut the dose line buffer also raises a cut mark, which the
+later units carry behind the cut band's last beat. The horizontal blur then
+pushes its held beats on at once with idle cycles, as it does at the end of a
+row, and the columns past the cut read as zero, like columns outside the row.
+The cut band's last pixels therefore never take the next band's first pixels
+as their right neighbours.
+
 Backscatter
 -----------
 
@@ -341,32 +348,51 @@ are the two nearest eligible entries, so the nearest edge is always found.
 Blurred-row FIFO
 ----------------
 
-A word holds nine 14-bit pixels in bits 125:0 (pixel 0 lowest), the band-start
-bit in bit 126 and the band's bank in bit 127. Each band starts a new word, and
-its last word holds 7 pixels. Words alternate between the two macros by address
-bit 0, so each macro sees one write and one read every nine cycles. The 512
-words hold 4,608 pixels, 18 rows.
+A word holds nine 14-bit pixels in bits 125:0 (pixel 0 lowest) and the
+band-start bit in bit 126. Bit 127 holds the band's bank in a band's first word
+and is 0 in the other words of a band, except in a closing word (below). Each
+band starts a new word, and the last word of a whole band holds 7 pixels. Words
+alternate between the two macros by address bit 0, so each macro sees one write
+and one read every nine cycles. The 512 words hold 4,608 pixels, 18 rows.
 
 When a word must be written and the FIFO is full, the writer drops it and every
 later word of that band, and writes one OVERRUN record. Records of an overrun
 band are not defined.
 
-The reader skips the rest of a band that has lost it to a cut or an overrun.
-When it meets the next band's start inside a band, or finds the FIFO empty while
-the writer drops, it sends empty pairs at those of beats 124 to 127 of the
+The writer ends a cut band with a closing word, which has bit 127 set, bit 126
+clear and the number of the band's pixels in it in bits 115:112. Slot 8 is free
+for the count, since a cut band's last word holds at most eight pixels. On the
+cut mark the writer makes its staging word the closing word, or an empty
+closing word with a count of 0 when the band's pixels end at a word border. A
+band whose pixels all lie in its first word, fewer than nine and all in row 0,
+writes that word as it stands and then an empty closing word, and the reader
+sends the whole word as row 0, which lies outside the inner window. The band
+before a band cut in its first rows gets no cut mark of its own, and the next
+band start makes its staging word, if it holds pixels, the closing word. These
+words are written once every earlier word has been read from the macros, or
+at the next band start if that comes first. The reader needs them only after
+those words, and the wait keeps the fill at its pipeline depth. A word that
+still finds the FIFO full at the next band start is lost. A closing word then
+takes its pixels with it, and a band's first word the whole band.
+
+The reader skips the rest of a band that has lost it to a cut or an overrun. It
+starts the skip when it reaches the count of a closing word, when the word after
+the current one is an empty closing word or the next band's first word, when it
+meets the next band's start inside a band, or when it finds the FIFO empty while
+the writer drops. It then sends empty pairs at those of beats 124 to 127 of the
 current row that are still to come and at beats 124 to 127 of rows 252 to 255,
-and nothing for the positions between. Each pair carries its row and beat. The
-crossing unit takes an empty pair as lying outside the inner window, so the
-lost rest adds no pixel, crossing or feature. The one exception is a pair
-split by an overrun between its two pixels: it goes on as a whole pair with
-the lost pixel at 0, which can make a crossing against the last written
-pixel. The tracer ends each of these
-rows as usual, so every feature of the band closes and is reported, and
-BAND_END follows at row 255. A row needs four empty pairs. The tracer holds
-the first pair of the next row until the lanes have finished the row before
-the current one, or row 251 in rows 253 to 255, and the row-end token of that
-row leaves the crossing unit only when the pair five places behind it reaches
-the tracer.
+and nothing for the positions between. A closing word is dropped from the
+prefetch while the reader skips. Each pair carries its row and beat. The
+crossing unit takes an empty pair as lying outside the inner window, so the lost
+rest adds no pixel, crossing or feature. The one exception is a pair split by an
+overrun between its two pixels: it goes on as a whole pair with the lost pixel
+at 0, which can make a crossing against the last written pixel. The tracer ends
+each of these rows as usual, so every feature of the band closes and is
+reported, and BAND_END follows at row 255. A row needs four empty pairs. The
+tracer holds the first pair of the next row until the lanes have finished the
+row before the current one, or row 251 in rows 253 to 255, and the row-end token
+of that row leaves the crossing unit only when the pair five places behind it
+reaches the tracer.
 
 The jump to row 252 is sent to the edge file ahead of the row-end token of the
 last row before it, and the edge file counts that token as row 251. Every entry
@@ -375,16 +401,15 @@ queue are dropped with a BAND_MISMATCH record once the back end has moved on.
 The edge file holds the jump until that token is done, and the reader makes no
 further jump in the meantime.
 
-The reader meets the next band's start only with that band's first word,
-since the horizontal blur sends the last two beats before a cut only when the
-next band's first beats push them on, as their right neighbours. The skip then
-takes 35 to 55 cycles, the longer ones when the lanes still hold crossings of
-the cut row. The next band's words that arrive meanwhile stay in the FIFO,
-because the back end takes pixels at the input rate. After a band cut in its
-row 4 or later the fill therefore stays up to 13 words above its pipeline
-depth. A band cut in its first four rows also cuts the tail of the band before
-it, and the two skips leave up to 14 words above it. The bands that follow pass the
-tracer at one pair a cycle and add nothing to the fill.
+The closing word reaches the reader a few cycles after the cut, while the next
+band's first four input rows give the FIFO nothing. The skip takes 35 to 55
+cycles, the longer ones when the lanes still hold crossings of the cut row, so
+it ends before the next band's first word arrives. That also holds for the two
+skips after a band cut in its first four rows, which also cuts the tail of the
+band before it. After a cut the fill is back at its pipeline depth when the
+next band arrives, and that band and the ones after it pass the tracer at one
+pair a cycle. Only bands cut within a few beats of their starts, one after
+another, can leave their words in the FIFO above the pipeline depth.
 
 Compared with a rest of zero pixels, the records differ in two ways: the band's
 last pixels make no crossing against the lost rest, and an edge that had not
@@ -394,9 +419,9 @@ Configuration banks
 -------------------
 
 The gray input takes the committed bank at each band's first beat. The bank bit
-travels with the band's pixels through every stage and through the FIFO word,
-and ``epc_config`` returns each stage the fields of the bank that it names. So
-every stage switches at its own band start.
+travels with the band's pixels through every stage and in the band's first FIFO
+word, and ``epc_config`` returns each stage the fields of the bank that it
+names. So every stage switches at its own band start.
 
 Ring handshake
 --------------

@@ -102,6 +102,35 @@ side synchronizes the other's bit with ``epc_synchronizer``, which neither
 side's reset clears. In a core reset ``acknowledge`` follows ``request`` down
 but does not rise, and ``response_data`` has no reset.
 
+Cut mark
+--------
+
+Beside its valid, the pixel stream of the front end carries a one-cycle cut
+mark. It means that the band of the last beat sent, a beat in the same cycle
+included, has ended before its row 255. The dose line buffer raises it in the
+cycle of a cut while a band's beats are going out. Every later unit passes it
+on in the cycle of the band's last beat or later, and always before the next
+band's first beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - from
+     - to
+   * - ``window_cut``
+     - ``epc_dose_line_buffer``
+     - ``epc_vertical_blur``
+   * - ``vertical_cut``
+     - ``epc_vertical_blur``
+     - ``epc_horizontal_blur``
+   * - ``blurred_cut``
+     - ``epc_horizontal_blur``
+     - ``epc_backscatter``
+   * - ``exposure_cut``
+     - ``epc_backscatter``
+     - ``epc_row_fifo``
+
 Front end to back end
 ---------------------
 
