@@ -125,6 +125,7 @@ module epc_dose_line_buffer (
 
   // A band start that does not follow a band end ends the band whose beats are going out, whether
   // its own rows or the tail of the band before. A band cut in its first rows ends with its open beat.
+  // The open flag may stay set after a cut, since the next band's first rows keep opening set.
   assign tail_end = early_row & (current_row[1:0] == 2'd3) & (current_beat == 7'd127);
   assign cut = band_first & ~after_band_end & (output_open | opening);
 
@@ -138,7 +139,7 @@ module epc_dose_line_buffer (
       tail_valid <= band_end | tail_live;
       after_band_end <= band_end;
       opening <= band_first | (opening & early_row & ~current_flush);
-      output_open <= ~cut & (produce ? ~tail_end : output_open);
+      output_open <= produce ? ~tail_end : output_open;
     end
   end
 
