@@ -42,6 +42,8 @@ module epc_frontend_b_tb;
   logic [6:0]   blurred_beat;
   logic [7:0]   blurred_band;
   logic         blurred_bank;
+  logic         blurred_cut;
+  logic         exposure_cut;
   logic [31:0]  background_tdata = '0;
   logic         background_tvalid = 1'b0;
   logic         background_tlast = 1'b0;
@@ -87,6 +89,7 @@ module epc_frontend_b_tb;
     .vertical_beat    (vertical_beat),
     .vertical_band    (vertical_band),
     .vertical_bank    (vertical_bank),
+    .vertical_cut     (1'b0),
     .horizontal_bank  (horizontal_bank),
     .horizontal_coeff (horizontal_coeff),
     .blurred_valid    (blurred_valid),
@@ -94,7 +97,8 @@ module epc_frontend_b_tb;
     .blurred_row      (blurred_row),
     .blurred_beat     (blurred_beat),
     .blurred_band     (blurred_band),
-    .blurred_bank     (blurred_bank)
+    .blurred_bank     (blurred_bank),
+    .blurred_cut      (blurred_cut)
   );
 
   epc_background_input u_background_input (
@@ -130,6 +134,7 @@ module epc_frontend_b_tb;
     .blurred_beat             (blurred_beat),
     .blurred_band             (blurred_band),
     .blurred_bank             (blurred_bank),
+    .blurred_cut              (blurred_cut),
     .backscatter_bank         (backscatter_bank),
     .backscatter_ratio        (backscatter_ratio),
     .grid_start               (grid_start),
@@ -143,6 +148,7 @@ module epc_frontend_b_tb;
     .exposure_beat            (exposure_beat),
     .exposure_band            (exposure_band),
     .exposure_bank            (exposure_bank),
+    .exposure_cut             (exposure_cut),
     .backscatter_record_valid (record_valid[1]),
     .backscatter_record_data  (record_data[1]),
     .backscatter_record_ready (record_ready[1]),
@@ -159,6 +165,7 @@ module epc_frontend_b_tb;
     .exposure_beat         (exposure_beat),
     .exposure_band         (exposure_band),
     .exposure_bank         (exposure_bank),
+    .exposure_cut          (exposure_cut),
     .backend_valid         (backend_valid),
     .backend_ready         (backend_ready),
     .backend_pixels        (backend_pixels),

@@ -69,6 +69,8 @@ module vertical_path_tb;
   logic [6:0] window_beat;
   logic [7:0] window_band;
   logic window_bank;
+  logic window_cut;
+  logic vertical_cut;
 
   logic vertical_valid;
   logic [23:0] vertical_pixels;
@@ -140,7 +142,8 @@ module vertical_path_tb;
     .window_row   (window_row),
     .window_beat  (window_beat),
     .window_band  (window_band),
-    .window_bank  (window_bank)
+    .window_bank  (window_bank),
+    .window_cut   (window_cut)
   );
 
   epc_vertical_blur u_vertical_blur (
@@ -153,6 +156,7 @@ module vertical_path_tb;
     .window_beat         (window_beat),
     .window_band         (window_band),
     .window_bank         (window_bank),
+    .window_cut          (window_cut),
     .vertical_coeff_bank (vertical_coeff_bank),
     .vertical_coeff      (vertical_coeff),
     .vertical_valid      (vertical_valid),
@@ -160,7 +164,8 @@ module vertical_path_tb;
     .vertical_row        (vertical_row),
     .vertical_beat       (vertical_beat),
     .vertical_band       (vertical_band),
-    .vertical_bank       (vertical_bank)
+    .vertical_bank       (vertical_bank),
+    .vertical_cut        (vertical_cut)
   );
 
   // CASE FILES
