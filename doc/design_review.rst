@@ -9,9 +9,9 @@ against the plan after release 1.1, whose fixes changed the plan. Rows V1 to
 V9 come from a review of those changes and from directed runs at the ports
 that followed it. Those runs were scratch runs of a copy of the bench and are
 not kept in tests/cases; rows that they found open are listed in the README
-under Known weaknesses. All bench runs named here pass, except
-``test=one_band``, ``test=overrun`` and ``test=core_reset``, which fail on the
-open faults that the README lists, and runs/ holds the flow runs. On the
+under Known weaknesses. Rows V10 and V11 come from tests at the ports after
+release 1.2, and each has a bench test that fails without its fix. All bench
+runs named here pass, and runs/ holds the flow runs. On the
 routed design of route_de831db (runs/10) the insertion and skew script (R17)
 reads 296.3 ps and 53.2 ps, and the sign-off ir check (R8), fed at the bump
 points, reads 2.54%; both pass.
@@ -203,8 +203,8 @@ points, reads 2.54%; both pass.
    * - V7
      - The band after a cut band ran 10 cycles slow (BAND_CYCLES 32,778, FIFO_PEAK 15 to 28 words), so at full rate each cut ate into the stall cover. The closures of rows 253 to 255 waited for the lanes to finish the row before, which the skip's short rows cannot hide, and row 255's closure held the next band's first row for 10 cycles.
      - minor
-     - The closures of rows 253 to 255 wait for the lanes only through row 251, since rows 252 to 255 hold no crossings. Open: the reader starts the skip only when the next band's first word arrives, about 512 cycles after the cut, because the horizontal blur sends the cut band's last two beats only with that band's first beats. The skip's 35 to 55 cycles are therefore not hidden, and the fill stays up to 13 words above the pipeline depth after a cut in row 4 or later, 14 after an earlier cut. Starting the skip at the cut needs a cut mark carried from the dose line buffer through both blurs and the backscatter, which is a change of those units' ports. Also open: the reader sends the stale pixels of the cut band's partial last word, one to eight, past the cut, which ``test=core_reset`` shows with a feature at the cut.
-     - ``test=overrun``: the band after a blank band cut at row 62, beat 75 reads BAND_CYCLES 32,768 and FIFO_PEAK 9 words (32,778 and 16 without the fix), which the gapless check, held to 1 word, fails; scratch runs over 150 cut positions, with blank bands and with lines whose lanes are busy at the cut, read 7 to 13 words after cuts in row 4 or later and 11 to 15 after earlier ones
+     - The closures of rows 253 to 255 wait for the lanes only through row 251, since rows 252 to 255 hold no crossings. The dose line buffer raises a cut mark in the cycle of a cut, which the vertical blur, the horizontal blur and the backscatter carry behind the cut band's last beat. The horizontal blur then pushes its held beats on at once, with the columns past the cut read as zero, and the row FIFO ends the band with a closing word, so the reader skips the lost rest during the next band's first four input rows, when the FIFO receives nothing.
+     - ``test=overrun``: the band after a blank band cut at row 62, beat 75 reads BAND_CYCLES 32,768 and FIFO_PEAK 1 word in a gapless segment (32,778 and 16 at release 1.2, 32,768 and 9 before the cut mark); a band of squares cut after 12,545 beats, then a whole band with ``result_tready`` low for 2,304 cycles, gives no OVERRUN (OVERRUN of band 1 at row 59 before the cut mark)
    * - V8
      - An overrun that splits a pair sends the lost pixel as 0, which can cross against the last written pixel.
      - minor
@@ -215,3 +215,13 @@ points, reads 2.54%; both pass.
      - minor
      - None needed in the RTL: such an edge loads and gives MISSING before BAND_END, or is dropped with BAND_MISMATCH once the back end has moved on. Open in the reference model, which loads it after the row-255 retirement and can report it after BAND_END; no committed case reaches that window.
      - Scratch runs: a late edge held to beats from flush row 4 to 1,000 beats after the stream, with and without a next stream or a core reset
+   * - V10
+     - A vertical lane held a crossing that passed k eligible entries for 1 + ceil((k - 2) / 2) cycles, while the lane's next crossings came one a cycle. Both vertical lanes walk every vertical entry, so with the targeted lines on one lane's parity and untargeted lines on the other's, that lane's first crossing of each row passed the whole file, its queue filled and the back end stalled at full rate: two cycles a row at 16 entries (BAND_CYCLES 33,264), and band 1 overran at row 62 at 28 entries.
+     - serious
+     - As a crossing leaves the queue, the lane compares its position with every entry's, and in the next cycle p and q are the highest eligible entry at or below it and the lowest above it. Every crossing takes one cycle at any number of entries.
+     - ``test=one_band``: a gapless band of seven two-pixel lines from column 21 with 14 target edges and twelve untargeted lines from column 200 reads BAND_CYCLES 32,768 (33,264 before the fix); ``make unit-edge-rate``: the edge-side bench at 28 entries, with 26 target edges on lane 0's lines, lets no crossing wait for lane room (1,984 cycles of waits before the fix)
+   * - V11
+     - A cut band's partial last FIFO word still held the word before's pixels in its slots past the cut, and the reader sent them as pixels of the cut row, so a feature at the cut gave a second EXTRA past it.
+     - minor
+     - The row FIFO's closing word of a cut band carries its pixel count in slot 8, which a partial word leaves free, and the reader starts the skip at that count. Bit 127 carries the bank only in a band's first word.
+     - ``test=core_reset``: a band with gray 15 in columns 159 to 163 of row 110, cut after 14,674 beats, gives FRAMING, one EXTRA at column 159 of row 110 and BAND_END (an EXTRA at column 168 as well before the fix)

@@ -78,10 +78,9 @@ TABLE_FULL records of its band.
 The model runs a band cut by the next band's ``gray_tuser[0]`` on the pixels
 that arrived before the cut. The lost rest lies outside the inner window, so it
 adds no foreground and no crossing, and the band gives its FRAMING record, the
-records of its features and BAND_END. The horizontal blur releases the last
-beats before a cut with the next band's values as their right neighbours, so
-the model stops where a foreground pixel or a crossing of the cut row would
-depend on them. It also stops on a cut band with target edges, which no case
+records of its features and BAND_END. The model leaves the blurred values of
+the lost rest open, so it stops where a foreground pixel or a crossing of the
+cut row would depend on them. It also stops on a cut band with target edges, which no case
 sends. The model does not time a grid against the cut, so the bench ignores a
 cut band's NO_BACKGROUND and bit 2 of ERROR_FLAGS, and does not read
 BANDS_DONE in its segment. A cut band's BAND_END must follow the band start

@@ -164,9 +164,8 @@ def band_values(gray, settings, grid):
 
 def cut_band_values(band, settings, grid):
     """Values of a cut band with the lost vertical values of its last row at 0 and at
-    4095, and the pixels that reach the tracer. The horizontal blur releases the last
-    beats before the cut with the next band's values as their right neighbours, so only
-    pixels that come out the same either way are defined."""
+    4095, and the pixels that reach the tracer. The model leaves the lost values open,
+    so only pixels that come out the same either way are defined."""
     rows, beats = divmod(band.kept_beats, BEATS_PER_ROW)
     last_row = rows - BLUR_ROWS
     kept = np.zeros((ROWS, COLUMNS), dtype=bool)

@@ -400,7 +400,7 @@ def test_feature_at_a_cut():
 
 def test_cut_beside_a_wide_blur():
     # Under a wide blur the last pixels before the cut take the lost rest as their right
-    # neighbours, which the model does not know. A feature there stops the model, and
+    # neighbours, which the model leaves open. A feature there stops the model, and
     # one far from the cut does not.
     gray = np.zeros((256, 256), dtype=np.int64)
     gray[108:113, 150:164] = 15
