@@ -229,22 +229,24 @@ onto a long wire repair net of the builder's register tree.
   cut in its first rows shifts the band numbers, an edge loaded after the
   row-251 retirement can give its record after BAND_END, and a ring read
   across a core reset can return 0x00. Release 1.2 carries their mends.
-- Release 1.2 has two rate losses that directed runs after the review of
-  its mends found (doc/design_review.rst, V6 and V7): a 5 x 5 contact with
-  one matched vertical edge costs 3 or 4 cycles of its gapless band, and
-  the band after a cut band runs 10 cycles slow. The RTL after release 1.2
-  mends both closure waits, with bench tests that fail on the RTL of 1.2
-  (runs/20), but its layout, route_598b7b1, fails sign-off on one routing
-  marker, so no released layout carries the mends. Still open in the RTL:
-  after a cut the reader starts its skip only with the next band's first
-  word, so a cut leaves up to 13 words (14 after a cut in a band's first
-  rows) in the FIFO that bands at the input rate do not drain, and it sends
-  the stale pixels of the cut band's partial last word past the cut.
+- Release 1.2 has the rate and cut faults that tests at the ports found
+  after it (doc/design_review.rst, V6, V7, V10 and V11): a 5 x 5 contact with
+  one matched vertical edge costs 3 or 4 cycles of its gapless band, the band
+  after a cut band runs 10 cycles slow and a cut leaves up to 14 words in the
+  FIFO that eat into the stall cover, a vertical lane whose crossing passes
+  many entries stalls a band at full rate, and a feature at a cut gives a
+  record from stale pixels past it. The RTL after release 1.2 mends all of
+  them, each with a bench test that fails without its mend (runs/20, runs/21).
+- A closing word of a cut band, or a held first word, that still finds the
+  FIFO full at the next band start is lost without an OVERRUN record, with
+  its pixels or with its whole band (doc/plan.rst, Blurred-row FIFO). Bands
+  cut within a few beats of their starts, one after another, can leave their
+  words in the FIFO above the pipeline depth.
 - An overrun that splits a pixel pair sends the lost pixel as 0, which can
   make a crossing against the last written pixel (V8). The interface states
   it, and `make unit` fails on it in the front-end unit bench
-  (tb/unit/epc_frontend_b_tb.sv). With the lane-rate run below, 5 of 7 unit
-  targets pass. `make unit` is not part of CI.
+  (tb/unit/epc_frontend_b_tb.sv), so 6 of its 7 unit targets pass. `make
+  unit` is not part of CI.
 - The reference model loads an edge that reaches the queue's head in the
   last flush row after its band's row-255 retirement, and can then report
   it after BAND_END, where the RTL gives MISSING before BAND_END (V9). No
@@ -253,16 +255,9 @@ onto a long wire repair net of the builder's register tree.
   `EDGE_ENTRIES` = 16 only, since it sets no parameter, and `make unit`
   checks the lane rate at 28 entries. The bench ignores a cut band's
   NO_BACKGROUND and error flag bit 2, and the model stops on a cut band with
-  target edges; the band before a band cut in its first rows may end once the
+  target edges or with pixels that depend on the lost rest; the band before a band cut in its first rows may end once the
   band after the cut has started. The gapless checks hold FIFO_PEAK to one
   word, the fill of a back end that never stalls, also after a cut band.
-- The bench fails on the head RTL in three runs: test=one_band, where a
-  vertical lane's walk over the whole edge file stalls a band at full rate
-  (BAND_CYCLES 33,264), test=overrun, where a 2,304-cycle result stall after
-  a cut band overruns and the gapless band after a cut reads FIFO_PEAK 9
-  words, and test=core_reset, where the stale pixels of a cut band's partial
-  last word give an EXTRA past the cut. The unit lane-rate run at 28 entries
-  fails on the same walk.
 - Sign-off's DRC reads 63 of the die's 315 windows a run. On the release 1.1
   database, 21 more draws (seeds 2 to 22, runs/16) passed without a judged
   marker, and together with the release run they read about 241 windows.
