@@ -294,3 +294,25 @@ cells without taps.
      - 78,131 (1,360 spares)
      - 56.3% of the core
      - 20_closure_waits.rst
+   * - trial_lane30
+     - 33cf45b (lane mend alone), flow of 1a50347
+     - tree stage and global route, then stopped in detailed routing: tree stage 51.9 ps of skew over every sink, 324.6 ps of insertion; global route no overflow, 2,207 hold buffers
+     - +0.37 at global route
+     - 0
+     - not read
+     - 0
+     - not routed
+     - 75,421 at the tree stage
+     - 55.6% of the core
+     - 21_lane_rate_and_cuts.rst
+   * - route_2d3baa0
+     - 2d3baa0 (mends V10, V11 and the cut mark of V7), flow of 1a50347
+     - from a clean checkout: make release SIGNOFF PASS with the release bars (29 passed) after a record run of its own, own checks and views pass; skew over every sink 66.7 ps, port skew 37.3 ps; release 1.3
+     - +5.2 at sign-off (-20.7 before the Vt step)
+     - 0
+     - +3.0 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 77,769 (1,360 spares)
+     - 56.1% of the core
+     - 21_lane_rate_and_cuts.rst

@@ -10,58 +10,53 @@ every target edge, the features that printed wrongly (open, extra, missing) and
 any overrun. The block is `orcas_epc`, one flat ASAP7 block at 1.0 GHz with six
 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Floorplan of orcas_epc, route_1a50347 (release 1.2): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), the spare clusters and the pins; power and routing layers left out](runs/route_1a50347_floorplan.png)
+![Floorplan of orcas_epc, route_2d3baa0 (release 1.3): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), the spare clusters and the pins; power and routing layers left out](runs/route_2d3baa0_floorplan.png)
 
-The block is **signed off** at its targets and **released as 1.2** at
-commit 1a50347 (Release below). Its database is route_1a50347, which
-`make release` built to GDS, signed off and wrote views for in one command
-from a clean checkout with an empty build/ (runs/19). The sign-off with the
-release bars ends in **SIGNOFF PASS orcas_epc** (29 passed), with the goals
-met: 51.19 mW for the block (at most 52.5), 8.11 mW in the clock network (at
-most 9.0) and a die of 29,265 um2. The project's own checks (clock report
-over every sink, scan shift on every chain, four-state run, spare check)
-pass, the hand-off views agree, their mode constraints read stand-alone
-with the sign-off's slacks, and the pending list is empty.
+The block is **signed off** at its targets and **released as 1.3** at
+commit 2d3baa0 (Release below). Its database is route_2d3baa0, built to GDS
+from a clean checkout of 2d3baa0 with an empty build/ (runs/21). The
+sign-off with the release bars ends in **SIGNOFF PASS orcas_epc** (29
+passed), with the goals met: 51.42 mW for the block (at most 52.5), 8.51 mW
+in the clock network (at most 9.0) and a die of 29,265 um2. The project's
+own checks (clock report over every sink, scan shift on every chain,
+four-state run, spare check) pass, the hand-off views agree, their mode
+constraints read stand-alone with the sign-off's slacks, and the pending
+list is empty.
 
-Release 1.2 carries the spare cells of runs/17, the mends of five defects
-that tests at the ports found after release 1.1, each with a bench test that
-failed before its mend (runs/18), skew counted over every clock sink with
-the SRAM clock pins, and a register clock tree that the flow builds itself
-(runs/19).
-
-The RTL at the head of the repository goes one step beyond release 1.2:
-the tracer's row closure no longer waits for late matches of labels that it
-does not free, nor for lanes past row 251 in rows 253 to 255, so a gapless
-band reads 32,768 cycles also with a late-merged contact or after a cut band
-(runs/20, each with a bench test that fails on the RTL of 1.2). Its layout,
-route_598b7b1, passed every sign-off check but routing, which found one
-corner-spacing marker on M4; it is not released, and the marker awaits an
-ECO on the routed database.
+Release 1.3 carries, over release 1.2, the mends of the faults that tests at
+the ports found after it, each with a bench test that fails on the RTL
+before its mend: the tracer's row closures no longer wait for late matches
+of labels that they do not free, nor for lanes past row 251 (runs/20, V6
+and V7); the vertical EPE lanes resolve every crossing in one cycle,
+whatever the number of entries it passes (V10); and a band cut by the next
+band's start ends at once, with a cut mark carried from the dose line buffer
+to the blurred-row FIFO, which ends the band with a closing word, so the
+FIFO is back at its pipeline depth before the next band arrives and no
+stale pixel passes the cut (V7, V11; runs/21).
 
 ## Targets and results
 
-Figures are from the release run of route_1a50347 (`make release` at
-1a50347 from a clean checkout, runs/19) unless the row says otherwise.
-Figures on paths through the SRAM macros rest on abstracts with a
-typical-only Liberty and are estimates.
+Figures are from the release run of route_2d3baa0 (runs/21) unless the
+row says otherwise. Figures on paths through the SRAM macros rest on
+abstracts with a typical-only Liberty and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +6.2 ps (SS), hold +6.0 ps (FF), +18.5 ps (SS) | route_1a50347 sign-off |
-| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2383.6 ps; crossings, sdc, constrained and exceptions pass in both modes | route_1a50347 sign-off |
-| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 15.7 ps | route_1a50347 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | 288.2 ps (registers 288.2, SRAMs 263.0); skew over every sink, SRAM clock pins included, 45.2 ps (earliest 243.0 ps); clock slew at the registers 49.8 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_1a50347 |
-| SLVT share | at most 25% of cells | 6.5% | scripts/clock_report.tcl on route_1a50347 |
-| scan | 16 balanced chains, clock gating throughout | 16 chains of 686 to 687 flops, ordered by clock gate group, the ring flops behind one lockup latch; 391 clock gates, 1,097 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_1a50347 |
-| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, the outline of the RTL freeze; the mended netlist starts at 52.9% on it; die 29,265 um2 (locked goal 29,265) | route_1a50347 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +5.2 ps (SS), hold +3.0 ps (FF), +15.7 ps (SS) | route_2d3baa0 sign-off |
+| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2365.9 ps; crossings, sdc, constrained and exceptions pass in both modes | route_2d3baa0 sign-off |
+| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 37.3 ps (at most 50) | route_2d3baa0 sign-off |
+| insertion delay, skew | 350 ps, 80 ps | 304.3 ps (registers 304.3, SRAMs 282.0); skew over every sink, SRAM clock pins included, 66.7 ps (earliest 237.6 ps, a gated register); clock slew at the registers 39.9 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_2d3baa0 |
+| SLVT share | at most 25% of cells | 6.4% | scripts/clock_report.tcl on route_2d3baa0 |
+| scan | 16 balanced chains, clock gating throughout | 16 chains of 678 to 679 flops, ordered by clock gate group, the ring flops behind one lockup latch; 391 clock gates, 1,173 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_2d3baa0 |
+| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, the outline of the RTL freeze; the mended netlist starts at 52.8% on it; die 29,265 um2 (locked goal 29,265) | route_2d3baa0 |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; power: rails on M1/M2 joined to M9 by via stacks, M9 straps 2.0 um at 6 um, M8 straps 0.22 um over every rail; no supply strap on M3 to M7 (`make check-placed` fails on one) | flow/scripts/pdn.tcl, pdn_m8.tcl, runs/11 |
-| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.65% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_1a50347 sign-off |
-| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_1a50347 sign-off (bench) |
-| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_1a50347 sign-off (bench, gatesim, equiv) |
-| coverage | 90% of lines and branches | 99.47% lines, 98.78% branches | route_1a50347 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | route_1a50347 sign-off |
-| power | (reported); goals: block at most 52.5 mW, clock network at most 9.0 mW | 51.19 mW in the workload run, 37.01 mW of it in the macros, 8.11 mW in the clock network | route_1a50347 sign-off |
-| size | about 51,000 placed cells | 77,321 placed cells (72,197 synthesized, 3,775 hold buffers, 1,360 spare cells), `EDGE_ENTRIES` = 16 | route_1a50347 sign-off, `make clock-power` |
+| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.64% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_2d3baa0 sign-off |
+| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_2d3baa0 sign-off (bench) |
+| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_2d3baa0 sign-off (bench, gatesim, equiv) |
+| coverage | 90% of lines and branches | 99.47% lines, 98.64% branches | route_2d3baa0 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | route_2d3baa0 sign-off |
+| power | (reported); goals: block at most 52.5 mW, clock network at most 9.0 mW | 51.42 mW in the workload run, 37.01 mW of it in the macros, 8.51 mW in the clock network | route_2d3baa0 sign-off |
+| size | about 51,000 placed cells | 77,769 placed cells (72,364 synthesized, 3,972 hold buffers, 1,360 spare cells), `EDGE_ENTRIES` = 16 | route_2d3baa0 sign-off, `make clock-power` |
 
 Power by class, releases 1.0, 1.1 and 1.2 (sign-off's workload run, TT, mW;
 the clock classes of 1.0 and 1.1 from `make clock-power`, runs/16; those of
@@ -95,12 +90,14 @@ from a report, a review or a failing test. doc/plan.rst (Floorplan, RTL
 freeze) derives the outline at 52% utilization from the frozen netlist: core
 204.12 x 136.08 um (27,777 um2), die 208.44 x 140.40 um, **die_area_um2 =
 29,265**. The mends of runs/18 and runs/20 change the RTL after the freeze
-for tests that failed at the ports; the outline stays that of the freeze,
-and their netlist starts at 52.9% on it.
+for tests that failed at the ports, and so do those of runs/21; the outline
+stays that of the freeze, and the netlist of release 1.3 starts at 52.8% on
+it.
 
 ## Status
 
-Release 1.2 is signed off on route_1a50347 (runs/19), release 1.1 on
+Release 1.3 is signed off on route_2d3baa0 (runs/21), release 1.2 on
+route_1a50347 (runs/19), release 1.1 on
 route_87c5439 (runs/16), and releases 1.0 and 1.0.1 on route_20f3902
 (runs/13, runs/14): setup, hold, clocks, IR
 drop, DRC, LVS, equivalence, gate-level simulation, power and the function
@@ -113,8 +110,10 @@ failed on one hold endpoint, clock slew at one gate and five DRC rules of the
 new grid (runs/12); each was fixed in the script of the step that made it,
 and route_20f3902 is the clean-checkout run with those fixes.
 
-Nothing is open in the sign-off of release 1.2. The layout of the head RTL,
-route_598b7b1, has one routing marker open (runs/20). What sign-off does not cover, or covers only
+Nothing is open in the sign-off of release 1.3. route_598b7b1, the layout
+of the runs/20 mends alone, failed on one routing marker and was not
+mended, since route_2d3baa0 carries those mends; no ECO script or patch was
+written for it. What sign-off does not cover, or covers only
 as an estimate, is listed at the end of doc/integration.rst and under Known
 weaknesses below.
 
@@ -221,6 +220,20 @@ register leaf and the die goal; route_a7cb0a3 (runs/18) failed port skew,
 and its own skew over every sink was 100.1 ps, after wide leaves were split
 onto a long wire repair net of the builder's register tree.
 
+Release 1.3 is commit 2d3baa0, on the database route_2d3baa0 (runs/21).
+From a clean checkout of 2d3baa0 with an empty build/, `make signoff`
+built the layout to GDS (8 threads, 14 for detailed routing). Its first
+sign-off stopped at once, since `signoff run` takes `--release` and
+`--record` only in runs of their own. `make release` then failed only the
+record check, on 2,264 excepted endpoints against the 2,204 recorded from
+route_a7cb0a3 (2.7%). `signoff run --record` on the same database passed
+(28 passed, runs/signoff.csv), and `make release` again ended in SIGNOFF
+PASS with the release bars (29 passed), the own checks passing, and
+`make views` passing (runs/route_2d3baa0_release.txt). It carries the mends
+of runs/20 (V6 and the closures of V7) and of runs/21 (V10, V11 and the cut
+mark of V7), each with the bench test that failed before it. The commits
+after 2d3baa0 change documents, run records and the model's comments only.
+
 ## Known weaknesses
 
 - Release 1.1 has the five defects that the tests of runs/18 found
@@ -277,14 +290,14 @@ onto a long wire repair net of the builder's register tree.
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (907 of 3,775 in route_1a50347, `make clock-power`; 1,037 of 4,368 in
-  route_87c5439): the tree stage splits a gate by location after the chains
+  (1,010 of 3,972 in route_2d3baa0 and 907 of 3,775 in route_1a50347, `make
+  clock-power`; 1,037 of 4,368 in route_87c5439): the tree stage splits a gate by location after the chains
   are stitched.
 - The switch of `scan_en` is timed only by the project's own script on the
   views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
-  0.95 ns of the 1 ns period on route_1a50347 (more than the period on
-  route_87c5439), so the tester should switch it while `clk` runs at the
-  shift period or is stopped (doc/integration.rst, Scan).
+  1.06 ns on route_2d3baa0, more than the 1 ns period (0.95 ns on
+  route_1a50347), so the tester switches it while `clk` runs at the shift
+  period or is stopped (doc/integration.rst, Scan).
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
 - The locked limits give `cells = 102000`, twice the requirement's 51,000
@@ -364,7 +377,10 @@ run records, after a sign-off run), `make floorplan-picture` (spare clusters mar
 clock report of the tree stage fails, then the whole sign-off and the
 project's own checks: four-state simulation, clock report, scan shift and
 the spare check with its two failure cases on the final design) and `make release` (`make signoff` with the release bars of the
-sign-off, under which any open item fails, then `make views`). `make clock-power` splits the clock power of a sign-off's workload run by class (trunk, tree stages, gate copies, registers, hold buffers; flow/scripts/clock_power.tcl), and `make tree-power TREE_DB=... TREE_SIGNOFF=...` estimates the clock power of a database with the tree built, with placement parasitics and that run's activity (flow/scripts/tree_power.tcl). For the spare run records, scripts/cell_change.tcl counts cells and area
+sign-off, under which any open item fails, then `make views`). A release
+run compares its figures with runs/signoff.csv, and `signoff run` writes
+that file only in a run of its own, so after a change that moves the
+figures `make signoff SIGNOFF_FLAGS=--record` comes before `make release`. `make clock-power` splits the clock power of a sign-off's workload run by class (trunk, tree stages, gate copies, registers, hold buffers; flow/scripts/clock_power.tcl), and `make tree-power TREE_DB=... TREE_SIGNOFF=...` estimates the clock power of a database with the tree built, with placement parasitics and that run's activity (flow/scripts/tree_power.tcl). For the spare run records, scripts/cell_change.tcl counts cells and area
 by class (`CHANGE_DB=... openroad -exit scripts/cell_change.tcl`),
 scripts/spare_density.tcl gives the cell density round each cluster, and
 scripts/spare_rudy.tcl with scripts/spare_congestion.py the placer's
