@@ -305,9 +305,10 @@ after 2d3baa0 change documents, run records and the model's comments only.
   shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
   tightening only.
 - The cell count is about 52% above the plan with the spares (see Targets).
-  The mended RTL starts at 52.9% utilization on the outline of the RTL
-  freeze, which the locked die goal holds; rounded from its own netlist it
-  would have taken a die of 30,177 um2.
+  The mended RTL of release 1.3 starts at 52.8% utilization on the outline
+  of the RTL freeze, which the locked die goal holds; rounded from the
+  netlist of release 1.2, which started at 52.9%, the plan's rule would have
+  given a die of 30,177 um2.
 - The hand-off constraints have been read by OpenSTA alone. Their shift files
   hold the scan flops' SE pins at 1 instead of the `scan_en` port, because
   OpenSTA with the kit's clock-gate model stops the clock at a gate whose SE
