@@ -129,6 +129,11 @@ of setup and 199.0 ps of hold at the ``clk`` pin, 1.06 ns together, more
 than the 1 ns period (0.95 ns on route_1a50347), so the tester switches
 ``scan_en`` with ``clk`` at the shift period or stopped.
 
+The outline, pin regions, power grid and constraints are those of release
+1.2, but the pin placer ran on the new netlist, and 171 of the 237 signal
+pins lie elsewhere within their regions than in route_1a50347 (the final
+DEFs compared; doc/integration.rst, Outline and pins).
+
 The summary of the release run is runs/route_2d3baa0_release.txt, and the
 floorplan picture runs/route_2d3baa0_floorplan.png. runs/signoff.csv now
 holds the figures of route_2d3baa0.
