@@ -93,7 +93,8 @@ Sign-off runs on this one database:
 1. ``make signoff SIGNOFF_FLAGS="--release --record"``: the sign-off
    refused the pair of options (``SIGNOFF ERROR: CI and releases compare
    figures with the record; write it in a run of your own``). The own
-   checks ran and passed.
+   checks ran and passed; ``make views``, run after it, stopped on the
+   missing timing files of the sign-off.
 2. ``make release``: 28 passed, and the record check failed on one figure
    against runs/signoff.csv as recorded from route_a7cb0a3::
 
