@@ -64,6 +64,14 @@ module epc_row_fifo (
   logic         write_go;
   logic         overrun;
   logic         hold_word;
+  logic         old_word;
+  logic         lose_band;
+  logic         marker_write;
+  logic [15:0]  lost_bands;
+  logic         lost_any;
+  logic [7:0]   marker_band;
+  logic         marker_bank;
+  logic         record_full;
   logic [125:0] overlay;
   logic [127:0] write_data;
   logic [8:0]   write_pointer;
@@ -71,7 +79,13 @@ module epc_row_fifo (
 
   assign band_start_beat = exposure_valid & (exposure_row == 8'd0) & (exposure_beat == 7'd0);
   assign band_end_beat = exposure_valid & (exposure_row == 8'd255) & (exposure_beat == 7'd127);
-  assign accept_beat = exposure_valid & (band_start_beat | ~dropping);
+
+  // A word waiting in the staging word is never dropped. A band that starts while that word finds the
+  // FIFO full, while lost bands wait or while both overrun records wait is lost whole, and a band-start
+  // word of zero pixels later stands in for it, so the back end still counts it.
+  assign old_word = holding | closing | (~dropping & (staging_count != 4'd0));
+  assign lose_band = band_start_beat & (lost_any | record_full | (old_word & fifo_full));
+  assign accept_beat = exposure_valid & (band_start_beat ? ~lose_band : ~dropping);
   assign base_count = band_start_beat ? 4'd0 : staging_count;
   assign complete_word = accept_beat & ((base_count >= 4'd7) | band_end_beat);
   assign word_first = band_start_beat | staging_first;
@@ -83,9 +97,10 @@ module epc_row_fifo (
   // free. A band whose last word is its first writes that word as it stands, then an empty closing
   // word. A held first word is retried every cycle.
   assign close_write = closing & ~band_start_beat & (fill == 10'd0);
-  assign start_write = band_start_beat & ~dropping & (closing | (staging_count != 4'd0));
+  assign start_write = band_start_beat & old_word;
   assign staging_write = holding | close_write | start_write;
-  assign write_request = staging_write | complete_word;
+  assign marker_write = lost_any & ~holding & ~closing & ~band_start_beat & ~fifo_full & ~record_full;
+  assign write_request = staging_write | complete_word | marker_write;
   assign fifo_full = fill[9];
   assign write_go = write_request & ~fifo_full;
   assign overrun = complete_word & fifo_full;
@@ -124,7 +139,9 @@ module epc_row_fifo (
 
   // The bank bit is read only from a band's first word.
   always_comb begin
-    if (staging_write & staging_first) begin
+    if (marker_write) begin
+      write_data = {marker_bank, 1'b1, 126'd0};
+    end else if (staging_write & staging_first) begin
       write_data = {staging_bank, 1'b1, staging[8], staging[7], staging[6], staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
     end else if (staging_write) begin
       write_data = {2'b10, 10'd0, staging_count, staging[7], staging[6], staging[5], staging[4], staging[3], staging[2], staging[1], staging[0]};
@@ -143,20 +160,25 @@ module epc_row_fifo (
       staging_bank <= 1'b0;
     end else begin
       if (band_start_beat) begin
-        dropping <= 1'b0;
-        staging_bank <= exposure_bank;
+        dropping <= lose_band;
       end else if (overrun) begin
         dropping <= 1'b1;
       end
+      if (band_start_beat & ~lose_band) begin
+        staging_bank <= exposure_bank;
+      end
       if (hold_word) begin
         holding <= 1'b1;
-      end else if (band_start_beat | ~fifo_full) begin
+      end else if (~fifo_full) begin
         holding <= 1'b0;
       end
 
-      // A band start writes the old closing word, and a cut mark with it closes the new band at once.
-      if (band_start_beat) begin
+      // A band start writes the old closing word, and a cut mark with it closes the new band at once. A lost
+      // band leaves a word that found the FIFO full waiting as a closing word.
+      if (band_start_beat & ~lose_band) begin
         closing <= exposure_cut;
+      end else if (band_start_beat) begin
+        closing <= old_word & ~holding & fifo_full;
       end else if (overrun) begin
         closing <= 1'b0;
       end else if (exposure_cut & ~dropping) begin
@@ -174,9 +196,34 @@ module epc_row_fifo (
           staging_count <= base_count + 4'd2;
         end
         staging_first <= hold_word | (word_first & ~complete_word);
-      end else if (close_write) begin
+      end else if (close_write | (lose_band & start_write & ~fifo_full)) begin
         staging_count <= 4'd0;
         staging_first <= 1'b0;
+      end
+    end
+  end
+
+  // LOST BANDS
+
+  // The count covers a stall through 65,535 band starts, 2.1 s at the full input rate.
+  assign lost_any = lost_bands != 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost_bands <= '0;
+      marker_band <= '0;
+      marker_bank <= 1'b0;
+    end else begin
+      if (lose_band) begin
+        lost_bands <= lost_bands + 16'd1;
+        marker_bank <= exposure_bank;
+      end else if (marker_write) begin
+        lost_bands <= lost_bands - 16'd1;
+      end
+      if (lose_band & ~lost_any) begin
+        marker_band <= exposure_band;
+      end else if (marker_write) begin
+        marker_band <= marker_band + 8'd1;
       end
     end
   end
@@ -354,8 +401,8 @@ module epc_row_fifo (
   assign band_begin = pair_count == 15'd0;
   assign band_finish = &pair_count;
 
-  // With the writer dropping and nothing left to read, the rest of the band is lost.
-  assign nothing_coming = (fill == 10'd0) & ~read_pending & dropping;
+  // With the writer dropping, no word waiting and nothing left to read, the rest of the band is lost.
+  assign nothing_coming = (fill == 10'd0) & ~read_pending & dropping & ~holding & ~closing & ~lost_any;
 
   // A cut band ends at the pixel count of its closing word, and the next word ends it at once when it
   // is a band start or an empty closing word. The closing word is popped while the reader skips.
@@ -484,7 +531,12 @@ module epc_row_fifo (
 
   // OVERRUN RECORDS
 
-  // Two records are kept, for a stall that spans a band start and overruns both bands.
+  // Two records are kept, for a stall that spans a band start and overruns both bands. While both wait, a
+  // band start loses its band, and a lost band's record is made only with its band-start word, so no
+  // record finds both places taken.
+  logic       record_event;
+  logic [7:0] event_band;
+  logic [7:0] event_row;
   logic       record_taken;
   logic       record_load;
   logic       spare_load;
@@ -496,9 +548,13 @@ module epc_row_fifo (
   logic [7:0] spare_band;
   logic [7:0] spare_row;
 
+  assign record_event = overrun | marker_write;
+  assign event_band = overrun ? exposure_band : marker_band;
+  assign event_row = overrun ? exposure_row : 8'd0;
+  assign record_full = spare_valid;
   assign record_taken = row_fifo_record_valid & row_fifo_record_ready;
-  assign record_load = (record_taken & (spare_valid | overrun)) | (~row_fifo_record_valid & overrun);
-  assign spare_load = overrun & ((record_taken & spare_valid) | (row_fifo_record_valid & ~record_taken & ~spare_valid));
+  assign record_load = (record_taken & (spare_valid | record_event)) | (~row_fifo_record_valid & record_event);
+  assign spare_load = record_event & ((record_taken & spare_valid) | (row_fifo_record_valid & ~record_taken & ~spare_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -506,7 +562,7 @@ module epc_row_fifo (
       spare_valid <= 1'b0;
       overrun_seen <= 1'b0;
     end else begin
-      overrun_seen <= overrun;
+      overrun_seen <= overrun | lose_band;
       if (record_load) begin
         row_fifo_record_valid <= 1'b1;
       end else if (record_taken) begin
@@ -535,13 +591,13 @@ module epc_row_fifo (
   );
 
   always_ff @(posedge record_clk) begin
-    record_band <= (record_taken & spare_valid) ? spare_band : exposure_band;
-    record_row <= (record_taken & spare_valid) ? spare_row : exposure_row;
+    record_band <= (record_taken & spare_valid) ? spare_band : event_band;
+    record_row <= (record_taken & spare_valid) ? spare_row : event_row;
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_band <= exposure_band;
-    spare_row <= exposure_row;
+    spare_band <= event_band;
+    spare_row <= event_row;
   end
 
   assign row_fifo_record_data = {OVERRUN, record_band, 44'd0, record_row};
