@@ -305,7 +305,11 @@ When ``result_tready`` is low the records wait in a 16-entry output FIFO, then
 in the back end, then in the 18-row blurred-row FIFO, which covers 2,304 cycles
 of stall in total. The back end takes pixels at exactly the input rate, so the
 FIFO drains only in gaps of the gray stream, and stalls add up while the gray
-stream runs at full rate. Beyond that the band overruns.
+stream runs at full rate. Beyond that the band overruns. A longer stall can
+overrun every band that starts during it, and each such band gives one OVERRUN
+record, at row 0 when it lost even its first word. Every band still ends with
+its BAND_END under its own number, for a stall through up to 65,535 band
+starts.
 
 Configuration ring
 ------------------

@@ -347,7 +347,8 @@ and one read every nine cycles. The 512 words hold 4,608 pixels, 18 rows.
 
 When a word must be written and the FIFO is full, the writer drops it and every
 later word of that band, and writes one OVERRUN record. Records of an overrun
-band are not defined.
+band are not defined. A band's first word is not dropped but held in the
+staging word, and the band's OVERRUN record gives row 0.
 
 The writer ends a cut band with a closing word, which has bit 127 set, bit 126
 clear and the number of the band's pixels in it in bits 115:112. Slot 8 is free
@@ -361,17 +362,31 @@ before a band cut in its first rows gets no cut mark of its own, and the next
 band start makes its staging word, if it holds pixels, the closing word. These
 words are written once every earlier word has been read from the macros, or
 at the next band start if that comes first. The reader needs them only after
-those words, and the wait keeps the fill at its pipeline depth. A word that
-still finds the FIFO full at the next band start is lost. A closing word then
-takes its pixels with it, and a band's first word the whole band.
+those words, and the wait keeps the fill at its pipeline depth.
+
+A word that waits in the staging word, a held first word or one of these
+words, is never dropped. A band that starts while that word still finds the
+FIFO full, while earlier lost bands wait, or while both OVERRUN record places
+are taken is lost whole and gives an OVERRUN record at row 0. Its beats leave
+the staging word alone. The writer counts lost bands, up to 65,535 in one
+stall, which is 2.1 s at the full input rate. Once the waiting word is
+written, it writes one band-start word of zero pixels for each lost band, in
+band order, with the bank of the last lost band, and makes the band's OVERRUN
+record as it writes the word. It writes such a word only while a record place
+is free, so no OVERRUN record is lost, and no band starts as usual before
+every lost band's word is written. The reader takes such a word like any
+band's first word that the next band start follows. So every band reaches the
+back end with its number and its BAND_END, whatever the FIFO's fill at its
+start or at the next band start.
 
 The reader skips the rest of a band that has lost it to a cut or an overrun. It
 starts the skip when it reaches the count of a closing word, when the word after
 the current one is an empty closing word or the next band's first word, when it
 meets the next band's start inside a band, or when it finds the FIFO empty while
-the writer drops. It then sends empty pairs at those of beats 124 to 127 of the
-current row that are still to come and at beats 124 to 127 of rows 252 to 255,
-and nothing for the positions between. A closing word is dropped from the
+the writer drops and has no word or lost band waiting. It then sends empty
+pairs at those of beats 124 to 127 of the current row that are still to come
+and at beats 124 to 127 of rows 252 to 255, and nothing for the positions
+between. A closing word is dropped from the
 prefetch while the reader skips. Each pair carries its row and beat. The
 crossing unit takes an empty pair as lying outside the inner window, so the lost
 rest adds no pixel, crossing or feature. The one exception is a pair split by an

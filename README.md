@@ -250,11 +250,12 @@ after 2d3baa0 change documents, run records and the model's comments only.
   many entries stalls a band at full rate, and a feature at a cut gives a
   record from stale pixels past it. The RTL after release 1.2 mends all of
   them, each with a bench test that fails without its mend (runs/20, runs/21).
-- A closing word of a cut band, or a held first word, that still finds the
-  FIFO full at the next band start is lost without an OVERRUN record, with
-  its pixels or with its whole band (doc/plan.rst, Blurred-row FIFO). Bands
-  cut within a few beats of their starts, one after another, can leave their
-  words in the FIFO above the pipeline depth.
+- Bands cut within a few beats of their starts, one after another, can leave
+  their words in the FIFO above the pipeline depth.
+- The row FIFO counts the bands that a result stall loses whole up to 65,535
+  (doc/plan.rst, Blurred-row FIFO). BANK_STATUS counts at most 15 bands in
+  flight, so in a stall through more than 15 band starts its bit 1 can fall
+  while a band that holds the idle bank is still in flight.
 - An overrun that splits a pixel pair sends the lost pixel as 0, which can
   make a crossing against the last written pixel (V8). The interface states
   it, and `make unit` fails on it in the front-end unit bench
