@@ -570,8 +570,9 @@ def land_bank(frames, banks, before_beat):
 
 
 def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entries=DEFAULT_EDGE_ENTRIES,
-                edge_holds=None):
-    """Records of one segment, from reset, in the order the block would write them."""
+                edge_holds=None, start_overruns=()):
+    """Records of one segment, from reset, in the order the block would write them. The bands
+    numbered in start_overruns overrun at their first FIFO word."""
     result = SegmentResult()
     records = result.records
     bands = parse_gray(gray_beats)
@@ -636,6 +637,14 @@ def run_segment(gray_beats, background_beats, edge_words, ring_frames, edge_entr
             records.append(make_record(NO_BACKGROUND, band.number, 0))
             if expected_grid == band.number:
                 expected_grid = (expected_grid + 1) & 0xFF
+        if band.number in start_overruns:
+            # The reader skips the band from its row 0, so none of its edges loads, and they are
+            # dropped once the back end has moved on.
+            current_band = band.number
+            arrive(band.start_beat + BLUR_ROWS * BEATS_PER_ROW)
+            drop_stale_heads()
+            records.append(make_record(BAND_END, band.number, 0))
+            continue
         if band.lost:
             result.lost_bands.append(band.number)
             if any(((word >> 37) & 0xFF) == band.number for word in edge_words):
@@ -778,7 +787,7 @@ def case_streams(folder):
         raise ModelError("streams of %s have different segment counts" % folder)
     segments = []
     for k in range(len(gray)):
-        gray_beats = [((w >> 9) & 3, (w >> 8) & 1, w & 0xFF) for w in gray[k]]
+        gray_beats = [((w >> 9) & 3, (w >> 8) & 1, w & 0xFF) for w in gray[k] if w >> 12 != 3]
         background_beats = [((w >> 32) & 1, w & 0xFFFFFFFF) for w in background[k] if w >> 36 != 3]
         edge_words = []
         edge_holds = {}
@@ -795,7 +804,8 @@ def case_streams(folder):
 
 def expected_segments(folder):
     def segment():
-        return {"compared": True, "skipped_bands": set(), "cut_bands": set(), "records": []}
+        return {"compared": True, "skipped_bands": set(), "start_overruns": set(), "cut_bands": set(),
+                "records": []}
 
     # Kinds 7 and 8 direct the bench's register checks and result sink.
     segments = [segment()]
@@ -809,6 +819,8 @@ def expected_segments(folder):
             segments[-1]["compared"] = False
         elif kind == 5:
             segments[-1]["skipped_bands"].add(word & 0xFF)
+            if (word >> 8) & 1:
+                segments[-1]["start_overruns"].add(word & 0xFF)
         elif kind == 6:
             segments[-1]["cut_bands"].add(word & 0xFF)
         elif kind == 0:
@@ -834,7 +846,7 @@ def check_case(folder, edge_entries=DEFAULT_EDGE_ENTRIES):
         if not wanted["compared"]:
             continue
         gray, background, edges, ring, holds = stream
-        result = run_segment(gray, background, edges, ring, edge_entries, holds)
+        result = run_segment(gray, background, edges, ring, edge_entries, holds, wanted["start_overruns"])
         model = sorted(compared_records(result.records, wanted["skipped_bands"], wanted["cut_bands"]))
         if model != sorted(wanted["records"]):
             problems.append("segment %d: %d model records, %d expected" % (k, len(model), len(wanted["records"])))

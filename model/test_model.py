@@ -433,6 +433,24 @@ def test_held_edge_and_late_retirement():
                              model.make_record(model.MISSING, 0, 3)] + band_end
 
 
+def test_overrun_at_the_first_word():
+    # Band 1 overruns at its first word, so its edge never loads. The edge is dropped under
+    # band 2 once the back end has moved on, and band 2 keeps its own number and records.
+    gray = np.zeros((256, 256), dtype=np.int64)
+    gray[50:60, 50:60] = 15
+    beats = 3 * gray_beats(gray) + flush()
+    grids = [beat for band in range(3) for beat in grid_beats(band, [0] * 16)]
+    words = [edge_word(16 * 50 - 8, 50, 59, 7, band=1)]
+    square = [model.make_record(model.EXTRA, band, 50 | (50 << 8)) for band in (0, 2)]
+    band_end = [model.make_record(model.BAND_END, band) for band in range(3)]
+    whole = model.run_segment(beats, grids, words, [])
+    assert whole.records == [square[0], band_end[0], model.make_record(model.EDGE, 1, 7), band_end[1],
+                             square[1], band_end[2]]
+    lost = model.run_segment(beats, grids, words, [], start_overruns={1})
+    assert lost.records == [square[0], band_end[0], band_end[1],
+                            model.make_record(model.BAND_MISMATCH, 2, 1 | (1 << 8)), square[1], band_end[2]]
+
+
 def test_short_grid():
     # A grid whose tlast comes on its first beat: one beat of cells, the rest unknown.
     whole = grid_beats(2, list(range(16)))
