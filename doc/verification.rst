@@ -50,9 +50,11 @@ starts with a kind nibble.
 
 Kinds: 0 an item, 1 a core reset mark, 2 the end of the file, 3 (background.hex
 and edges.hex) the stream waits until the gray stream of its segment has sent
-the number of beats in bits 19:0, 4 (expected.hex only) the records of this
-segment are not compared, 5 (expected.hex only) the band in bits 7:0 of this
-segment overruns and its records are not compared, 6 (expected.hex only) the
+the number of beats in bits 19:0, or (gray.hex) ``gray_tvalid`` is low for the
+number of cycles in bits 11:0 before the next beat, 4 (expected.hex only) the
+records of this segment are not compared, 5 (expected.hex only) the band in bits
+7:0 of this segment overruns, with bit 8 set at its first FIFO word, and its
+records are not compared, 6 (expected.hex only) the
 band in bits 7:0 is cut by the next band's start, 7 (expected.hex only) the
 bands of this segment arrive without gaps, 8 (expected.hex only)
 ``result_tready`` is low for the number of cycles in bits 39:20 from the gray
@@ -74,6 +76,14 @@ apart unless the case tests the spacing.
 The bench compares each segment's records with the model's as a multiset, and
 checks that every BAND_END comes after all EDGE, MISSING, EXTRA, OPEN and
 TABLE_FULL records of its band.
+
+An overrun band must give exactly one OVERRUN record and exactly one BAND_END,
+and a band that overruns at its first word an OVERRUN with row 0. Its other
+records are not compared. Its BAND_END need only follow the band's start, since
+the band has lost its rest. BANDS_DONE, read at the end of a run without a cut
+band, counts the overrun bands too. The model runs a band that overruns at its
+first word without pixels, so none of its target edges loads, and they are
+dropped with BAND_MISMATCH once the back end has moved on.
 
 The model runs a band cut by the next band's ``gray_tuser[0]`` on the pixels
 that arrived before the cut. The lost rest lies outside the inner window, so it

@@ -2,8 +2,8 @@
 module orcas_epc_tb;
 
   // CASE FILES
-  localparam int GRAY_DEPTH = 262144;
-  localparam int BACKGROUND_DEPTH = 128;
+  localparam int GRAY_DEPTH = 1048576;
+  localparam int BACKGROUND_DEPTH = 256;
   localparam int EDGE_DEPTH = 2048;
   localparam int RING_DEPTH = 512;
   localparam int EXPECTED_DEPTH = 16384;
@@ -192,10 +192,12 @@ module orcas_epc_tb;
   int expected_total = 0;
   int band_pending [256];                   // records that must come before the band's BAND_END
   bit skip_band [256];
+  bit start_overrun [256];                  // skipped band that overruns at its first FIFO word
   bit cut_band [256];                       // cut by a band start: NO_BACKGROUND not compared
   bit overrun_seen [256];
+  bit band_end_seen [256];                  // of a skipped band
+  int skip_band_total = 0;
   bit skip_segment = 1'b0;
-  bit any_skip_band = 1'b0;
   bit any_cut_band = 1'b0;
   bit gapless_segment = 1'b0;               // BAND_CYCLES and FIFO_PEAK checked at each BAND_END
   int case_stall_beat = 0;
@@ -344,7 +346,7 @@ module orcas_epc_tb;
         ended = (kind == KIND_END);
       end else if (kind == 4'hF) begin
         fail($sformatf("%s ends at word %0d without an end mark", file_name(file), index));
-      end else if (kind != KIND_ITEM && !((file == BACKGROUND_FILE || file == EDGE_FILE) && kind == KIND_HOLD)
+      end else if (kind != KIND_ITEM && !(file inside {GRAY_FILE, BACKGROUND_FILE, EDGE_FILE} && kind == KIND_HOLD)
                    && !(file == EXPECTED_FILE && kind inside {KIND_SKIP_SEGMENT, KIND_SKIP_BAND, KIND_CUT_BAND,
                                                                KIND_GAPLESS, KIND_RESULT_STALL})) begin
         fail($sformatf("%s word %0d has kind %0d", file_name(file), index, kind));
@@ -398,7 +400,7 @@ module orcas_epc_tb;
     expected_total = 0;
     band_end_total = 0;
     skip_segment = 1'b0;
-    any_skip_band = 1'b0;
+    skip_band_total = 0;
     any_cut_band = 1'b0;
     gapless_segment = 1'b0;
     case_stall_cycles = 0;
@@ -410,8 +412,10 @@ module orcas_epc_tb;
     for (int band = 0; band < 256; band++) begin
       band_pending[band] = 0;
       skip_band[band] = 1'b0;
+      start_overrun[band] = 1'b0;
       cut_band[band] = 1'b0;
       overrun_seen[band] = 1'b0;
+      band_end_seen[band] = 1'b0;
     end
     if (segment < segments) begin
       for (int index = segment_start[EXPECTED_FILE][segment]; index < segment_stop[EXPECTED_FILE][segment]; index++) begin
@@ -421,7 +425,8 @@ module orcas_epc_tb;
         end
         if (word[67:64] == KIND_SKIP_BAND) begin
           skip_band[word[7:0]] = 1'b1;
-          any_skip_band = 1'b1;
+          start_overrun[word[7:0]] = word[8];
+          skip_band_total++;
           expect_overrun_flag = 1'b1;
         end
         if (word[67:64] == KIND_CUT_BAND) begin
@@ -638,9 +643,26 @@ module orcas_epc_tb;
     if (skip_segment) begin
       return;
     end
+    // An overrun band gives one OVERRUN and one BAND_END, which may come early since the
+    // band's rest is lost. Its other records are not compared.
     if (skip_band[band]) begin
       if (record_type == TYPE_OVERRUN) begin
+        if (overrun_seen[band]) begin
+          fail($sformatf("second OVERRUN of band %0d in segment %0d: %s", band, record_segment, describe(record)));
+        end
+        if (start_overrun[band] && record[7:0] != 8'd0) begin
+          fail($sformatf("band %0d overruns at its first word, but its OVERRUN gives row %0d", band, record[7:0]));
+        end
         overrun_seen[band] = 1'b1;
+      end
+      if (record_type == TYPE_BAND_END) begin
+        if (band_end_seen[band]) begin
+          fail($sformatf("second BAND_END of band %0d in segment %0d", band, record_segment));
+        end
+        if (int'(band) >= band_starts) begin
+          fail($sformatf("BAND_END of band %0d, which has not started", band));
+        end
+        band_end_seen[band] = 1'b1;
       end
       return;
     end
@@ -743,15 +765,28 @@ module orcas_epc_tb;
   task automatic drive_gray(input int segment);
     int index;
     int stop;
+    int pause;
     bit presented;
     logic [15:0] word;
     index = segment_start[GRAY_FILE][segment];
     stop = segment_stop[GRAY_FILE][segment];
+    pause = 0;
     presented = 1'b0;
     forever begin
       @(negedge clk);
       if (index >= stop) break;
       if (!presented) begin
+        // pause words hold valid low for their cycles
+        if (pause == 0 && gray_words[index][15:12] == KIND_HOLD) begin
+          pause = int'(gray_words[index][11:0]);
+          index++;
+        end
+        if (pause > 0) begin
+          gray_tvalid = 1'b0;
+          pause--;
+          note_progress();
+          continue;
+        end
         if (gaps != 0 && $urandom_range(0, 7) == 0) begin
           gray_tvalid = 1'b0;
           continue;
@@ -1418,6 +1453,9 @@ module orcas_epc_tb;
       if (skip_band[band] && !overrun_seen[band]) begin
         fail($sformatf("band %0d is marked as overrun but gave no OVERRUN record", band));
       end
+      if (skip_band[band] && !band_end_seen[band]) begin
+        fail($sformatf("band %0d is marked as overrun but gave no BAND_END", band));
+      end
     end
   endtask
 
@@ -1473,8 +1511,8 @@ module orcas_epc_tb;
         fail($sformatf("register %h reads %h, expected %h%s (error flags of the run)", REG_ERROR_FLAGS, value, flags,
                        any_cut_band ? " outside bit 2" : ""));
       end
-      if (!any_skip_band && !any_cut_band) begin
-        ring_check(REG_BANDS_DONE, 8'(band_end_total), "bands done");
+      if (!any_cut_band) begin
+        ring_check(REG_BANDS_DONE, 8'(band_end_total + skip_band_total), "bands done");
       end
     end
     check_bank_status(1'b1);
