@@ -158,8 +158,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - 128 features on one row (table full), combs that merge labels every eight rows, eight rows of 20 dots that each close at one row end; ``result_tready`` high one cycle in sixteen at random
      - every record; the records of each row of dots back up into the tracer, and each must leave exactly once
    * - ``+test=overrun``
-     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a band of 2 x 2 squares at a four-pixel pitch cut after 12,545 beats (row 98, beat 1), then a whole band of squares at the input rate, with ``result_tready`` low for 2,304 cycles from the first record offered 40 rows after that band's first blurred row; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
-     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band exact, without OVERRUN; the band after the squares' cut exact, without OVERRUN, since the stall is the one that the FIFO covers; the blank band's cut is in a gapless segment, so the band after it must read BAND_CYCLES 32,768 and FIFO_PEAK 1 word
+     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a band of 2 x 2 squares at a four-pixel pitch cut after 12,545 beats (row 98, beat 1), then a whole band of squares at the input rate, with ``result_tready`` low for 2,304 cycles from the first record offered 40 rows after that band's first blurred row; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate; after each of two more resets, three bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low from 100 (then 80) rows after band 0's first blurred row to band 2's input row 12, then a pause of 2,304 cycles and two bands of shapes with 40 target edges each; band 2 has 40 target edges, sent in its row 128, and in the first of the two segments band 2's start cuts band 1 after six beats
+     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band exact, without OVERRUN; the band after the squares' cut exact, without OVERRUN, since the stall is the one that the FIFO covers; the blank band's cut is in a gapless segment, so the band after it must read BAND_CYCLES 32,768 and FIFO_PEAK 1 word; after the long stalls, one OVERRUN and one BAND_END for each of bands 0 to 2 except the cut band 1, which gives FRAMING (row 0, beat 6) and BAND_END, with row 0 in the OVERRUN of a band that overruns at its first word, bands 3 and 4 exact under their own numbers, with a BAND_MISMATCH under band 3 for each edge of band 2, and BANDS_DONE 5
    * - ``+test=one_band``
      - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251; after another reset, at the input rate and without a grid, seven two-pixel lines from column 21 with 14 target edges on their sides, whose crossings all go to lane 0, and twelve lines from column 200 without edges, so that lane 1's first crossing of each row passes every entry and its next 23 come one a cycle
      - every record leaves, including BAND_END; two gapless segments, every record

@@ -26,6 +26,7 @@ BAND_PITCH = 248               # bands overlap by eight rows
 ENTRY_LIMIT = 16               # every case but edges must fit the smallest file
 RING_SPACING_CYCLES = 64
 RING_LANDING_CYCLES = 120
+PAUSE_LIMIT = 4095             # cycles in one gray pause word
 PROBE_EDGES = 600              # per band, so three bands fit the bench's edge array
 
 
@@ -243,6 +244,7 @@ def bank_from(settings):
 class Segment:
     def __init__(self):
         self.gray = []
+        self.gray_pauses = {}           # cycles of gray_tvalid low before a gray beat, by index
         self.background = []
         self.background_holds = {}      # gray beat that a background beat waits for, by index
         self.edges = []
@@ -250,6 +252,7 @@ class Segment:
         self.ring = []
         self.compared = True
         self.skipped_bands = set()
+        self.start_overruns = set()     # skipped bands that overrun at their first FIFO word
         self.band_starts = []
         self.planned_epe = {}
         self.gapless = False            # full-rate bands: the bench checks BAND_CYCLES and FIFO_PEAK
@@ -261,6 +264,10 @@ class Segment:
 
     def add_flush(self, rows=model.FLUSH_ROWS):
         self.gray += flush_beats(rows)
+
+    def add_pause(self, cycles):
+        index = len(self.gray)
+        self.gray_pauses[index] = self.gray_pauses.get(index, 0) + cycles
 
 
 class Case:
@@ -321,7 +328,7 @@ def run_case(case, edge_entries):
         check_ring_timing(segment)
         check_spacing(segment)
         result = model.run_segment(segment.gray, segment.background, segment.edges, segment.ring, edge_entries,
-                                   segment.edge_holds)
+                                   segment.edge_holds, segment.start_overruns)
         if not case.edge_entries_matter:
             if result.peak_entries > ENTRY_LIMIT:
                 raise model.ModelError("%s needs %d edge-file entries" % (case.name, result.peak_entries))
@@ -342,6 +349,17 @@ def write_hex(path, width, segments, notes=()):
         lines += ["%0*x" % (digits, word) for word in words]
     lines.append("%0*x" % (digits, KIND_END << (width - 4)))
     path.write_text("\n".join(lines) + "\n")
+
+
+def gray_words(segment):
+    words = []
+    for index, (user, last, data) in enumerate(segment.gray):
+        cycles = segment.gray_pauses.get(index, 0)
+        while cycles > 0:
+            words.append((KIND_HOLD << 12) | min(cycles, PAUSE_LIMIT))
+            cycles -= PAUSE_LIMIT
+        words.append((user << 9) | (last << 8) | data)
+    return words
 
 
 def background_words(segment):
@@ -365,7 +383,7 @@ def edge_stream_words(segment):
 def write_case(case, results, directory, edge_entries):
     folder = directory / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    gray = [[(user << 9) | (last << 8) | data for user, last, data in s.gray] for s in case.segments]
+    gray = [gray_words(s) for s in case.segments]
     background = [background_words(s) for s in case.segments]
     edges = [edge_stream_words(s) for s in case.segments]
     ring = [[(beat << 24) | (operation << 22) | (hop << 16) | (address << 8) | data
@@ -384,7 +402,8 @@ def write_case(case, results, directory, edge_entries):
         else:
             skipped = set(segment.skipped_bands) | set(result.incomplete_bands)
             cut = set(result.lost_bands) - skipped
-            words += [(KIND_BAND_SKIPPED << 64) | band for band in sorted(skipped)]
+            words += [(KIND_BAND_SKIPPED << 64) | (int(band in segment.start_overruns) << 8) | band
+                      for band in sorted(skipped)]
             words += [(KIND_BAND_CUT << 64) | band for band in sorted(cut)]
             words += model.compared_records(result.records, skipped, cut)
         expected.append(words)
@@ -1058,7 +1077,52 @@ def case_overrun():
     segment.background += grid_beats(0, smooth_grid(60, 90))
     square_bands(segment, rng, 1, 1, edges_from=1)
     segment.add_flush()
+
+    # Result stalls through two band starts, the first with band 1 cut after six beats
+    stall_through_band_starts(case, np.random.default_rng(63), 100, cut=6)
+    stall_through_band_starts(case, np.random.default_rng(64), 80)
     return case
+
+
+def stall_through_band_starts(case, rng, stall_row, cut=None):
+    """Bands 0 to 2 of squares at the input rate, with result_tready low from stall_row rows after
+    band 0's first blurred row to band 2's input row 12. Band 0 overruns, band 1 overruns at its
+    first word or is cut by band 2's start, and band 2 starts while the FIFO still holds a word of
+    band 1, so it overruns at its first word. Bands 3 and 4 follow a pause at the input rate and
+    must come exact under their own numbers."""
+    case.reset()
+    segment = case.segment
+    segment.ring += write_frames(0, register_bytes(**full_settings(coeff=(3000, 548, 0, 0, 0))))
+    squares = square_band(5, 6)
+    for band in range(3):
+        if band == 2 and cut is not None:
+            segment.gray = segment.gray[:segment.band_starts[1] + cut]
+        segment.add_band(squares)
+        segment.background += grid_beats(band, smooth_grid(60, 90, band))
+    band_two = segment.band_starts[2]
+    start = (model.BLUR_ROWS + stall_row) * model.BEATS_PER_ROW
+    segment.result_stall = (start, band_two + 12 * model.BEATS_PER_ROW - start, False)
+    segment.skipped_bands |= {0, 2}
+    segment.start_overruns.add(2)
+    if cut is None:
+        segment.skipped_bands.add(1)
+        segment.start_overruns.add(1)
+
+    # Band 2's edges follow band 0's BAND_END, since band 1 has none. They never load,
+    # and are dropped under band 3.
+    edges = select_edges(square_edges(5, 6), 32, rng=rng)
+    picked = sorted(rng.choice(len(edges), 40, replace=False))
+    segment.edge_holds[len(segment.edges)] = band_two + model.ROWS // 2 * model.BEATS_PER_ROW
+    segment.edges += edge_words([edges[k] for k in picked], 2, 32)
+
+    # The FIFO has drained in band 2's dropped rows, and the pause would cover a full one
+    segment.add_pause(COVERED_STALL_CYCLES)
+    for band in (3, 4):
+        layout = layout_band(rng)
+        segment.add_band(gray_from_mask(layout.band_mask(0)))
+        segment.background += grid_beats(band, smooth_grid(60, 90, band))
+        segment.edges += edge_words(select_edges(mask_edges(layout.band_mask(0)), 32)[:40], band, 32)
+    segment.add_flush()
 
 
 def square_bands(segment, rng, first_band, bands, edges_from):
