@@ -50,9 +50,11 @@ starts with a kind nibble.
 
 Kinds: 0 an item, 1 a core reset mark, 2 the end of the file, 3 (background.hex
 and edges.hex) the stream waits until the gray stream of its segment has sent
-the number of beats in bits 19:0, 4 (expected.hex only) the records of this
-segment are not compared, 5 (expected.hex only) the band in bits 7:0 of this
-segment overruns and its records are not compared, 6 (expected.hex only) the
+the number of beats in bits 19:0, or (gray.hex) ``gray_tvalid`` is low for the
+number of cycles in bits 11:0 before the next beat, 4 (expected.hex only) the
+records of this segment are not compared, 5 (expected.hex only) the band in bits
+7:0 of this segment overruns, with bit 8 set at its first FIFO word, and its
+records are not compared, 6 (expected.hex only) the
 band in bits 7:0 is cut by the next band's start, 7 (expected.hex only) the
 bands of this segment arrive without gaps, 8 (expected.hex only)
 ``result_tready`` is low for the number of cycles in bits 39:20 from the gray
@@ -74,6 +76,14 @@ apart unless the case tests the spacing.
 The bench compares each segment's records with the model's as a multiset, and
 checks that every BAND_END comes after all EDGE, MISSING, EXTRA, OPEN and
 TABLE_FULL records of its band.
+
+An overrun band must give exactly one OVERRUN record and exactly one BAND_END,
+and a band that overruns at its first word an OVERRUN with row 0. Its other
+records are not compared. Its BAND_END need only follow the band's start, since
+the band has lost its rest. BANDS_DONE, read at the end of a run without a cut
+band, counts the overrun bands too. The model runs a band that overruns at its
+first word without pixels, so none of its target edges loads, and they are
+dropped with BAND_MISMATCH once the back end has moved on.
 
 The model runs a band cut by the next band's ``gray_tuser[0]`` on the pixels
 that arrived before the cut. The lost rest lies outside the inner window, so it
@@ -148,8 +158,8 @@ Runs are selected by plusargs, at most twelve, together under 40 seconds.
      - 128 features on one row (table full), combs that merge labels every eight rows, eight rows of 20 dots that each close at one row end; ``result_tready`` high one cycle in sixteen at random
      - every record; the records of each row of dots back up into the tracer, and each must leave exactly once
    * - ``+test=overrun``
-     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a band of 2 x 2 squares at a four-pixel pitch cut after 12,545 beats (row 98, beat 1), then a whole band of squares at the input rate, with ``result_tready`` low for 2,304 cycles from the first record offered 40 rows after that band's first blurred row; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate
-     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band exact, without OVERRUN; the band after the squares' cut exact, without OVERRUN, since the stall is the one that the FIFO covers; the blank band's cut is in a gapless segment, so the band after it must read BAND_CYCLES 32,768 and FIFO_PEAK 1 word
+     - ``result_tready`` low for 3,000 cycles, then a clean band; between the grids of bands 0 and 1 a grid of band 7, held back to gray beat 3,072, about 1,000 cycles into the stall, when the output FIFO is full; after a reset, two bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low for 5,000 cycles from blurred row 2 of band 0; after another reset, a band of 2 x 2 squares at a four-pixel pitch cut after 12,545 beats (row 98, beat 1), then a whole band of squares at the input rate, with ``result_tready`` low for 2,304 cycles from the first record offered 40 rows after that band's first blurred row; after another reset, a blank band cut at a random beat of rows 60 to 63, then a band of squares at the input rate; after each of two more resets, three bands of 2 x 2 squares at a five-pixel pitch at the input rate, with ``result_tready`` low from 100 (then 80) rows after band 0's first blurred row to band 2's input row 12, then a pause of 2,304 cycles and two bands of shapes with 40 target edges each; band 2 has 40 target edges, sent in its row 128, and in the first of the two segments band 2's start cuts band 1 after six beats
+     - OVERRUN in the stalled band, the next band exact; one BAND_MISMATCH for the grid of band 7, and band 1 still gets its own grid (no NO_BACKGROUND); the band after the overrun band exact, without OVERRUN; the band after the squares' cut exact, without OVERRUN, since the stall is the one that the FIFO covers; the blank band's cut is in a gapless segment, so the band after it must read BAND_CYCLES 32,768 and FIFO_PEAK 1 word; after the long stalls, one OVERRUN and one BAND_END for each of bands 0 to 2 except the cut band 1, which gives FRAMING (row 0, beat 6) and BAND_END, with row 0 in the OVERRUN of a band that overruns at its first word, bands 3 and 4 exact under their own numbers, with a BAND_MISMATCH under band 3 for each edge of band 2, and BANDS_DONE 5
    * - ``+test=one_band``
      - one band, then flush rows; features that cross the band border; after a reset, at the input rate, a band of 2 x 2 squares at a four-pixel pitch from column 5 with target edges on the squares of its right half, then a band of two-pixel lines at a four-pixel pitch (lane 1 takes 122 crossings a row) with 16 target edges on their left sides from row 4 to 251; after another reset, at the input rate and without a grid, seven two-pixel lines from column 21 with 14 target edges on their sides, whose crossings all go to lane 0, and twelve lines from column 200 without edges, so that lane 1's first crossing of each row passes every entry and its next 23 come one a cycle
      - every record leaves, including BAND_END; two gapless segments, every record
