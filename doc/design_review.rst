@@ -10,7 +10,8 @@ V9 come from a review of those changes and from directed runs at the ports
 that followed it. Those runs were scratch runs of a copy of the bench and are
 not kept in tests/cases; rows that they found open are listed in the README
 under Known weaknesses. Rows V10 and V11 come from tests at the ports after
-release 1.2, and each has a bench test that fails without its fix. All bench
+release 1.2, and row V12 from tests at the ports after release 1.3. Each of
+them has a bench test that fails without its fix. All bench
 runs named here pass, and runs/ holds the flow runs. On the
 routed design of route_de831db (runs/10) the insertion and skew script (R17)
 reads 296.3 ps and 53.2 ps, and the sign-off ir check (R8), fed at the bump
@@ -225,3 +226,8 @@ points, reads 2.54%; both pass.
      - minor
      - The row FIFO's closing word of a cut band carries its pixel count in slot 8, which a partial word leaves free, and the reader starts the skip at that count. Bit 127 carries the bank only in a band's first word.
      - ``test=core_reset``: a band with gray 15 in columns 159 to 163 of row 110, cut after 14,674 beats, gives FRAMING, one EXTRA at column 159 of row 110 and BAND_END (an EXTRA at column 168 as well before the fix)
+   * - V12
+     - A result stall beyond the cover that ran through a band start lost a band. A band's held first word, a cut band's closing word or the rest of a band cut in its first rows was dropped when it still found the FIFO full at the next band start, so the back end never saw that band start and numbered every later band one short, and each band's target edges met the next band's pixels. A third band that overran in one stall gave no OVERRUN record.
+     - serious
+     - A word waiting in the row FIFO's staging word is never dropped. A band that starts while it still finds the FIFO full, while lost bands wait or while both OVERRUN record places are taken is lost whole. The writer counts such bands and, once the waiting word is in, writes a band-start word of zero pixels for each, with its OVERRUN record at row 0, so each band ends under its own number with its BAND_END.
+     - ``test=overrun``: three bands of squares at the input rate with ``result_tready`` low from 100 rows after band 0's first blurred row to band 2's input row 12, band 1 cut after six beats, give OVERRUN and BAND_END for bands 0 and 2, FRAMING and BAND_END for band 1, and bands 3 and 4 exact (MISSING band 3 id 6 among band 4's records before the fix); the same without the cut, with the stall from row 80, gives one OVERRUN and one BAND_END for each of bands 0 to 2 and bands 3 and 4 exact (EXTRA band 3 row 10 column 25 before the fix, in a scratch copy without the cut segment)
