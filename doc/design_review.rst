@@ -170,7 +170,7 @@ points, reads 2.54%; both pass.
      - Skew was counted over the registers alone. With the SRAM clock pins, route_dfe5623 has at least 86.8 ps against 80.
      - serious
      - Skew counts every sink. Each SRAM is clocked beside the nearest leaf of either tree, from a short net. On the frozen outline the flow rebuilds the ungated registers' tree with compact leaves (runs/19), and ``make signoff`` stops before routing when the tree stage's clock report fails.
-     - scripts/clock_report.tcl: fails at 80.7 ps on the tree stage of the earlier flow and at 100.1 ps on route_a7cb0a3 (runs/18); passes at 37.5 ps on the tree stage and 45.2 ps on the routed database of route_1a50347 (runs/19), and at 49.4 ps and 66.7 ps on route_2d3baa0 (runs/21)
+     - scripts/clock_report.tcl: fails at 80.7 ps on the tree stage of the earlier flow and at 100.1 ps on route_a7cb0a3 (runs/18); passes at 37.5 ps on the tree stage and 45.2 ps on the routed database of route_1a50347 (runs/19), at 49.4 ps and 66.7 ps on route_2d3baa0 (runs/21), and at 40.5 ps and 50.2 ps on route_85f0263 (runs/22)
    * - V1
      - Read as written, the tracer's hold on the next row's first pair and the row-end token that waits for a later pair could wait on each other in every skip.
      - note

@@ -316,3 +316,14 @@ cells without taps.
      - 77,769 (1,360 spares)
      - 56.1% of the core
      - 21_lane_rate_and_cuts.rst
+   * - route_85f0263
+     - 85f0263 (mend V12), flow of 1a50347
+     - from a clean checkout: make signoff with its own record run (SIGNOFF PASS, 28 passed), then make release at 43aa659 with the same flow inputs, SIGNOFF PASS with the release bars (29 passed), own checks and views pass; skew over every sink 50.2 ps, port skew 27.1 ps; release 1.4
+     - +10.4 at sign-off (no Vt swap needed)
+     - 0
+     - +4.9 (fast corner, at sign-off)
+     - 0
+     - 0 router markers; no DRC marker judged
+     - 76,905 (1,360 spares)
+     - 55.9% of the core
+     - 22_lost_bands.rst

@@ -10,20 +10,29 @@ every target edge, the features that printed wrongly (open, extra, missing) and
 any overrun. The block is `orcas_epc`, one flat ASAP7 block at 1.0 GHz with six
 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Floorplan of orcas_epc, route_2d3baa0 (release 1.3): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), the spare clusters and the pins; power and routing layers left out](runs/route_2d3baa0_floorplan.png)
+![Floorplan of orcas_epc, route_85f0263 (release 1.4): the six SRAM macros, standard cells coloured by unit (inferred from neighbours for cells that synthesis renamed), the spare clusters and the pins; power and routing layers left out](runs/route_85f0263_floorplan.png)
 
-The block is **signed off** at its targets and **released as 1.3** at
-commit 2d3baa0 (Release below). Its database is route_2d3baa0, built to GDS
-from a clean checkout of 2d3baa0 with an empty build/ (runs/21). The
+The block is **signed off** at its targets and **released as 1.4** at
+commit 43aa659 (Release below). Its database is route_85f0263, built to GDS
+from a clean checkout of 85f0263 with an empty build/ (runs/22); 43aa659
+has the same RTL and flow inputs and adds the bench tests of the mend. The
 sign-off with the release bars ends in **SIGNOFF PASS orcas_epc** (29
-passed), with the goals met: 51.42 mW for the block (at most 52.5), 8.51 mW
+passed), with the goals met: 50.85 mW for the block (at most 52.5), 7.92 mW
 in the clock network (at most 9.0) and a die of 29,265 um2. The project's
 own checks (clock report over every sink, scan shift on every chain,
 four-state run, spare check) pass, the hand-off views agree, their mode
 constraints read stand-alone with the sign-off's slacks, and the pending
 list is empty.
 
-Release 1.3 carries, over release 1.2, the mends of the faults that tests at
+Release 1.4 carries, over release 1.3, the mend of the fault that tests at
+the ports found after it, with two bench tests that fail on the RTL before
+it. A band that a result stall beyond the cover loses whole, because a word
+waiting in the blurred-row FIFO's writer still finds the FIFO full at the
+band's start, now reaches the back end as a band-start word of zero pixels,
+so every band ends under its own number with its BAND_END, and every band
+that overruns gives its OVERRUN record (runs/22, V12).
+
+Release 1.3 carried, over release 1.2, the mends of the faults that tests at
 the ports found after it, each with a bench test that fails on the RTL
 before its mend: the tracer's row closures no longer wait for late matches
 of labels that they do not free, nor for lanes past row 251 (runs/20, V6
@@ -36,27 +45,27 @@ stale pixel passes the cut (V7, V11; runs/21).
 
 ## Targets and results
 
-Figures are from the release run of route_2d3baa0 (runs/21) unless the
+Figures are from the release run of route_85f0263 (runs/22) unless the
 row says otherwise. Figures on paths through the SRAM macros rest on
 abstracts with a typical-only Liberty and are estimates.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +5.2 ps (SS), hold +3.0 ps (FF), +15.7 ps (SS) | route_2d3baa0 sign-off |
-| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2365.9 ps; crossings, sdc, constrained and exceptions pass in both modes | route_2d3baa0 sign-off |
-| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 37.3 ps (at most 50) | route_2d3baa0 sign-off |
-| insertion delay, skew | 350 ps, 80 ps | 304.3 ps (registers 304.3, SRAMs 282.0); skew over every sink, SRAM clock pins included, 66.7 ps (earliest 237.6 ps, a gated register); clock slew at the registers 39.9 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_2d3baa0 |
-| SLVT share | at most 25% of cells | 6.4% | scripts/clock_report.tcl on route_2d3baa0 |
-| scan | 16 balanced chains, clock gating throughout | 16 chains of 678 to 679 flops, ordered by clock gate group, the ring flops behind one lockup latch; 391 clock gates, 1,173 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_2d3baa0 |
-| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, the outline of the RTL freeze; the mended netlist starts at 52.8% on it; die 29,265 um2 (locked goal 29,265) | route_2d3baa0 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup and 8 ps hold uncertainty | extracted, both modes: setup +10.4 ps (SS), hold +4.9 ps (FF), +11.3 ps (SS) | route_85f0263 sign-off |
+| ring and scan-shift clocks | 125 MHz asynchronous; 200 MHz shift | shift setup +2369.5 ps; crossings, sdc, constrained and exceptions pass in both modes | route_85f0263 sign-off |
+| port budgets | 350 ps gray and background, 450 ps edges, 500 ps results, ring 40% | as required, counted from the mean clock arrival; port skew 27.1 ps (at most 50) | route_85f0263 sign-off |
+| insertion delay, skew | 350 ps, 80 ps | 289.0 ps (registers 289.0, SRAMs 258.1); skew over every sink, SRAM clock pins included, 50.2 ps over 10,850 sinks (earliest 238.8 ps); clock slew at the registers 43.9 ps against sign-off's 60 ps | scripts/clock_report.tcl and sign-off on route_85f0263 |
+| SLVT share | at most 25% of cells | 6.9% | scripts/clock_report.tcl on route_85f0263 |
+| scan | 16 balanced chains, clock gating throughout | 16 chains of 680 to 681 flops, ordered by clock gate group, the ring flops behind one lockup latch; 391 clock gates, 1,057 gated nets in the layout; every chain shifts 256 pattern bits intact | scripts/scan_shift on route_85f0263 |
+| floorplan | 3:2 at 52% starting utilization | 204.12 x 136.08 um core, the outline of the RTL freeze; the mended netlist starts at 53.0% on it; die 29,265 um2 (locked goal 29,265) | route_85f0263 |
 | layers | signals M1 to M7, power on M8 and M9 | signals M2 to M7; power: rails on M1/M2 joined to M9 by via stacks, M9 straps 2.0 um at 6 um, M8 straps 0.22 um over every rail; no supply strap on M3 to M7 (`make check-placed` fails on one) | flow/scripts/pdn.tcl, pdn_m8.tcl, runs/11 |
-| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.64% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_2d3baa0 sign-off |
-| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_2d3baa0 sign-off (bench) |
-| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_2d3baa0 sign-off (bench, gatesim, equiv) |
-| coverage | 90% of lines and branches | 99.47% lines, 98.64% branches | route_2d3baa0 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | route_2d3baa0 sign-off |
-| power | (reported); goals: block at most 52.5 mW, clock network at most 9.0 mW | 51.42 mW in the workload run, 37.01 mW of it in the macros, 8.51 mW in the clock network | route_2d3baa0 sign-off |
-| size | about 51,000 placed cells | 77,769 placed cells (72,364 synthesized, 3,972 hold buffers, 1,360 spare cells), `EDGE_ENTRIES` = 16 | route_2d3baa0 sign-off, `make clock-power` |
+| static IR drop | 3% per rail with 2 mW per SRAM | 1.86% on VDD, 2.65% on VSS, fed at points under 20 um bump pads on a 50 um pitch for each rail | route_85f0263 sign-off |
+| throughput | two pixels per cycle, no overrun in a sustained dense run | 2,000 pixels per 1,000 cycles, 0 overruns, FIFO peak 1 word | route_85f0263 sign-off (bench) |
+| bit-exact records | against the reference model | all 12 bench runs pass on the RTL, and on the synthesized and the final netlist; the final netlist is proved equal to the synthesized one | route_85f0263 sign-off (bench, gatesim, equiv) |
+| coverage | 90% of lines and branches | 99.88% lines, 99.26% branches | route_85f0263 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | route_85f0263 sign-off |
+| power | (reported); goals: block at most 52.5 mW, clock network at most 9.0 mW | 50.85 mW in the workload run, 37.01 mW of it in the macros, 7.92 mW in the clock network | route_85f0263 sign-off |
+| size | about 51,000 placed cells | 76,905 placed cells (72,353 synthesized, 3,466 hold buffers, 1,360 spare cells), `EDGE_ENTRIES` = 16 | route_85f0263 sign-off and final netlist |
 
 Power by class, releases 1.0 to 1.3 (sign-off's workload run, TT, mW;
 the clock classes of 1.0 and 1.1 from `make clock-power`, runs/16; those of
@@ -77,7 +86,7 @@ above the gate tree's; leakage is part of the other rows):
 | SRAM macros, 2 mW each added | 37.01 | 37.01 | 37.01 | 37.01 |
 | block | 54.40 | 51.17 | 51.19 | 51.42 |
 
-The cell count is about 52% above the plan's figure with the spares. The plan's unit
+The cell count is about 51% above the plan's figure with the spares. The plan's unit
 estimates were low (runs/01_trial_placements.rst gives the breakdown);
 `EDGE_ENTRIES` sits at the low end of its accepted range, and the design is
 neither cut nor padded. The sign-off function run (lock, design, bench,
@@ -90,13 +99,14 @@ from a report, a review or a failing test. doc/plan.rst (Floorplan, RTL
 freeze) derives the outline at 52% utilization from the frozen netlist: core
 204.12 x 136.08 um (27,777 um2), die 208.44 x 140.40 um, **die_area_um2 =
 29,265**. The mends of runs/18 and runs/20 change the RTL after the freeze
-for tests that failed at the ports, and so do those of runs/21; the outline
-stays that of the freeze, and the netlist of release 1.3 starts at 52.8% on
-it.
+for tests that failed at the ports, and so do those of runs/21 and runs/22;
+the outline stays that of the freeze, and the netlist of release 1.4 starts
+at 53.0% on it.
 
 ## Status
 
-Release 1.3 is signed off on route_2d3baa0 (runs/21), release 1.2 on
+Release 1.4 is signed off on route_85f0263 (runs/22), release 1.3 on
+route_2d3baa0 (runs/21), release 1.2 on
 route_1a50347 (runs/19), release 1.1 on
 route_87c5439 (runs/16), and releases 1.0 and 1.0.1 on route_20f3902
 (runs/13, runs/14): setup, hold, clocks, IR
@@ -110,10 +120,12 @@ failed on one hold endpoint, clock slew at one gate and five DRC rules of the
 new grid (runs/12); each was fixed in the script of the step that made it,
 and route_20f3902 is the clean-checkout run with those fixes.
 
-Nothing is open in the sign-off of release 1.3. route_598b7b1, the layout
+Nothing is open in the sign-off of release 1.4. route_598b7b1, the layout
 of the runs/20 mends alone, failed on one routing marker and was not
-mended, since route_2d3baa0 carries those mends; no ECO script or patch was
-written for it. What sign-off does not cover, or covers only
+mended, since route_2d3baa0 carries those mends. The one change to a routed
+database is the flow's own threshold-voltage step (flow/scripts/eco_vt.tcl),
+which runs in every build and made no swap in route_85f0263. No ECO script
+or metal patch for one layout has been written, so none stays in the tree. What sign-off does not cover, or covers only
 as an estimate, is listed at the end of doc/integration.rst and under Known
 weaknesses below.
 
@@ -232,7 +244,21 @@ PASS with the release bars (29 passed), the own checks passing, and
 `make views` passing (runs/route_2d3baa0_release.txt). It carries the mends
 of runs/20 (V6 and the closures of V7) and of runs/21 (V10, V11 and the cut
 mark of V7), each with the bench test that failed before it. The commits
-after 2d3baa0 change documents, run records and the model's comments only.
+after 2d3baa0 and before the mend of runs/22 changed documents, run records
+and the model's comments only.
+
+Release 1.4 is commit 43aa659, on the database route_85f0263 (runs/22).
+From a clean checkout of 85f0263, the row FIFO mend of V12, with an empty
+build/, `make signoff SIGNOFF_FLAGS=--record` built the layout to GDS (8
+threads, 14 for detailed routing). Its sign-off passed (28 passed) and wrote
+runs/signoff.csv, and the own checks passed. That checkout's bench did not
+yet hold the two overrun-run segments that test the mend, which were written
+beside the RTL and merged after it. The same checkout, moved to 43aa659,
+whose RTL, constraints, flow and sign-off configuration equal those of
+85f0263, then ran `make release`: every flow stage was taken from the build
+folder, and the sign-off with the release bars ended in SIGNOFF PASS (29
+passed), with the new bench, the own checks and `make views` passing
+(runs/route_85f0263_release.txt).
 
 ## Known weaknesses
 
@@ -291,13 +317,13 @@ after 2d3baa0 change documents, run records and the model's comments only.
   (doc/integration.rst); with 16 um pads the placed trial of runs/11 read 0.2
   points more.
 - The hold buffers on shift hops between copies of one clock gate remain
-  (1,010 of 3,972 in route_2d3baa0 and 907 of 3,775 in route_1a50347, `make
-  clock-power`; 1,037 of 4,368 in route_87c5439): the tree stage splits a gate by location after the chains
+  (845 of 3,466 in route_85f0263, 1,010 of 3,972 in route_2d3baa0 and 907
+  of 3,775 in route_1a50347, `make clock-power`; 1,037 of 4,368 in route_87c5439): the tree stage splits a gate by location after the chains
   are stitched.
 - The switch of `scan_en` is timed only by the project's own script on the
   views (`make scan-en-window`). At SS its setup and hold at `clk` add up to
-  1.06 ns on route_2d3baa0, more than the 1 ns period (0.95 ns on
-  route_1a50347), so the tester switches it while `clk` runs at the shift
+  1.05 ns on route_85f0263, more than the 1 ns period (1.06 ns on
+  route_2d3baa0, 0.95 ns on route_1a50347), so the tester switches it while `clk` runs at the shift
   period or is stopped (doc/integration.rst, Scan).
 - Horizontal target edges that cover one column must lie at least two pixels
   apart, or the nearest one may be missed; the interface states the rule.
@@ -305,8 +331,8 @@ after 2d3baa0 change documents, run records and the model's comments only.
   placed cells, and no port budgets for the ready outputs, result_tready, the
   shift mode and the scan ports. signoff/orcas_epc.toml adds those budgets,
   tightening only.
-- The cell count is about 52% above the plan with the spares (see Targets).
-  The mended RTL of release 1.3 starts at 52.8% utilization on the outline
+- The cell count is about 51% above the plan with the spares (see Targets).
+  The mended RTL of release 1.4 starts at 53.0% utilization on the outline
   of the RTL freeze, which the locked die goal holds; rounded from the
   netlist of release 1.2, which started at 52.9%, the plan's rule would have
   given a die of 30,177 um2.
