@@ -8,23 +8,29 @@ behaviour are specified in doc/interface.rst, and the clocking and floorplan
 are derived in doc/plan.rst.
 
 Each figure names the run that made it. Unless a figure says otherwise it
-comes from the release database of release 1.3, route_2d3baa0: the
-``make release`` run of runs/21 on a clean checkout of 2d3baa0 (sign-off
-with the release bars, the project's own checks, and the views that
-``make views`` wrote from it into build/views). Figures of earlier releases
-are named as such. Release 1.2 is route_1a50347 (runs/19), release 1.1 is
-route_87c5439 (runs/16), and releases 1.0 and 1.0.1 are route_20f3902
-(runs/14 and runs/15).
+comes from the release database of release 1.4, route_85f0263, which a
+clean checkout of 85f0263 built, and from its ``make release`` run of
+runs/22 (sign-off with the release bars, the project's own checks, and the
+views that ``make views`` wrote from it into build/views). Figures of earlier
+releases are named as such. Release 1.3 is route_2d3baa0 (runs/21), release
+1.2 is route_1a50347 (runs/19), release 1.1 is route_87c5439 (runs/16), and
+releases 1.0 and 1.0.1 are route_20f3902 (runs/14 and runs/15).
 
-Release 1.3 is declared at 2d3baa0 on route_2d3baa0. Over release 1.2 it
-carries the mends of runs/20 (doc/design_review.rst, V6 and the closures of
-V7), which were laid out before only as route_598b7b1 and not released, and
-the mends of V10, V11 and the rest of V7. The vertical lanes now compare a
-crossing with every entry in one cycle, and a cut mark runs through the
-blurs to the row FIFO, which ends a cut band with a closing word. Release
-1.3 keeps the outline, the pin regions, the power grid and the constraints
-of release 1.2, but the flow placed most pins afresh within their regions
-(Outline and pins below).
+Release 1.4 is declared at 85f0263 on route_85f0263. Over release 1.3 it
+carries the row FIFO mend of V12 (doc/design_review.rst). With it, a band
+that a long result stall loses whole still reaches the back end with its
+number, BAND_END and OVERRUN record. Release 1.4 keeps the outline, the pin
+regions, the power grid and the constraints of release 1.3, but the flow
+placed most pins afresh within their regions (Outline and pins below).
+
+Release 1.3, at 2d3baa0 on route_2d3baa0, added over release 1.2 the mends
+of runs/20 (doc/design_review.rst, V6 and the closures of V7), which were
+laid out before only as route_598b7b1 and not released, and the mends of
+V10, V11 and the rest of V7. Its vertical lanes compare a crossing with
+every entry in one cycle, and a cut mark runs through the blurs to the row
+FIFO, which ends a cut band with a closing word. It kept the outline, the
+pin regions, the power grid and the constraints of release 1.2, but the
+flow placed most pins afresh within their regions.
 
 Release 1.2, at 1a50347 on route_1a50347, added over release 1.1 the spare
 cells of runs/17 (Spare cells below), the mends of the five defects that
@@ -81,10 +87,10 @@ Outline and pins
 
 The die is 208.44 x 140.40 um (29,265 um2) with its origin at the lower left
 corner. The core is inset by 2.16 um on every side. The LEF ``SIZE`` equals the
-die. The outline is frozen, and these figures of route_2d3baa0 are the same as
-in route_1a50347 and route_87c5439.
+die. The outline is frozen, and these figures of route_85f0263 are the same as
+in route_2d3baa0, route_1a50347 and route_87c5439.
 
-.. list-table:: Pins by edge, route_2d3baa0
+.. list-table:: Pins by edge, route_85f0263
    :header-rows: 1
 
    * - ports
@@ -106,11 +112,11 @@ in route_1a50347 and route_87c5439.
    * - ``result_*``
      - east
      - M4
-     - y = 2.11 to 137.02
+     - y = 2.30 to 137.11
    * - ``ring_*``, ``rst_n``, ``scan_*``
      - south
      - M5
-     - x = 2.88 to 87.48
+     - x = 3.46 to 87.48
    * - ``clk``
      - south
      - M5
@@ -123,18 +129,19 @@ right above the edge queue, and the ring, reset and scan ports west of the
 FIFO macros. The results may take the whole east edge. Within its region each
 pin is placed by the flow, so single pin positions can move between runs. The
 stretches above are those of the placed pins (views_check in the release
-run). The gray, background, edge, south and ``clk`` stretches are the same as
-in route_1a50347, where the result pins spanned y = 1.63 to 137.11. The gray,
-background, edge and ``clk`` stretches are also those of route_87c5439, whose
-result pins spanned y = 2.11 to 118.78 and whose south group started at
-x = 3.74.
+run). The gray, background, edge and ``clk`` stretches are the same as in
+route_2d3baa0, route_1a50347 and route_87c5439. In route_2d3baa0 the result
+pins spanned y = 2.11 to 137.02 and the south group x = 2.88 to 87.48. The
+south group was the same in route_1a50347, where the result pins spanned
+y = 1.63 to 137.11. In route_87c5439 the result pins spanned y = 2.11 to
+118.78 and the south group started at x = 3.74.
 
-Within the stretches, 171 of the 237 signal pins of route_2d3baa0 lie at other
-positions than in route_1a50347 (the final DEFs compared), among them 131 of
-the 134 result and target-edge pins, ``ring_clk``, ``rst_n`` and
-``ring_rst_n``. Every gray and background pin, ``clk`` and ``scan_en`` kept
-its place, and so did 16 others. The chip must therefore take the pin
-positions from the LEF of release 1.3 and not from an earlier one.
+Within the stretches, 182 of the 237 signal pins of route_85f0263 lie at other
+positions than in route_2d3baa0 (the final DEFs compared), among them 131 of
+the 134 result and target-edge pins, ``ring_clk``, ``ring_rst_n`` and
+``scan_en``. Every gray and background pin, ``clk`` and ``rst_n`` kept its
+place, and so did 5 others. The chip must therefore take the pin positions
+from the LEF of release 1.4 and not from an earlier one.
 
 The abstract obstructs M1 to M9 and the threshold-voltage implant layers over
 the whole outline. The chip routes no signal across the block and reaches it
@@ -149,41 +156,44 @@ spine ends. One SLVT BUFx12 at the pin drives the trunk to the tree's root near
 the core centre. The chip must deliver ``clk`` to that pin, and the latency of
 its own spine adds to the figures below.
 
-.. list-table:: Insertion delay of clk from the clk pin, route_2d3baa0
+.. list-table:: Insertion delay of clk from the clk pin, route_85f0263
    :header-rows: 1
 
    * - corner
      - mean arrival at the registers (sign-off)
      - range in the Liberty model
    * - SS
-     - 246.1 ps
-     - 211.1 to 301.6 ps
+     - 242.0 ps
+     - 214.3 to 284.1 ps
    * - TT
-     - 193.4 ps
+     - 190.2 ps
      -
    * - FF
-     - 165.1 ps
-     - 143.4 to 203.9 ps
+     - 162.4 ps
+     - 144.0 to 188.3 ps
 
-At SS the latest register sees the clock 304.3 ps after the pin and the
-latest SRAM 282.0 ps, against the target of 350 ps. The earliest sink sees
-it at 237.6 ps, so the skew over all 10,825 sinks (10,819 registers and the
-6 SRAM clock pins) is 66.7 ps against the target of 80 ps. These figures
+At SS the latest register sees the clock 289.0 ps after the pin and the
+latest SRAM 258.1 ps, against the target of 350 ps. The earliest sink sees
+it at 238.8 ps, so the skew over all 10,850 sinks (10,844 registers and the
+6 SRAM clock pins) is 50.2 ps against the target of 80 ps. These figures
 come from scripts/clock_report.tcl on the final database and its SPEF, in
-the release run. The port registers lie within 37.3 ps of the mean arrival
-(sign-off's port skew, bounded at 50 ps). Release 1.2 had 244.5, 192.7 and
-164.9 ps of mean arrival, 45.2 ps of skew over every sink and 15.7 ps of
-port skew (route_1a50347). Release 1.1 had 261.3, 206.2 and 176.3 ps of mean
-arrival and at least 59.3 ps of skew over every sink (route_87c5439), and
-release 1.0 had 260.4, 205.9 and 176.4 ps (route_20f3902).
+the release run. The port registers lie within 27.1 ps of the mean arrival
+(sign-off's port skew, bounded at 50 ps). Release 1.3 had 246.1, 193.4 and
+165.1 ps of mean arrival, 66.7 ps of skew over every sink and 37.3 ps of port
+skew (route_2d3baa0). Release 1.2 had 244.5, 192.7 and 164.9 ps of mean
+arrival, 45.2 ps of skew over every sink and 15.7 ps of port skew
+(route_1a50347). Release 1.1 had 261.3, 206.2 and 176.3 ps of mean arrival and
+at least 59.3 ps of skew over every sink (route_87c5439), and release 1.0 had
+260.4, 205.9 and 176.4 ps (route_20f3902).
 
 The configuration ring clock ``ring_clk`` (8.000 ns, asynchronous to ``clk``)
-enters on the south edge at x = 52.81 um and reaches the ring node's flops,
+enters on the south edge at x = 46.67 um and reaches the ring node's flops,
 its reset synchronizer and the scan lockup latch through a small tree of its
-own. Its mean arrival is 99.6 ps at SS, 74.5 ps at TT and 60.4 ps at FF
-(route_2d3baa0). In route_1a50347 the pin stood at x = 58.38 um and the mean
-arrival was 80.8, 61.1 and 50.1 ps. The chip distributes ``ring_clk`` to all
-eight blocks.
+own. Its mean arrival is 96.5 ps at SS, 72.4 ps at TT and 58.9 ps at FF
+(route_85f0263). In route_2d3baa0 the pin stood at x = 52.81 um and the mean
+arrival was 99.6, 74.5 and 60.4 ps, and in route_1a50347 the pin stood at
+x = 58.38 um and the mean arrival was 80.8, 61.1 and 50.1 ps. The chip
+distributes ``ring_clk`` to all eight blocks.
 
 Both clocks were closed with 30 ps of setup and 8 ps of hold uncertainty and
 5% OCV.
@@ -200,7 +210,7 @@ port delay.
 
 * An input with a budget B must be settled at the pin no later than B after
   the clock edge reaches the block's registers on average. At SS in
-  route_2d3baa0 that is B + 246.1 ps after the edge at the ``clk`` pin.
+  route_85f0263 that is B + 242.0 ps after the edge at the ``clk`` pin.
 * An output with a budget B is valid at the pin T - B after that mean arrival,
   where T is the period, and the remaining B belongs to the chip.
 
@@ -244,7 +254,7 @@ bits, with outputs at the loads above. A negative setup means that the data
 may arrive after the clock edge at the clock pin. ``scan_en`` has no arc in
 the models, since the functional mode holds it at 0 (Scan below).
 
-.. list-table:: Liberty models of route_2d3baa0 (ps)
+.. list-table:: Liberty models of route_85f0263 (ps)
    :header-rows: 1
 
    * - port
@@ -257,183 +267,183 @@ the models, since the functional mode holds it at 0 (Scan below).
      - FF clock to output
    * - ``gray_tdata``
      - clk
-     - -107.0
-     - 147.7
+     - -112.3
+     - 160.6
      -
-     - -90.0
-     - 116.0
+     - -93.3
+     - 121.8
      -
    * - ``gray_tvalid``
      - clk
-     - -79.4
-     - 144.2
+     - -74.5
+     - 144.6
      -
-     - -70.9
-     - 115.5
+     - -66.9
+     - 113.4
      -
    * - ``gray_tlast``
      - clk
-     - -108.2
-     - 146.9
+     - -118.3
+     - 159.9
      -
-     - -90.9
-     - 115.1
+     - -96.7
+     - 120.8
      -
    * - ``gray_tuser``
      - clk
-     - -109.2
-     - 148.6
+     - -116.7
+     - 159.1
      -
-     - -91.2
-     - 116.2
+     - -95.9
+     - 120.3
      -
    * - ``gray_tready``
      - clk
      -
      -
-     - 527.7
+     - 485.0
      -
      -
-     - 320.1
+     - 297.4
    * - ``background_tdata``
      - clk
-     - 181.9
-     - 198.3
+     - 203.4
+     - 177.4
      -
-     - 68.7
-     - 136.2
+     - 79.1
+     - 127.3
      -
    * - ``background_tvalid``
      - clk
-     - 128.3
-     - 161.8
+     - 132.9
+     - 143.7
      -
-     - 39.0
-     - 122.2
+     - 37.2
+     - 111.1
      -
    * - ``background_tlast``
      - clk
-     - 43.5
-     - 142.1
+     - 53.9
+     - 134.1
      -
-     - -14.6
-     - 115.8
+     - -5.3
+     - 106.0
      -
    * - ``background_tready``
      - clk
      -
      -
-     - 528.1
+     - 559.7
      -
      -
-     - 315.9
+     - 336.1
    * - ``edge_tdata``
      - clk
-     - -76.0
-     - 141.6
+     - -88.8
+     - 154.7
      -
-     - -83.6
-     - 116.8
+     - -83.2
+     - 123.0
      -
    * - ``edge_tvalid``
      - clk
-     - 185.5
-     - 143.1
+     - 176.7
+     - 143.6
      -
-     - 69.8
-     - 113.0
+     - 68.1
+     - 110.0
      -
    * - ``edge_tready``
      - clk
      -
      -
-     - 467.7
+     - 530.8
      -
      -
-     - 286.9
+     - 323.1
    * - ``result_tdata``
      - clk
      -
      -
-     - 521.1
+     - 536.9
      -
      -
-     - 323.3
+     - 346.7
    * - ``result_tvalid``
      - clk
      -
      -
-     - 535.1
+     - 487.9
      -
      -
-     - 323.0
+     - 309.1
    * - ``result_tlast``
      - clk
      -
      -
-     - 485.9
+     - 480.1
      -
      -
-     - 305.1
+     - 294.0
    * - ``result_tready``
      - clk
-     - 34.1
-     - 175.3
+     - 74.7
+     - 137.3
      -
-     - -5.4
-     - 119.4
+     - 24.7
+     - 90.5
      -
    * - ``ring_in_data``
      - ring_clk
-     - 256.3
-     - 22.1
+     - 189.5
+     - 18.1
      -
-     - 127.6
-     - 24.6
+     - 91.1
+     - 22.3
      -
    * - ``ring_in_frame``
      - ring_clk
-     - 216.4
-     - 1.2
+     - 188.5
+     - 27.2
      -
-     - 109.5
-     - 14.4
+     - 98.0
+     - 25.1
      -
    * - ``ring_out_data``
      - ring_clk
      -
      -
-     - 378.6
+     - 319.1
      -
      -
-     - 210.9
+     - 172.6
    * - ``ring_out_frame``
      - ring_clk
      -
      -
-     - 227.4
+     - 251.8
      -
      -
-     - 130.8
+     - 144.1
    * - ``scan_in``
      - clk, ring_clk
-     - -13.1
-     - 193.3
+     - -8.1
+     - 193.4
      -
-     - -16.4
-     - 131.9
+     - -14.1
+     - 129.9
      -
    * - ``scan_out``
      - clk
      -
      -
-     - 476.1
+     - 466.8
      -
      -
-     - 296.2
+     - 281.9
 
 ``rst_n`` and ``ring_rst_n`` appear in the models with one setup arc each,
-on the rising edge that releases the reset (-230.7 ps and -74.9 ps at SS).
+on the rising edge that releases the reset (-222.2 ps and -73.3 ps at SS).
 ``edge_tlast`` has no arc, since the block does not read it.
 
 Mode constraints
@@ -466,7 +476,7 @@ domain's mean at that corner, so a timer counts the budget from the same
 arrival that the block was closed to, in its own delay calculation. The pin
 differs between the corners, so there is a file for each corner.
 
-.. list-table:: Reference pins of route_2d3baa0 (both modes)
+.. list-table:: Reference pins of route_85f0263 (both modes)
    :header-rows: 1
 
    * - clock
@@ -476,27 +486,27 @@ differs between the corners, so there is a file for each corner.
      - mean over the domain
    * - clk
      - SS
-     - ``u_horizontal_blur.window_pixels[0][119]$_DFF_P_/CLK``
-     - 246.1 ps
-     - 246.1 ps
+     - ``u_crossing.f_row[0]$_DFF_P_/CLK``
+     - 242.0 ps
+     - 242.0 ps
    * - clk
      - FF
-     - ``u_edge_file.g_entry[2].worst[4]$_SDFF_PP0_/CLK``
-     - 165.1 ps
-     - 165.1 ps
+     - ``u_tracer.g_feature[27].first[10]$_DFF_P_/CLK``
+     - 162.4 ps
+     - 162.4 ps
    * - ring_clk
      - SS
-     - ``u_ring_node.stage_frame$_SDFF_PN0_/CLK``
-     - 99.6 ps
-     - 99.6 ps
+     - ``u_ring_node.request_data[5]$_DFF_P_/CLK``
+     - 95.9 ps
+     - 96.5 ps
    * - ring_clk
      - FF
-     - ``u_ring_node.launch$_SDFF_PN0_/CLK``
-     - 60.7 ps
-     - 60.4 ps
+     - ``u_ring_node.request_data[5]$_DFF_P_/CLK``
+     - 58.0 ps
+     - 58.9 ps
 
-The shift files hold the 10,862 scan flops' SE pins at 1 instead of the
-``scan_en`` port, and disable the CLK-to-SE checks of the 1,173 clock gates.
+The shift files hold the 10,887 scan flops' SE pins at 1 instead of the
+``scan_en`` port, and disable the CLK-to-SE checks of the 1,057 clock gates.
 With the kit's clock-gate model, OpenSTA takes a gate whose SE pin is held at
 1 as passing no rising clock edge, so a case analysis on the port leaves every
 gated register unclocked (15,500 unconstrained endpoints at SS on
@@ -512,12 +522,12 @@ on any finding of ``check_setup`` (a port without a delay, an unconstrained
 endpoint, an unclocked register, a loop). It then compares the worst setup
 slack at SS and the worst hold slack at FF of each port group and of the
 register paths with the sign-off's figures for the same database. On
-route_2d3baa0 every group agreed exactly, with the same endpoint counts, in
-both modes (handoff_check.txt of the release run, runs/21), as on
-route_1a50347 (runs/19), route_87c5439 (runs/16) and route_20f3902
-(runs/15):
+route_85f0263 every group agreed exactly, with the same endpoint counts, in
+both modes (handoff_check.txt of the release run, runs/22), as on
+route_2d3baa0 (runs/21), route_1a50347 (runs/19), route_87c5439 (runs/16)
+and route_20f3902 (runs/15):
 
-.. list-table:: Worst slack of the stand-alone constraints, route_2d3baa0 (ps)
+.. list-table:: Worst slack of the stand-alone constraints, route_85f0263 (ps)
    :header-rows: 1
 
    * - group
@@ -526,50 +536,50 @@ route_1a50347 (runs/19), route_87c5439 (runs/16) and route_20f3902
      - shift setup SS
      - shift hold FF
    * - gray
-     - 418.9
-     - 17.4
-     - 4418.9
-     - 17.4
+     - 415.3
+     - 11.0
+     - 4415.3
+     - 11.0
    * - background
-     - 121.0
-     - 9.4
-     - 4121.0
-     - 9.4
+     - 124.8
+     - 7.0
+     - 4124.8
+     - 7.0
    * - edge
-     - 34.0
-     - 16.2
-     - 4034.0
-     - 16.2
+     - 47.0
+     - 10.3
+     - 4047.0
+     - 10.3
    * - result
-     - 163.2
-     - 93.8
-     - 4163.2
-     - 93.8
+     - 156.1
+     - 97.2
+     - 4156.1
+     - 97.2
    * - handshakes
-     - 63.8
-     - 48.8
-     - 4063.8
-     - 48.8
+     - 32.6
+     - 73.5
+     - 4032.6
+     - 73.5
    * - ring
-     - 4401.9
-     - 10.8
-     - 2601.9
-     - 10.8
+     - 4464.1
+     - 12.4
+     - 2664.1
+     - 12.4
    * - scan
-     - 274.5
-     - 3.0
-     - 2674.5
-     - 3.0
+     - 274.8
+     - 4.9
+     - 2674.8
+     - 4.9
    * - resets
-     - 698.0
+     - 729.2
      - (no hold check)
-     - 4698.0
+     - 4729.2
      - (no hold check)
    * - registers
-     - 5.2
-     - 4.5
-     - 2365.9
-     - 4.5
+     - 10.4
+     - 9.2
+     - 2369.5
+     - 9.2
 
 A port group takes every path that starts or ends at one of its ports;
 handshakes are the four ``*_tready`` ports. No TT file is written, since the
@@ -587,9 +597,9 @@ south edge), across the cells and the macros, with gaps over the macros where
 a stack of the other net comes up. A 0.5 um ring of each net on M8 and M9
 follows the core. M1 to M7 carry no supply strap, and the rails reach M9 by
 stacked vias (runs/11). These positions and widths are read from the final
-DEF of route_2d3baa0. Its supply nets and supply pins are identical to those
-of the final DEF of route_1a50347, whose grid settings are those of release
-1.1.
+DEF of route_85f0263. Its supply nets and supply pins are identical to those
+of the final DEFs of route_2d3baa0 and route_1a50347, whose grid settings
+are those of release 1.1.
 
 The static IR drop is computed with the block fed from ideal sources under
 two bump arrays of 50 um pitch, one for each rail, with the VSS array offset
@@ -636,20 +646,21 @@ block's, so the chip's own share is its total budget less the block's.
 Power
 -----
 
-Release 1.3 draws 51.42 mW in the workload run (sustained dense bands at
+Release 1.4 draws 50.85 mW in the workload run (sustained dense bands at
 1 GHz, functional mode, TT corner, extracted parasitics), of which 37.01 mW is
-in the SRAM macros, 8.51 mW in the clock network and 0.98 mW is leakage
-(route_2d3baa0, runs/21). Release 1.2 drew 51.19 mW with 8.11 mW in the clock
-network (route_1a50347), release 1.1 drew 51.17 mW with 8.12 mW
-(route_87c5439), and release 1.0 drew 54.4 mW, 11.3 mW of it in the clock
-network (route_20f3902). The macros' power is the same in all four. The
-workload case gained a 5 x 5 contact with its four target edges after
-release 1.2 (doc/design_review.rst, V6), so the run of release 1.3 is not
+in the SRAM macros, 7.92 mW in the clock network and 0.98 mW is leakage
+(route_85f0263, runs/22). Release 1.3 drew 51.42 mW with 8.51 mW in the
+clock network (route_2d3baa0), release 1.2 drew 51.19 mW with 8.11 mW
+(route_1a50347), release 1.1 drew 51.17 mW with 8.12 mW (route_87c5439), and
+release 1.0 drew 54.4 mW, 11.3 mW of it in the clock network
+(route_20f3902). The macros' power is the same in all five. The workload
+case gained a 5 x 5 contact with its four target edges after release 1.2
+(doc/design_review.rst, V6), so the runs of releases 1.3 and 1.4 are not
 quite the one of the earlier releases. Sign-off adds 2 mW for each macro to
 the power that the macro's own Liberty model gives for the run's activity,
 as the specification requires.
 
-.. list-table:: SRAM macro power in the workload run, route_2d3baa0 (mW, the same as route_1a50347, route_87c5439 and route_20f3902 to these figures)
+.. list-table:: SRAM macro power in the workload run, route_85f0263 (mW, the same as route_2d3baa0, route_1a50347, route_87c5439 and route_20f3902 to these figures)
    :header-rows: 1
 
    * - instance
@@ -702,29 +713,30 @@ use the project's models in tb/models.
 Scan
 ----
 
-Full scan runs through 16 chains of SDFH flops, fourteen of 679 flops and two
-of 678 (10,862 in all, route_2d3baa0). Chain ``i`` runs from ``scan_in[i]``
+Full scan runs through 16 chains of SDFH flops, seven of 681 flops and nine
+of 680 (10,887 in all, route_85f0263). Chain ``i`` runs from ``scan_in[i]``
 to ``scan_out[i]``. The flops have only a QN output and each takes the QN of
 the flop before it, so the data inverts at every stage. The chain order is
 written by the flow to scan_chains.tsv. The ring flops open the chain whose
 region lies nearest to them, so that chain can differ between layouts.
 
-In route_2d3baa0 chain 4 starts with the 45 ``ring_clk`` flops, then passes a
+In route_85f0263 chain 4 starts with the 45 ``ring_clk`` flops, then passes a
 negative-level lockup latch on ``ring_clk`` (``scan_lockup``,
-DLLx1_ASAP7_75t_L), then 634 ``clk`` flops. In route_1a50347 the ring flops
-opened chain 1. The latch holds the last ring flop's bit through the high
-phase, so the skew between the two trees cannot cause a hold miss.
+DLLx1_ASAP7_75t_L), then 636 ``clk`` flops. The ring flops opened chain 4 in
+route_2d3baa0 as well, and chain 1 in route_1a50347. The latch holds the last
+ring flop's bit through the high phase, so the skew between the two trees
+cannot cause a hold miss.
 
 In shift mode ``scan_en`` is 1, every clock gate is open, and the tester pulses
 both ``clk`` and ``ring_clk`` at 5.000 ns (200 MHz). The scan ports have 40% of
 that period outside the block. A scan shift simulation through all 16 chains
-passes on the final netlist of route_2d3baa0 (the release run's own checks).
+passes on the final netlist of route_85f0263 (the release run's own checks).
 
 Sign-off holds ``scan_en`` at a constant in each mode (0 in func, 1 in shift),
 so it does not time the switch between shift and capture, and the Liberty
 models, written from the functional constraints, carry no ``scan_en`` arc.
 The flow bounds the paths from ``scan_en`` to 5 ns, and the port reaches the
-10,862 scan flops and the 1,173 clock gates through a buffer tree of its own.
+10,887 scan flops and the 1,057 clock gates through a buffer tree of its own.
 ``make views`` times the switch on the views (``make scan-en-window``,
 scripts/scan_en_window.tcl): it reads the functional constraints of each
 corner without their ``scan_en`` case analysis and port delays, lets the port
@@ -732,7 +744,7 @@ switch at the edge of one clock at its pin, and gives the worst setup and hold
 of the paths from ``scan_en`` to that clock's flops and gates. The
 driving cell of the constraints (BUFx2_ASAP7_75t_L) is kept.
 
-.. list-table:: Setup and hold of scan_en at the block's pin, route_2d3baa0 (ps)
+.. list-table:: Setup and hold of scan_en at the block's pin, route_85f0263 (ps)
    :header-rows: 1
 
    * - clock
@@ -741,40 +753,42 @@ driving cell of the constraints (BUFx2_ASAP7_75t_L) is kept.
      - FF setup
      - FF hold
    * - ``clk``
-     - 858.9
-     - 199.0
-     - 566.0
-     - 145.5
+     - 852.5
+     - 201.4
+     - 539.4
+     - 146.7
    * - ``ring_clk``
-     - 499.3
-     - -45.4
-     - 347.5
-     - -37.8
+     - 501.7
+     - -116.5
+     - 318.0
+     - -76.1
 
-At both corners the ``clk`` setup ends at a scan flop of lane 1's crossing
-queue and the hold at a scan flop of the background input. At SS the two add
-up to 1.06 ns, more than the 1.0 ns period, so between two functional ``clk``
-edges there is no window in which ``scan_en`` can switch at the block's pin.
-At FF they add up to 0.71 ns. A test controller must therefore change
-``scan_en`` while ``clk`` runs at the shift period (5.000 ns) or is stopped,
-which leaves ample margin. It must change ``scan_en`` at least 0.86 ns
-before the next rising edge of ``clk`` at the block's pin and no sooner than
-0.20 ns after the previous one (0.50 ns before the next rising edge of
-``ring_clk``). It must hold ``scan_en`` at 0 in functional operation.
-Release 1.2 gave 799.3 ps and 154.8 ps at SS for ``clk``, which left a
-window of 46 ps between two functional edges (route_1a50347, runs/19). The
-Liberty models of release 1.0, written from the flow's constraints, gave
-868.4 ps and 161.5 ps at SS for ``clk`` without the driving cell
-(route_20f3902, runs/14).
+At both corners the ``clk`` setup ends at a scan flop of the tracer's
+pending-record flags (``u_tracer.pending``) and the hold at a scan flop of
+the background input. At SS the two add up to 1.05 ns, more than the 1.0 ns
+period, so between two functional ``clk`` edges there is no window in which
+``scan_en`` can switch at the block's pin. At FF they add up to 0.69 ns. A
+test controller must therefore change ``scan_en`` while ``clk`` runs at the
+shift period (5.000 ns) or is stopped, which leaves ample margin. It must
+change ``scan_en`` at least 0.85 ns before the next rising edge of ``clk`` at
+the block's pin and no sooner than 0.20 ns after the previous one (0.50 ns
+before the next rising edge of ``ring_clk``). It must hold ``scan_en`` at 0 in
+functional operation. Release 1.3 gave 858.9 ps and 199.0 ps at SS for
+``clk`` (route_2d3baa0, runs/21). Release 1.2 gave 799.3 ps and 154.8 ps,
+which left a window of 46 ps between two functional edges (route_1a50347,
+runs/19). The Liberty models of release 1.0, written from the flow's
+constraints, gave 868.4 ps and 161.5 ps at SS for ``clk`` without the
+driving cell (route_20f3902, runs/14).
 
 Spare cells
 -----------
 
 From release 1.2 the block carries spare gates and flops for later fixes in
 metal alone (doc/plan.rst, Spare cells). The figures here are of
-route_2d3baa0 (the release run's spare check, netlist and final DEF), and
-they are the same as in route_1a50347. The spares are part of the block's
-netlist and layout like any other cell, and the chip sees them only there.
+route_85f0263 (the release run's spare check, netlist and final DEF), and
+they are the same as in route_2d3baa0 and route_1a50347. The spares are part
+of the block's netlist and layout like any other cell, and the chip sees them
+only there.
 
 * Count and kinds: 85 clusters of 16 cells, 1,360 in all: 170 NAND2x1, 170
   NOR2x1, 170 INVx1, 85 BUFx2, 85 AOI22x1, 85 OAI22x1, 85 AO22x1, 85 XOR2x2,
@@ -799,13 +813,13 @@ spare gates reach no output and no register, and the spare flops are
 registers with no counterpart and no fan-out. An equivalence checker must be
 told to leave out the instances ``spare_*`` (or treats them as unreachable
 points). Sign-off's own equivalence check compares the final netlist with
-the synthesized one, and passed on route_2d3baa0 with the spares in.
+the synthesized one, and passed on route_85f0263 with the spares in.
 
 A static timing run at the chip will list the 170 spare flops as
 unclocked registers, since their clock pins are tied low. The block's own
 hand-off constraints check leaves out exactly the clock pins that it finds
 on a tie cell and fails on any other unclocked register (runs/17). On
-route_2d3baa0 it left out the 170 tied spare clock pins in each of the four
+route_85f0263 it left out the 170 tied spare clock pins in each of the four
 files and passed.
 
 Resets
@@ -869,28 +883,28 @@ handshake, with an access in the first cycle after each reset. It requires
 ``edge_tready`` within 8 cycles, and a frame taken in the first ring cycle
 after release. These tests (core_reset, ring_reset and both_resets) pass on
 the RTL and, from three random starts and from all ones, on the synthesized
-and the final netlists of route_2d3baa0 (release sign-off). The exact first
+and the final netlists of route_85f0263 (release sign-off). The exact first
 cycles of the ready outputs are held by the four-state check (``make
 xcheck``, scripts/xcheck), a zero-delay simulation in which ``rst_n`` rises
 between two edges. It fails unless ``gray_tready`` is first sampled high at
 the third edge after the release and ``background_tready`` and
 ``edge_tready`` at the fourth. It passes on the final netlist of
-route_2d3baa0 (the release run's own checks, which do not run it on the
-synthesized netlist), passed on the final netlist of route_1a50347 and passed
-on both netlists of route_87c5439. It failed on a copy of the final netlist
-of route_20f3902 whose ``gray_tready`` buffer was fed from the background
-ready flop (first edges 4, 4 and 4). The same simulation releases
-``ring_rst_n`` between two ``ring_clk`` edges and sends a read of SCALE with
-hop 0 whose first byte is sampled at the third rising edge of ``ring_clk``
-after the release, then a fetch 16 cycles later. It fails unless the read is
-passed on with its operation set to none at edges 4 to 7 and the fetch
-returns SCALE's reset value, 0x80, with a clear dropped-write flag. This ring
-part passes on the final netlist of route_2d3baa0 (the release run's own
-checks), passed on the final netlist of route_1a50347 and passed on both
-netlists of route_87c5439. It failed on a copy of the final netlist of
-route_87c5439 with a third stage in the ring reset synchronizer: the first
-frame was lost (``ring_out_frame`` low at edges 4 to 7) and the fetch
-returned 0.
+route_85f0263 (the release run's own checks, which do not run it on the
+synthesized netlist), passed on the final netlists of route_2d3baa0 and
+route_1a50347 and passed on both netlists of route_87c5439. It failed on a
+copy of the final netlist of route_20f3902 whose ``gray_tready`` buffer was
+fed from the background ready flop (first edges 4, 4 and 4). The same
+simulation releases ``ring_rst_n`` between two ``ring_clk`` edges and sends a
+read of SCALE with hop 0 whose first byte is sampled at the third rising edge
+of ``ring_clk`` after the release, then a fetch 16 cycles later. It fails
+unless the read is passed on with its operation set to none at edges 4 to 7
+and the fetch returns SCALE's reset value, 0x80, with a clear dropped-write
+flag. This ring part passes on the final netlist of route_85f0263 (the release
+run's own checks), passed on the final netlists of route_2d3baa0 and
+route_1a50347 and passed on both netlists of route_87c5439. It failed on a
+copy of the final netlist of route_87c5439 with a third stage in the ring
+reset synchronizer: the first frame was lost (``ring_out_frame`` low at edges
+4 to 7) and the fetch returned 0.
 
 Configuration ring
 ------------------
@@ -939,11 +953,11 @@ passes it on with the operation set to none. The ring master must:
 
 The ring ports were closed to 40% of the ring period outside the block on
 each side. The path from one block's ``ring_out_*`` to the next block's
-``ring_in_*`` is the chip's. At SS the models of route_2d3baa0 give
-``ring_out_*`` valid 378.6 ps after the ``ring_clk`` edge at the pin and a
-setup of 256.3 ps at ``ring_in_*``, so the wire has most of the 8 ns period,
+``ring_in_*`` is the chip's. At SS the models of route_85f0263 give
+``ring_out_*`` valid 319.1 ps after the ``ring_clk`` edge at the pin and a
+setup of 189.5 ps at ``ring_in_*``, so the wire has most of the 8 ns period,
 less the chip's ``ring_clk`` skew between the two blocks. Hold at
-``ring_in_*`` is 24.6 ps at FF, and that skew counts against it as well.
+``ring_in_*`` is 25.1 ps at FF, and that skew counts against it as well.
 
 Not signed off or estimated
 ---------------------------
@@ -965,5 +979,5 @@ Not signed off or estimated
 * The kit has no antenna rules, so the LEF carries no antenna data.
 
 .. |pad| replace:: 20 um (assumed)
-.. |drop_vdd| replace:: 1.86% (route_2d3baa0)
-.. |drop_vss| replace:: 2.64% (route_2d3baa0)
+.. |drop_vdd| replace:: 1.86% (route_85f0263)
+.. |drop_vss| replace:: 2.65% (route_85f0263)
