@@ -9,14 +9,17 @@ are derived in doc/plan.rst.
 
 Each figure names the run that made it. Unless a figure says otherwise it
 comes from the release database of release 1.4, route_85f0263, which a
-clean checkout of 85f0263 built, and from its ``make release`` run of
-runs/22 (sign-off with the release bars, the project's own checks, and the
-views that ``make views`` wrote from it into build/views). Figures of earlier
+clean checkout of 85f0263 built, and from the ``make release`` run of
+runs/22 at 43aa659 on that database (sign-off with the release bars, the
+project's own checks, and the views that ``make views`` wrote from it into
+build/views). Figures of earlier
 releases are named as such. Release 1.3 is route_2d3baa0 (runs/21), release
 1.2 is route_1a50347 (runs/19), release 1.1 is route_87c5439 (runs/16), and
 releases 1.0 and 1.0.1 are route_20f3902 (runs/14 and runs/15).
 
-Release 1.4 is declared at 85f0263 on route_85f0263. Over release 1.3 it
+Release 1.4 is declared at 43aa659 on route_85f0263. The commit has the
+RTL, constraints and flow of 85f0263 and adds the bench tests of the mend.
+Over release 1.3 it
 carries the row FIFO mend of V12 (doc/design_review.rst). With it, a band
 that a long result stall loses whole still reaches the back end with its
 number, BAND_END and OVERRUN record. Release 1.4 keeps the outline, the pin

@@ -114,6 +114,8 @@ the 1 ns period, so the tester switches ``scan_en`` with ``clk`` at the shift
 period or stopped.
 
 The outline, pin regions, power grid and constraints are those of release
-1.3. The summary of the release run is runs/route_85f0263_release.txt, and
+1.3, but the pin placer ran on the new netlist, and 182 of the 237 signal
+pins lie elsewhere within their regions than in route_2d3baa0 (the final
+DEFs compared; doc/integration.rst, Outline and pins). The summary of the release run is runs/route_85f0263_release.txt, and
 the floorplan picture runs/route_85f0263_floorplan.png. runs/signoff.csv
 holds the figures of route_85f0263.
