@@ -104,7 +104,12 @@ routed database: 289.0 ps of insertion and 50.2 ps of skew over every sink
 (earliest 238.8 ps), SLVT 6.9%, the scan shift of 16 chains of 680 to 681
 flops, the four-state run and the spare check with its two failure cases.
 The tree stage made 666 gate copies for 1,057 gated nets, against 782 and
-1,173 in route_2d3baa0, and the clock network draws 0.59 mW less.
+1,173 in route_2d3baa0, and the clock network draws 0.59 mW less. By
+class, from sign-off's power of each instance with each clock buffer classed
+by the loads of its net, as for release 1.3: 3.55 mW in the leaf buffers of
+the clock gates (3.97 in route_2d3baa0), 1.99 mW in the gate copies (2.09),
+0.95 mW in the leaves of the ungated registers (1.03) and 1.43 mW in the
+rest of the tree (1.42).
 
 ``make views`` held the views to each other and to the interface, and the
 four stand-alone mode constraints agreed with the sign-off to within 1 ps

@@ -67,24 +67,24 @@ abstracts with a typical-only Liberty and are estimates.
 | power | (reported); goals: block at most 52.5 mW, clock network at most 9.0 mW | 50.85 mW in the workload run, 37.01 mW of it in the macros, 7.92 mW in the clock network | route_85f0263 sign-off |
 | size | about 51,000 placed cells | 76,905 placed cells (72,353 synthesized, 3,466 hold buffers, 1,360 spare cells), `EDGE_ENTRIES` = 16 | route_85f0263 sign-off and final netlist |
 
-Power by class, releases 1.0 to 1.3 (sign-off's workload run, TT, mW;
+Power by class, releases 1.0 to 1.4 (sign-off's workload run, TT, mW;
 the clock classes of 1.0 and 1.1 from `make clock-power`, runs/16; those of
-1.2 and 1.3 from sign-off's power of each instance, with each clock buffer classed
+1.2 to 1.4 from sign-off's power of each instance, with each clock buffer classed
 by the loads of its net, since the register tree's leaves now sit one stage
 above the gate tree's; leakage is part of the other rows):
 
-| class | 1.0, route_20f3902 | 1.1, route_87c5439 | 1.2, route_1a50347 | 1.3, route_2d3baa0 |
-|---|---|---|---|---|
-| clock: leaf buffers driving the clock gates | 5.41 | 3.63 | 3.71 | 3.97 |
-| clock: clock gate copies and their gated nets | 3.38 (ICGx8DC) | 1.96 (ICGx4) | 1.95 (ICGx4) | 2.09 (ICGx4) |
-| clock: leaf buffers driving the ungated registers | 1.35 | 1.35 | 1.06 | 1.03 |
-| clock: trunk, upper tree, SRAM buffers, dummy loads, ring_clk | 1.19 | 1.18 | 1.41 | 1.42 |
-| clock network in all | 11.34 | 8.12 | 8.11 | 8.51 |
-| registers (sequential) | 4.64 | 4.64 | 4.76 | 4.56 |
-| combinational, hold buffers included | 1.41 | 1.41 | 1.30 | 1.35 |
-| leakage | 1.03 | 0.98 | 0.98 | 0.98 |
-| SRAM macros, 2 mW each added | 37.01 | 37.01 | 37.01 | 37.01 |
-| block | 54.40 | 51.17 | 51.19 | 51.42 |
+| class | 1.0, route_20f3902 | 1.1, route_87c5439 | 1.2, route_1a50347 | 1.3, route_2d3baa0 | 1.4, route_85f0263 |
+|---|---|---|---|---|---|
+| clock: leaf buffers driving the clock gates | 5.41 | 3.63 | 3.71 | 3.97 | 3.55 |
+| clock: clock gate copies and their gated nets | 3.38 (ICGx8DC) | 1.96 (ICGx4) | 1.95 (ICGx4) | 2.09 (ICGx4) | 1.99 (ICGx4) |
+| clock: leaf buffers driving the ungated registers | 1.35 | 1.35 | 1.06 | 1.03 | 0.95 |
+| clock: trunk, upper tree, SRAM buffers, dummy loads, ring_clk | 1.19 | 1.18 | 1.41 | 1.42 | 1.43 |
+| clock network in all | 11.34 | 8.12 | 8.11 | 8.51 | 7.92 |
+| registers (sequential) | 4.64 | 4.64 | 4.76 | 4.56 | 4.59 |
+| combinational, hold buffers included | 1.41 | 1.41 | 1.30 | 1.35 | 1.33 |
+| leakage | 1.03 | 0.98 | 0.98 | 0.98 | 0.98 |
+| SRAM macros, 2 mW each added | 37.01 | 37.01 | 37.01 | 37.01 | 37.01 |
+| block | 54.40 | 51.17 | 51.19 | 51.42 | 50.85 |
 
 The cell count is about 51% above the plan's figure with the spares. The plan's unit
 estimates were low (runs/01_trial_placements.rst gives the breakdown);
