@@ -258,7 +258,8 @@ whose RTL, constraints, flow and sign-off configuration equal those of
 85f0263, then ran `make release`: every flow stage was taken from the build
 folder, and the sign-off with the release bars ended in SIGNOFF PASS (29
 passed), with the new bench, the own checks and `make views` passing
-(runs/route_85f0263_release.txt).
+(runs/route_85f0263_release.txt). The commits after 43aa659 change
+documents, run records and the floorplan picture only.
 
 ## Known weaknesses
 
