@@ -128,8 +128,8 @@ Bench runs
 Runs are selected by plusargs, at most twelve. Sign-off advises 40 seconds
 for all runs together, since gate-level simulation and mutants repeat them.
 They simulate 1,595 us, which took 35.3 s in the release run of
-route_85f0263 (runs/22) and 44 s in CI, where the placement flow runs beside
-them.
+route_85f0263 (runs/22), and 35.0 s and 44 s in two local CI runs, where the
+placement flow runs beside them.
 
 .. list-table::
    :header-rows: 1

@@ -338,9 +338,9 @@ documents, run records and the floorplan picture only.
   netlist of release 1.2, which started at 52.9%, the plan's rule would have
   given a die of 30,177 um2.
 - The bench runs simulate 1,595 us. They took 35.3 s in the release run of
-  route_85f0263, but 44 s in CI beside the placement flow, over the 40 s
-  that sign-off advises, which slows gate-level simulation and mutants
-  there. The two overrun segments of runs/22 added 314 us.
+  route_85f0263 and 35.0 s in one local CI run, but 44 s in another beside
+  the placement flow, over the 40 s that sign-off advises, which slows
+  gate-level simulation and mutants there. The two overrun segments of runs/22 added 314 us.
 - The hand-off constraints have been read by OpenSTA alone. Their shift files
   hold the scan flops' SE pins at 1 instead of the `scan_en` port, because
   OpenSTA with the kit's clock-gate model stops the clock at a gate whose SE
