@@ -305,11 +305,16 @@ When ``result_tready`` is low the records wait in a 16-entry output FIFO, then
 in the back end, then in the 18-row blurred-row FIFO, which covers 2,304 cycles
 of stall in total. The back end takes pixels at exactly the input rate, so the
 FIFO drains only in gaps of the gray stream, and stalls add up while the gray
-stream runs at full rate. Beyond that the band overruns. A longer stall can
-overrun every band that starts during it, and each such band gives one OVERRUN
-record, at row 0 when it lost even its first word. Every band still ends with
-its BAND_END under its own number, for a stall through up to 65,535 band
-starts.
+stream runs at full rate. The back end takes up to 55 cycles to end a band that
+a band start cuts, however few beats that band took at the input. Where such
+bands follow each other within fewer beats, the time by which their ends exceed
+their own beats and the next band's first four input rows (512 cycles) comes
+off the 2,304 cycles. Once that time passes 2,304 cycles, the next band
+overruns with no stall at all. A stall beyond the cover that is left overruns
+the band. A longer stall can overrun every band that starts during it, and
+each such band gives one OVERRUN record, at row 0 when it lost even its first
+word. Every band still ends with its BAND_END under its own number, for a
+stall through up to 65,535 band starts.
 
 Configuration ring
 ------------------

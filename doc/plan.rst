@@ -413,8 +413,10 @@ it ends before the next band's first word arrives. That also holds for the two
 skips after a band cut in its first four rows, which also cuts the tail of the
 band before it. After a cut the fill is back at its pipeline depth when the
 next band arrives, and that band and the ones after it pass the tracer at one
-pair a cycle. Only bands cut within a few beats of their starts, one after
-another, can leave their words in the FIFO above the pipeline depth.
+pair a cycle. Only bands cut within 55 beats of their starts, one after
+another, can leave their words in the FIFO above the pipeline depth, since the
+back end takes up to 55 cycles to end each of them. doc/interface.rst (Result
+stream) states what that takes from the stall cover.
 
 Compared with a rest of zero pixels, the records differ in two ways: the band's
 last pixels make no crossing against the lost rest, and an edge that had not

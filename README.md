@@ -277,8 +277,11 @@ documents, run records and the floorplan picture only.
   many entries stalls a band at full rate, and a feature at a cut gives a
   record from stale pixels past it. The RTL after release 1.2 mends all of
   them, each with a bench test that fails without its mend (runs/20, runs/21).
-- Bands cut within a few beats of their starts, one after another, can leave
-  their words in the FIFO above the pipeline depth.
+- Bands cut within 55 beats of their starts, one after another, can leave
+  their words in the FIFO above the pipeline depth, and that comes off the
+  2,304 cycles of stall cover (doc/interface.rst, Result stream). The
+  requirements set no figure for such bands, and each of them gives a FRAMING
+  record.
 - The row FIFO counts the bands that a result stall loses whole up to 65,535
   (doc/plan.rst, Blurred-row FIFO). BANK_STATUS counts at most 15 bands in
   flight, so in a stall through more than 15 band starts its bit 1 can fall
